@@ -1,0 +1,197 @@
+unzha_rake interface
+====================
+
+This is everything seen at the ports of unzha_rake. The arithmetic and timing
+rules that give the output values are in the block specification
+(specification.rst), sections Arithmetic and Resets and test.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ===========================  =====  =====  =====  ======================================================
+   Port                         Dir.   Width  Edge   Timing
+   ===========================  =====  =====  =====  ======================================================
+   mod_clk                      in     1      west   clock
+   mod_data_i, mod_data_q       in     4      west   changes 1.0 ns to 7.3 ns after mod_clk rises at the pin
+   fab_clk                      in     1      east   clock
+   s_axis_tdata                 in     32     east   input delay 8.0 ns (fab_clk)
+   s_axis_tvalid, s_axis_tlast  in     1      east   input delay 8.0 ns
+   s_axis_tready                out    1      east   output delay 9.0 ns
+   m_axis_tdata                 out    32     east   output delay 9.0 ns
+   m_axis_tvalid, m_axis_tlast  out    1      east   output delay 9.0 ns
+   m_axis_tready                in     1      east   input delay 8.0 ns
+   core_clk                     in     1      south  clock, at the west end
+   core_rst_n                   in     1      south  asynchronous, active low
+   mod_rst_n                    in     1      south  asynchronous, active low
+   fab_rst_n                    in     1      south  asynchronous, active low
+   scan_clk                     in     1      south  clock, shift only
+   scan_en, test_mode           in     1      south  static in each mode
+   scan_in                      in     8      south  scan_clk, shift only
+   scan_out                     out    8      south  scan_clk, shift only
+   ===========================  =====  =====  =====  ======================================================
+
+The modulator samples are signed 4-bit values. The east budgets count from
+the mean clock arrival at the port registers, and the modulator budget counts
+from mod_clk at the pin. Both streams follow AXI4-Stream: a word moves on a
+rising edge of fab_clk where tvalid and tready are both high. There is no
+tkeep or tuser, and every word is whole.
+
+Configuration packets
+---------------------
+
+A configuration packet on s_axis is a header word followed by L payload
+words, with s_axis_tlast on its last word (the header itself when L is 0).
+
+.. table:: Header word
+
+   =====  ========  ======================================
+   Bits   Field     Meaning
+   =====  ========  ======================================
+   31:24  opcode    see the table below
+   23:16  length    L, payload words that follow
+   15:0   argument  finger index, or the status tag
+   =====  ========  ======================================
+
+.. table:: Opcodes
+
+   ======  ============  ===  ========================  ==================================================
+   Opcode  Name          L    Argument                  Payload
+   ======  ============  ===  ========================  ==================================================
+   0x01    MODE          1    ignored                   bit 24 GSM (1) or UMTS (0), bits 19:16 gain shift g,
+                                                        bits 15:1 code enables (bit c for code c)
+   0x02    FRAME_OFFSET  1    ignored                   bits 15:0 reference chip index, below 38,400
+   0x03    FINGER        2    finger, below NUM_FINGERS word 1: bit 31 enable, bits 10:0 delay in quarter
+                                                        chips. word 2: bits 12:0 scrambling code number
+   0x04    COEFFICIENTS  32   ignored                   word k (1 to 32): bits 11:0 coefficient C[k-1]
+   0x05    STATUS        0    tag                       none, a status reply follows
+   ======  ============  ===  ========================  ==================================================
+
+Payload bits not listed are ignored. MODE, FRAME_OFFSET, FINGER and STATUS
+act when their last word arrives with tlast. COEFFICIENTS writes each
+coefficient as its word arrives, and the FIR uses it from its next output.
+
+A packet is malformed when its opcode is unknown, its length is not the one
+in the table, tlast comes before word L, tlast is missing on word L, or its
+argument is out of range. A malformed packet is discarded and the error count
+rises by one. Only coefficient words that arrived at or before word 32 of a
+COEFFICIENTS packet with a good header keep their effect. Where tlast is
+missing on word L, every word up to the next tlast belongs to the discarded
+packet.
+
+After the core reset the block is in UMTS, with g = 0, no code enabled, every
+finger off with delay 0 and code 0, every coefficient 0 and no frame offset
+pending.
+
+Output packets
+--------------
+
+An output packet on m_axis is a header word and L payload words, and
+m_axis_tlast is high on the last word. Packets are whole. m_axis_tvalid never
+falls before its handshake unless fab_rst_n is low.
+
+.. table:: Output header word
+
+   =====  ========  =====================================================
+   Bits   Field     Meaning
+   =====  ========  =====================================================
+   31:28  type      1 symbols, 2 GSM samples, 3 status reply
+   27:24            0
+   23:16  length    L: 15, 16 or 5
+   15:8   sequence  symbols and samples: count of packets of that type
+                    formed since the core reset, dropped ones included
+   7:0    index     symbols: period index j in bits 5:0, else 0
+   15:0   tag       status reply: the request's argument
+   =====  ========  =====================================================
+
+A symbol packet carries the 15 combined symbols of period j, codes 1 to 15 in
+order, with I in bits 31:16 and Q in bits 15:0 (specification, Combiner).
+Symbol packets leave in order of j. A code that was not enabled gives 0.
+
+A GSM sample packet carries 16 consecutive FIR outputs after the gain cut,
+I in bits 31:16 and Q in bits 15:0. Packet k carries the outputs 16k to
+16k+15 counted from the first output after the core reset, or after the last
+change to GSM.
+
+.. table:: Status reply words
+
+   ====  =====================================================================
+   Word  Contents
+   ====  =====================================================================
+   1     bit 24 GSM, bits 19:16 g, bits 15:1 code enables (as written)
+   2     bits 31:16 reference frame count F, bits 15:0 reference chip index r
+         of the latest chip
+   3     mean power E >> 8 of the last complete block of 256 FIR outputs
+   4     bits 31:16 dropped packets, bits 15:0 malformed configuration
+         packets, both counted since the core reset and wrapping
+   5     bits 31:28 NUM_FINGERS, bits 2i+1:2i state of finger i (0 off,
+         1 waiting, 2 running)
+   ====  =====================================================================
+
+Output FIFO and back-pressure
+-----------------------------
+
+The output FIFO holds 512 words. A packet is written whole before any of it
+can leave, and the packet being written when a reset strikes is dropped
+whole. A symbol or sample packet is written only if the free space is at
+least its own size plus 6 words, which are kept for one status reply.
+Otherwise it is dropped and the drop count rises. A status reply waits for 6
+free words. While it waits, the decoder takes no more configuration words and
+s_axis_tready is low, so replies are never dropped. A reply follows the packet
+that is being written when its request is decoded.
+
+Resets
+------
+
+Each reset pin asserts its domain's reset at once and releases it two cycles
+of the domain's clock after the pin rises. No port accepts a transfer while
+the logic behind it is in reset.
+
+.. table:: A reset of one domain alone
+
+   ==========  =================================================================
+   Reset       Effect
+   ==========  =================================================================
+   core_rst_n  Every core register returns to its reset value, the
+               configuration included. Both partial-sum RAMs are cleared.
+               The sample and configuration FIFOs are emptied. In the output
+               FIFO the packet being written is dropped and committed packets
+               are kept and sent. s_axis_tready is low during the reset, and
+               the rest of a configuration packet cut by it is accepted and
+               dropped up to its tlast.
+   mod_rst_n   The front decimator returns to its reset value and the sample
+               FIFO is emptied. The core keeps its state and waits for
+               samples. A GSM/UMTS change is made with mod_rst_n low.
+   fab_rst_n   Both ports return to their reset values, m_axis_tvalid and
+               s_axis_tready are low, and the output FIFO is emptied. The
+               packet that the core is writing is dropped. The configuration
+               FIFO is emptied and a packet partly decoded is dropped with no
+               effect.
+   ==========  =================================================================
+
+Where requests meet
+-------------------
+
+.. table:: Outcomes
+
+   ====================================  ===============================================================
+   Case                                  Outcome
+   ====================================  ===============================================================
+   two fingers on one partial-sum word   both are added, in either order, with the same sum
+   an update against the readout of      cannot occur: a period is read only when every counted
+   its period                            finger has passed it
+   a finger started during traffic       counted from the first period of its frame, so earlier
+                                         periods complete without it
+   a status reply against symbol         whole packets in commit order; the reply follows the packet
+   packets                               being written
+   a FINGER write to a running finger    takes effect at the finger's next frame start under its old
+                                         settings, after which it restarts (specification, Fingers)
+   a full output FIFO                    symbol and sample packets dropped whole and counted, replies
+                                         wait with s_axis_tready low
+   coefficients written during traffic   each takes effect at the next FIR output, so outputs near
+                                         the write mix old and new values in an order that is free
+   a FRAME_OFFSET write while fingers    moves their timing with the reference, so it is written with
+   run                                   every finger off
+   a MODE change of GSM during traffic   made with mod_rst_n low, as is any change of mod_clk
+   ====================================  ===============================================================

@@ -1,0 +1,342 @@
+unzha_rake block specification
+==============================
+
+unzha_rake is the receive baseband of a WCDMA/HSDPA modem with a GSM/EDGE
+fallback. It takes 4-bit I and Q samples from a sigma-delta modulator,
+decimates and filters them, despreads 15 SF16 codes on every rake finger,
+weights each finger by its own pilot channel estimate, combines the fingers
+and sends the combined symbols to the modem fabric as AXI4-Stream packets. In
+GSM mode the filtered samples are sent instead. The block is built in sky130
+with the sky130_fd_sc_hd cells and the kit's SRAM macros, flat, as one level
+named ``unzha_rake``.
+
+The filter plan and the time-multiplexed despreading follow "A 50mW HSDPA
+Baseband Receiver ASIC with Multimode Digital Front-End" (ISSCC 2007, paper
+14.4), sections on the digital front-end and the WCDMA/HSDPA receiver. Its
+WLAN mode is not built. Everything seen at the ports is specified in the
+interface specification (interface.rst), and the design review in
+design_review.rst.
+
+Rates and clocks
+----------------
+
+.. table:: Clocks
+
+   ==========  ======================  ===========  ===========================  ========  =====================
+   Clock       Frequency               Period (ns)  Enters                       Setup     Insertion / skew (ns)
+                                                                                 unc. (ns)
+   ==========  ======================  ===========  ===========================  ========  =====================
+   core_clk    84.48 MHz (22 x chip)   11.837       south edge, west end         0.35      4.0 / 0.6
+   mod_clk     61.44 MHz UMTS, 26 GSM  16.276       west edge, with its data     0.50      3.0 / 0.5
+   fab_clk     50 MHz                  20.000       east edge, with the streams  0.60      3.5 / 0.6
+   scan_clk    25 MHz, shift only      40.000       south edge                   0.60      not specified
+   ==========  ======================  ===========  ===========================  ========  =====================
+
+Hold uncertainty is 0.05 ns on every clock. The three functional clocks are
+asynchronous to each other. Their nominal rates give 16 modulator cycles and
+22 core cycles per chip (3.84 Mchip/s), but the core paces itself from the
+samples that arrive. The chip schedule starts on every fourth filter output
+and ends within 21 core cycles, and the filter reaches 3 outputs in 16 cycles,
+so the core keeps up with a modulator up to 3% fast (a 1% fast modulator gives
+a chip every 21.78 core cycles).
+
+.. table:: Sample rates
+
+   ==========================  ==============  ==============
+   Point                       UMTS            GSM
+   ==========================  ==============  ==============
+   modulator input             61.44 MS/s      26 MS/s
+   CIC output (decimate 12)    bypassed        2.167 MS/s
+   first half-band output      30.72 MS/s      1.083 MS/s
+   second half-band output     15.36 MS/s      bypassed
+   FIR output                  15.36 MS/s      1.083 MS/s
+   ==========================  ==============  ==============
+
+There are two timing modes. ``func`` has test_mode = 0 and scan_en = 0 and is
+timed at the UMTS rates, which cover GSM. ``shift`` has test_mode = 1 and
+scan_en = 1, and scan_clk then drives all three trees. Capture is clocked from
+the functional clock pins and is not a timed mode.
+
+Units
+-----
+
+.. table:: Units
+
+   ===============  ==============  =====================================================
+   Unit             Clock           Function
+   ===============  ==============  =====================================================
+   front_decimator  mod_clk         input registers, CIC (GSM only), first half-band
+   sample_fifo      mod to core     8 entries in flops, Gray pointers
+   channel_filter   core_clk        second half-band (UMTS), 63-tap FIR, gain cut, power
+   chip_timer       core_clk        chip strobe, reference chip index and frame count
+   finger           core_clk        NUM_FINGERS copies, each with one delay RAM
+   combiner         core_clk        even and odd partial-sum RAMs, period readout
+   stream_arbiter   core_clk        merges symbol, sample and status packets
+   output_fifo      core to fab     512 words in one RAM, packet commit
+   config_fifo      fab to core     8 entries in flops, Gray pointers
+   config_decoder   core_clk        packet parser, configuration registers, status
+   axis_input       fab_clk         configuration stream port
+   axis_output      fab_clk         output stream port
+   ===============  ==============  =====================================================
+
+Wrappers hold every cell that is instantiated by name: sram_256x32,
+sram_512x32, clock_gate (sky130_fd_sc_hd__sdlclkp with its test enable on
+scan_en), clock_switch, sync_2ff and reset_sync.
+
+NUM_FINGERS is a parameter of the top level from 3 to 5. It is set from the
+cell count of the first synthesis (see runs/), and the macro count is
+NUM_FINGERS + 3.
+
+Arithmetic
+----------
+
+All signals are two's complement. ``>>`` is an arithmetic shift right, which
+rounds toward minus infinity. ``sat_n(x)`` clips x to the signed n-bit range
+[-2^(n-1), 2^(n-1)-1]. I and Q are processed alike, and every rule below is
+given for one rail. Every filter starts from zero history after the reset of
+its own domain.
+
+Front decimator
+~~~~~~~~~~~~~~~
+
+The modulator samples are registered on every rising edge of mod_clk. In
+UMTS each sample becomes x = d * 256, a 12-bit value. In GSM each sample
+enters an order-5 CIC decimating by 12 with a differential delay of one. Its
+five integrators run at the input rate and its five combs at the output rate,
+all on 22-bit values that wrap. Input samples are counted from 0 after
+mod_rst_n is released: sample 0 is the one present at the third rising edge
+of mod_clk after the pin rises, which is the first edge with the synchronized
+reset released. The integrator value after sample 12k+11 is passed to the
+combs to give output k. The CIC gain is 12^5 = 248,832, so the output
+lies within +/-1,990,656, and x = c >> 10 is a 12-bit value.
+
+The first half-band filter has the taps
+
+   h = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3] / 512
+
+and decimates by two. Its inputs x[n] are counted from 0, and output m is
+computed when x[2m+1] arrives:
+
+   a = sum over i = 0..10 of h_i * x[2m+1-i]
+   y[m] = sat_12((a + 256) >> 9)
+
+Each output is a 24-bit FIFO entry, I in bits 23:12 and Q in bits 11:0.
+
+Channel filter
+~~~~~~~~~~~~~~
+
+In UMTS the second half-band filter applies the same taps and rule to the FIFO
+entries, counted from 0 after the core reset. In GSM it is bypassed and the FIFO entries go straight to the FIR.
+
+The FIR has 63 symmetric taps c_0 .. c_62 with c_k = c_(62-k), set from 32
+coefficient registers C[0] .. C[31] (12-bit, C[31] is the centre tap c_31).
+With v[n] the FIR input and y[n] its output,
+
+   y[n] = sum over k = 0..62 of c_k * v[n-k]
+
+computed exactly in 30 bits (the bound is 32 * 4094 * 2048 < 2^28). The
+hardware forms 31 pre-added pairs and the centre tap, and six
+multiply-accumulates per rail reach three outputs in 16 cycles. The order of
+the products does not change the result.
+
+The gain cut uses the shift s = g + 4, where g (0 to 15) is the configured
+gain shift:
+
+   chip    = clip((y + 2^(s-1)) >> s, -127, 127)      (8 bits, UMTS)
+   sample  = sat_16((y + 2^(s-1)) >> s)               (16 bits, GSM)
+
+The chip range is symmetric so that descrambling (below) never overflows.
+
+The power measurement takes p = sat_16(y >> 14) on both rails and forms
+E = sum of (p_I^2 + p_Q^2) over blocks of 256 FIR outputs, counted from the
+first output after the core reset. The status reply gives E >> 8 of the last
+complete block, as an unsigned 32-bit value (0 before the first block ends).
+
+Chip timing
+~~~~~~~~~~~
+
+In UMTS the FIR outputs are numbered n = 0, 1, 2 ... from the core reset, and
+outputs 4k to 4k+3 are the four samples of chip k. The sample phase of output
+n is n mod 4. The chip strobe follows output 4k+3. In GSM there is no chip
+strobe.
+
+The timer gives each chip a reference chip index r (0 to 38,399) and keeps a
+16-bit reference frame count F. After the core reset the first chip has
+r = 0. Each later chip has r = (r_previous + 1) mod 38,400, except that the
+first chip after a frame offset write has r equal to the written offset. F
+counts up by one at every chip whose r is 0 (the first chip after reset
+included), and wraps.
+
+Fingers
+~~~~~~~
+
+Each finger has an enable, a delay d of 0 to 2047 quarter chips and a
+scrambling code number n of 0 to 8191. Its chip delay is D = d >> 2 and its
+sample phase p = d mod 4. The finger's chip index for chip k is
+f = (r_k - D) mod 38,400, and its frame starts where f = 0. It takes the FIR
+sample of chip k with phase p, after the gain cut (an 8-bit complex value x).
+
+A finger is off, waiting or running. Enabling it makes it wait. A waiting
+finger starts running at its next frame start, which becomes its chip 0. Its
+pilot history and accumulators start from zero there, and its delay RAM holds
+nothing yet. The scrambling code generator is prepared from n when n is
+written (one core cycle per step, at most 8,191 cycles), so a code must be
+written at least 8,192 core cycles before the frame start at which it is to be
+used.
+
+A write of delay or code to an enabled finger is held pending. At the finger's
+next frame start under its old settings the finger stops: it sends the result
+buffer already loaded, then no more, and waits under the new settings. If the
+new settings give a frame start on that same chip, it starts again at once.
+Disabling a finger stops it at once and drops its result buffer.
+
+Descrambling uses the downlink Gold code n of TS 25.211/25.213 (section 5.2.2
+of 25.213). The x register holds x(0..17) with x(0) = 1 and the rest 0, and is
+stepped n times when the code is written. The y register starts with all
+ones. Both step once a chip:
+
+   x(i+18) = x(i+7) + x(i)                                       mod 2
+   y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i)                    mod 2
+   zI(i)   = x(i) + y(i)                                         mod 2
+   zQ(i)   = x(i+4) + x(i+6) + x(i+15) + y(i+5) + y(i+6) + y(i+8)
+             + y(i+9) + y(i+10) + y(i+11) + y(i+12) + y(i+13)
+             + y(i+14) + y(i+15)                                 mod 2
+
+Both registers are reloaded at every frame start of the finger, so chip f
+takes zI(f) and zQ(f). The code is rotated by 45 degrees, and the descrambled
+chip is x times conj(C) (1+j)/2 with C = (1-2zI) + j(1-2zQ):
+
+   ======  ======  ===================
+   zI      zQ      descrambled chip e
+   ======  ======  ===================
+   0       0       x
+   0       1       j x  = (-xQ, xI)
+   1       0       -j x = (xQ, -xI)
+   1       1       -x
+   ======  ======  ===================
+
+e is 8 bits on each rail, since x lies within +/-127.
+
+The pilot symbol m (SF256, code 0) is P_m = sum of e over the finger's chips
+f = 256m to 256m+255, a 16-bit value. A frame holds 150 of them, and the
+count runs on across frames. The finger keeps the last three complete pilots.
+Those before it started are zero.
+
+Chip e of finger chip f is written into the delay RAM and read back 512 chips
+later, so the data codes are despread from chip g = f - 512 (mod 38,400) while
+chip f is written. Nothing is read before the finger's chip 512. Data symbol
+s of chip g is g div 16 (0 to 2,399 in a frame). The OVSF chip of code c
+(1 to 15) for chip g is
+
+   w_c(g) = (-1)^popcount(bitrev4(c) AND (g mod 16))
+
+and code c's accumulator sums w_c(g) * e over the symbol's 16 chips, a
+12-bit complex value A_c. A code enable mask (codes 1 to 15) is sampled by
+each finger at the start of each of its data symbols, and only enabled codes
+are accumulated and sent.
+
+While data symbol s of chip g is despread, the channel estimate is
+h = P_(m-1) + P_m + P_(m+1) with m = g div 256. These are the three most
+recent complete pilots, since P_(m+1) completes at the finger's chip 256(m+2).
+h is 18 bits, and its weight is w = h >> 6, 12 bits on each rail.
+
+On the 16th chip of a symbol the 15 sums and w move into the result buffer.
+During the next symbol period each enabled code's sum is weighted by the
+conjugate of w:
+
+   R_I = (A_I w_I + A_Q w_Q) >> 10
+   R_Q = (A_Q w_I - A_I w_Q) >> 10
+
+each within 16 bits (the bound is 2 * 2032 * 1524 / 1024 = 6,048).
+
+Symbol index
+~~~~~~~~~~~~
+
+A result goes to the combiner with its code c and its symbol index
+j = (s + 32 * (F_f mod 2)) mod 64, where s is the data symbol in the frame and
+F_f is the reference frame count at the finger's frame start that began the
+frame of chip g. A frame holds 2,400 symbols, which is 32 mod 64, so j counts
+symbols without a break across frames, and every finger gives one
+transmitted symbol the same j.
+
+Combiner
+~~~~~~~~
+
+The combiner adds each result into the partial sum of period j and code c,
+16 bits on each rail, wrapping. The sum therefore does not depend on the
+order in which the fingers arrive, and with at most five fingers it never
+wraps (5 x 6,048 < 32,768). The RAM is chosen by j mod 2 (even RAM for even
+j) and the word address is {(j >> 1) mod 32, c}, so word 0 of each group of 16
+is unused. I is in bits 31:16 and Q in bits 15:0.
+
+Each finger tells the combiner whether it is counted and the next index n_f
+that it will deliver. A running finger is counted. It delivers all enabled
+codes of symbol j and then sets n_f = j + 1 (at once if no code is
+enabled). When it starts running, n_f is
+the index of the first symbol of its frame (0 or 32). Period q has passed a
+finger when (n_f - q) mod 64 lies in 1 to 47.
+
+The readout index q starts at n_f of the first finger to be counted, and is
+reloaded so whenever the count of counted fingers rises from zero. Period q is
+complete when at least one finger is counted and it has passed every counted
+finger. It is then read out as a symbol packet (its 15 words, codes 1 to 15),
+its words are cleared, and q counts up by one.
+
+Both RAMs are cleared in 512 cycles after every core reset, and again when the
+last counted finger stops being counted, so that a later start finds no
+stale sums. Results that arrive during a clear are dropped.
+
+Two results for one word inside the read-modify-write pipeline are forwarded,
+so neither is lost. A result for the period being read out cannot arrive,
+because that period has passed every counted finger.
+
+Memories
+--------
+
+.. table:: Memories
+
+   ============================  ====================================  =====================  =================================
+   Instance                      Macro                                 Ports used             Contents
+   ============================  ====================================  =====================  =================================
+   u_finger_N.u_delay_ram        sky130_sram_1kbyte_1rw1r_32x256_8     port 0, core_clk       512 descrambled chips
+   u_combiner.u_even_ram         sky130_sram_2kbyte_1rw1r_32x512_8     port 0, core_clk       partial sums, even periods
+   u_combiner.u_odd_ram          sky130_sram_2kbyte_1rw1r_32x512_8     port 0, core_clk       partial sums, odd periods
+   u_output_fifo.u_ram           sky130_sram_2kbyte_1rw1r_32x512_8     port 0 write, port 1   output packets
+                                                                       read (fab_clk)
+   ============================  ====================================  =====================  =================================
+
+The macros register their inputs on the rising edge and give read data after
+the falling edge. Read data is registered at the next rising edge by a
+register within about 100 um of the pins, with no logic in between. On the
+six macros that use port 0 only, port 1 is deselected (csb1 high, clk1 and
+addr1 low). The delay RAM holds two chips a word, the even chip in bits 15:0
+(I in 15:8, Q in 7:0) and the odd chip in bits 31:16, at address (f div 2)
+mod 256.
+
+The macros have a typical Liberty view only, so every timing figure at their
+pins is an estimate and carries a 10% derate.
+
+Resets and test
+---------------
+
+Each domain has its own asynchronous, active-low reset pin (core_rst_n,
+mod_rst_n, fab_rst_n), asserted asynchronously and released through a
+two-stage reset synchronizer in its domain. In test_mode the synchronizers are
+bypassed so that the pins control the resets directly. What a reset of each
+domain alone does is given in the interface specification.
+
+Each clock root has a clock switch of two clock gates, one on the functional
+clock and one on scan_clk, whose outputs are ORed. The functional gate is
+enabled when test_mode and scan_en are not both high, and the scan gate when
+they are. Each gate latches its enable while its own clock is low, so no
+pulse is cut short. scan_en is used without retiming, so one capture pulse on
+a functional clock pin gives exactly one capture. The tester holds every clock
+low while scan_en changes.
+
+The design has full scan with eight chains, inserted after the floorplan by
+swapping flops and stitched by location after the first global placement.
+Chains are balanced in length. A chain that crosses between domains does so
+from the later-clocked domain to the earlier one, or through a lockup latch.
+No chain ends on a synchronizer's first stage. Clock gates take scan_en on
+their test enable. The scan ports stand in the RTL, with scan_out tied low
+until insertion.

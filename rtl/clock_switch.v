@@ -1,0 +1,39 @@
+module clock_switch (
+    input  wire func_clk,
+    input  wire scan_clk,
+    input  wire scan_en,
+    input  wire test_mode,
+    output wire clk_out
+);
+
+    wire shift_select;
+    wire func_enable;
+    wire func_gated;
+    wire scan_gated;
+
+    // scan_en is not retimed, so one capture pulse gives one capture
+    assign shift_select = test_mode & scan_en;
+    assign func_enable = ~shift_select;
+
+    // each gate latches its enable while its own clock is low
+    clock_gate u_func_gate (
+        .clk         (func_clk),
+        .enable      (func_enable),
+        .test_enable (1'b0),
+        .gated_clk   (func_gated)
+    );
+
+    clock_gate u_scan_gate (
+        .clk         (scan_clk),
+        .enable      (shift_select),
+        .test_enable (1'b0),
+        .gated_clk   (scan_gated)
+    );
+
+    sky130_fd_sc_hd__or2_4 u_clock_or (
+        .A (func_gated),
+        .B (scan_gated),
+        .X (clk_out)
+    );
+
+endmodule
