@@ -56,17 +56,17 @@ words, with s_axis_tlast on its last word (the header itself when L is 0).
 
 .. table:: Opcodes
 
-   ======  ============  ===  ========================  ==================================================
-   Opcode  Name          L    Argument                  Payload
-   ======  ============  ===  ========================  ==================================================
-   0x01    MODE          1    ignored                   bit 24 GSM (1) or UMTS (0), bits 19:16 gain shift g,
-                                                        bits 15:1 code enables (bit c for code c)
-   0x02    FRAME_OFFSET  1    ignored                   bits 15:0 reference chip index, below 38,400
-   0x03    FINGER        2    finger, below NUM_FINGERS word 1: bit 31 enable, bits 10:0 delay in quarter
-                                                        chips. word 2: bits 12:0 scrambling code number
-   0x04    COEFFICIENTS  32   ignored                   word k (1 to 32): bits 11:0 coefficient C[k-1]
-   0x05    STATUS        0    tag                       none, a status reply follows
-   ======  ============  ===  ========================  ==================================================
+   ======  ============  ===  ==========================  ==================================================
+   Opcode  Name          L    Argument                    Payload
+   ======  ============  ===  ==========================  ==================================================
+   0x01    MODE          1    ignored                     bit 24 GSM (1) or UMTS (0), bits 19:16 gain shift g,
+                                                          bits 15:1 code enables (bit c for code c)
+   0x02    FRAME_OFFSET  1    ignored                     bits 15:0 reference chip index, below 38,400
+   0x03    FINGER        2    finger, below NUM_FINGERS   word 1: bit 31 enable, bits 10:0 delay in quarter
+                                                          chips. word 2: bits 12:0 scrambling code number
+   0x04    COEFFICIENTS  32   ignored                     word k (1 to 32): bits 11:0 coefficient C[k-1]
+   0x05    STATUS        0    tag                         none, a status reply follows
+   ======  ============  ===  ==========================  ==================================================
 
 Payload bits not listed are ignored. MODE, FRAME_OFFSET, FINGER and STATUS
 act when their last word arrives with tlast. COEFFICIENTS writes each

@@ -22,15 +22,15 @@ Rates and clocks
 
 .. table:: Clocks
 
-   ==========  ======================  ===========  ===========================  ========  =====================
-   Clock       Frequency               Period (ns)  Enters                       Setup     Insertion / skew (ns)
+   ==========  ======================  ===========  ===========================  ==========  =====================
+   Clock       Frequency               Period (ns)  Enters                       Setup       Insertion / skew (ns)
                                                                                  unc. (ns)
-   ==========  ======================  ===========  ===========================  ========  =====================
-   core_clk    84.48 MHz (22 x chip)   11.837       south edge, west end         0.35      4.0 / 0.6
-   mod_clk     61.44 MHz UMTS, 26 GSM  16.276       west edge, with its data     0.50      3.0 / 0.5
-   fab_clk     50 MHz                  20.000       east edge, with the streams  0.60      3.5 / 0.6
-   scan_clk    25 MHz, shift only      40.000       south edge                   0.60      not specified
-   ==========  ======================  ===========  ===========================  ========  =====================
+   ==========  ======================  ===========  ===========================  ==========  =====================
+   core_clk    84.48 MHz (22 x chip)   11.837       south edge, west end         0.35        4.0 / 0.6
+   mod_clk     61.44 MHz UMTS, 26 GSM  16.276       west edge, with its data     0.50        3.0 / 0.5
+   fab_clk     50 MHz                  20.000       east edge, with the streams  0.60        3.5 / 0.6
+   scan_clk    25 MHz, shift only      40.000       south edge                   0.60        not specified
+   ==========  ======================  ===========  ===========================  ==========  =====================
 
 Hold uncertainty is 0.05 ns on every clock. The three functional clocks are
 asynchronous to each other. Their nominal rates give 16 modulator cycles and
@@ -110,12 +110,12 @@ reset released. The integrator value after sample 12k+11 is passed to the
 combs to give output k. The CIC gain is 12^5 = 248,832, so the output
 lies within +/-1,990,656, and x = c >> 10 is a 12-bit value.
 
-The first half-band filter has the taps
+The first half-band filter has the taps::
 
    h = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3] / 512
 
 and decimates by two. Its inputs x[n] are counted from 0, and output m is
-computed when x[2m+1] arrives:
+computed when x[2m+1] arrives::
 
    a = sum over i = 0..10 of h_i * x[2m+1-i]
    y[m] = sat_12((a + 256) >> 9)
@@ -130,7 +130,7 @@ entries, counted from 0 after the core reset. In GSM it is bypassed and the FIFO
 
 The FIR has 63 symmetric taps c_0 .. c_62 with c_k = c_(62-k), set from 32
 coefficient registers C[0] .. C[31] (12-bit, C[31] is the centre tap c_31).
-With v[n] the FIR input and y[n] its output,
+With v[n] the FIR input and y[n] its output::
 
    y[n] = sum over k = 0..62 of c_k * v[n-k]
 
@@ -140,7 +140,7 @@ multiply-accumulates per rail reach three outputs in 16 cycles. The order of
 the products does not change the result.
 
 The gain cut uses the shift s = g + 4, where g (0 to 15) is the configured
-gain shift:
+gain shift::
 
    chip    = clip((y + 2^(s-1)) >> s, -127, 127)      (8 bits, UMTS)
    sample  = sat_16((y + 2^(s-1)) >> s)               (16 bits, GSM)
@@ -193,7 +193,7 @@ Disabling a finger stops it at once and drops its result buffer.
 Descrambling uses the downlink Gold code n of TS 25.211/25.213 (section 5.2.2
 of 25.213). The x register holds x(0..17) with x(0) = 1 and the rest 0, and is
 stepped n times when the code is written. The y register starts with all
-ones. Both step once a chip:
+ones. Both step once a chip::
 
    x(i+18) = x(i+7) + x(i)                                       mod 2
    y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i)                    mod 2
@@ -226,7 +226,7 @@ Chip e of finger chip f is written into the delay RAM and read back 512 chips
 later, so the data codes are despread from chip g = f - 512 (mod 38,400) while
 chip f is written. Nothing is read before the finger's chip 512. Data symbol
 s of chip g is g div 16 (0 to 2,399 in a frame). The OVSF chip of code c
-(1 to 15) for chip g is
+(1 to 15) for chip g is::
 
    w_c(g) = (-1)^popcount(bitrev4(c) AND (g mod 16))
 
@@ -242,7 +242,7 @@ h is 18 bits, and its weight is w = h >> 6, 12 bits on each rail.
 
 On the 16th chip of a symbol the 15 sums and w move into the result buffer.
 During the next symbol period each enabled code's sum is weighted by the
-conjugate of w:
+conjugate of w::
 
    R_I = (A_I w_I + A_Q w_Q) >> 10
    R_Q = (A_Q w_I - A_I w_Q) >> 10

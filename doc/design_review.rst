@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the block implementation specification before
+design work. The readers worked concrete cases through it and recomputed its
+budgets. A second reading of the plan added cases S1 to S6. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Runs named here are cases of the top-level testbench
+(tests/cases/) unless stated otherwise.
+
+.. table:: Findings
+
+   ====  ==========================================================  ========  ==========================================================  ==========================================
+   ID    Failing case                                                Severity  Fix                                                         Covered by
+   ====  ==========================================================  ========  ==========================================================  ==========================================
+   R1    A modulator 1% fast gives a chip every 21.78 core cycles.   serious   The chip strobe comes from every fourth FIR output, each    fast_modulator, and the workload's
+         A fixed 22-cycle chip schedule falls behind, the sample               chip's schedule ends within 21 cycles, and the FIR reaches  core_cycles_per_chip figure
+         FIFO overflows after about 100 chips and the fingers                  3 outputs in 16 cycles. mod_clk stays constrained at
+         slip.                                                                 61.44 MHz, since the margin is for rate drift.
+   R2    A core reset after 5 words of a 16-word output packet       serious   Packets are whole at both ports. The output FIFO commits    resets
+         drops tvalid without a handshake, and the fabric takes                at packet end, a fab reset empties it, a core reset drops
+         a symbol word as the next header. A reset cut into a                  only the packet being written, and the input drops the
+         configuration packet makes its next word a header.                    rest of a cut packet up to its tlast.
+   R3    A plain clock mux changes select with core_clk high and     serious   Each root has two clock gates, each latching its enable     shift timing; the clock switch
+         gives an early edge and a runt on the core tree.                      while its own clock is low, ORed (see S4 for the            simulation (not built yet)
+                                                                               enable).
+   R4    After a core reset the partial sums of open periods and     serious   Both partial-sum RAMs are cleared after a core reset, and   resets, checked against the model after
+         the delay buffer's old chips are used again.                          a finger sends nothing until 512 chips have been written    the reset; four-state reset simulation
+                                                                               since it started.                                           (not built yet)
+   R5    Fingers at 0, 32, 64 and 96 chips deliver 60 results in     serious   A 15-entry result buffer per finger, drained during the     aligned_fingers
+         one chip to one RAM, which takes at most 11                           next symbol period. The worst period needs 150 of 348
+         read-modify-writes in 22 cycles.                                      port cycles.
+   R6    Rotated to R270 the output RAM's met4 supply pins cannot    serious   Every macro R0 or MX, the output RAM between the two        floorplan check in CI (orientations);
+         reach the grid. In R0 at the east edge, dout1 is 150 to               partial-sum RAMs, read registers within about 100 um of     sign-off electrical on the dout nets
+         540 um from its registers against 27.6 fF.                            the pins.
+   R7    An east-west core_clk trunk on met4 crosses every supply    serious   The trunk runs east-west on met3 and north-south on met4,   insertion and skew report at every
+         strap, and six buffer levels plus the gate exceed 4.0 ns              branching from the pin, with the clock gates at the         corner (not built yet)
+         at ss.                                                                leaves, about five levels.
+   R8    With m_axis_tready low the FIFO fills and a status reply    moderate  Space for one reply is kept, symbol and sample packets are  backpressure
+         is dropped.                                                           dropped first, s_axis_tready is low while a reply waits.
+   R9    A symbol index counted within a slot or frame (odd          moderate  j is taken from the finger's symbol in its frame and the    frame_offset (index wrap 63 to 0); a
+         multiples of 32) aliases periods 32 apart.                            frame parity, so it runs on without a break modulo 64.      frame end under a running finger is not
+                                                                                                                                           reached in a bench run
+   R10   Finger delays reach only 512 chips past the frame start     moderate  A configured frame offset sets the reference chip index,    frame_offset; status word 2
+         set at reset.                                                         and the status reply gives the timer.
+   R11   A strong interferer leaves the wanted signal under half     moderate  A configured gain shift with rounding and clipping before   gain_levels
+         an LSB of an 8-bit chip.                                              the fingers, and the mean power in the status reply.
+   R12   A filter strip of 900 um pushes the macro rows east until   moderate  The west strip is sized from the filter's area (about       floorplan picture and utilization report
+         144 um remain for the output RAM and the east logic.                  300 um), the rows start near x = 300 um.                    at placement
+   R13   A short mod_clk branch for the input registers gains at     moderate  The capture registers are clocked at the mean arrival and   sign-off clocks and hold on mod_data at
+         most 0.5 ns under the port register rule.                             hold is closed with delay cells.                            every corner (not run yet)
+   S1    A finger enabled during traffic either adds wrongly         serious   A finger starts at its next frame start and is counted by   finger_start
+         descrambled results until its frame start, or blocks                  the combiner only from the first period of that frame,
+         every period's completion so that period j+64 lands on                so earlier periods complete without it.
+         unread period j.
+   S2    A delay change of a running finger despreads the 512        serious   The change is held until the finger's next frame start      delay_change
+         buffered chips with the new symbol timing and combines                under its old settings. It then sends the result buffer
+         32 wrong symbols on every code.                                       already loaded, stops, and restarts under the new delay,
+                                                                               so the symbols of its last 512 chips are not combined.
+   S3    Descrambling by a code of the form 1+j makes each rail      serious   The code is rotated by 45 degrees, so each descrambled      gain_levels (strong input)
+         I+Q, which overflows 8 bits at I = Q = 100.                           chip is x, jx, -x or -jx, and the gain cut clips chips to
+                                                                               +/-127.
+   S4    With the functional enable retimed by two cycles, one       serious   scan_en drives the gate enables without retiming, and the   capture simulation of each domain (not
+         capture pulse captures nothing, or a gate stays open                  tester holds every clock low while scan_en changes.         built yet)
+         and later shift pulses capture.
+   S5    An asynchronous core reset near a clock edge clears the     serious   The output FIFO's write side is reset synchronously, its    static check that no asynchronous reset
+         output RAM's write address bits at different times and                controls come from registers, and the committed pointer     reaches the RAM's pins (not built yet)
+         overwrites a committed word.                                          survives a core reset and reloads the write address.
+   S6    The committed pointer jumps by a packet, so a Gray code     serious   The pointer is published through a request and              sign-off crossings (qualified scheme);
+         changes several bits at once and a fab_clk edge can                   acknowledge handshake that holds it stable until fab_clk    resets
+         capture a wrong pointer.                                              has taken it.
+   ====  ==========================================================  ========  ==========================================================  ==========================================
+
+The readers' own estimates, which are not measurements, found these sound:
+utilization of 45.3% at the planned sizes, the accumulator loop at about
+7.7 ns of 11.84 ns at ss, the SRAM half-cycle read with about 4.3 ns of slack,
+shift-mode delay matching within about 0.2 ns across corners, and static IR
+drop near 12 mV of 54 mV with 1.6 um met5 straps every 100 um.
+
