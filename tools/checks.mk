@@ -1,0 +1,92 @@
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 2
+CHECK_TIMEOUT ?= 900
+CLOCK_SWITCH_SEEDS ?= 1 2 3
+RESET_X_SEED ?= 1
+CHECK_NETLIST ?= $(or $(FLOW_BUILD),build/flow)/1_synth/unzha_rake.v
+CHECK_STA ?= sta
+
+CHECK_KIT := $(PDK_ROOT)/sky130A/libs.ref
+CHECK_CELLS := \
+	$(CHECK_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+	$(CHECK_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CHECK_SRAMS := \
+	$(CHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	$(CHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CHECK_RTL := $(sort $(wildcard rtl/*.v))
+CHECK_POPPY := timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# A run passes only on exit 0 together with its own pass line, so a crash, a time-out or a
+# run cut short fails. $(1) is the log, $(2) names the run, $(3) is the pass line.
+define check_verdict
+	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	if [ $$status -eq 0 ] && grep -q '^$(3)' $(1); then \
+		echo "PASS $(2), $$seconds s"; \
+	else \
+		grep -m 8 -e '^ERROR' -e '^RESET PATHS ERROR' -e '$(subst PASS,FAIL,$(3))' $(1); \
+		if [ $$status -eq 124 ]; then echo "timed out after $(CHECK_TIMEOUT) s"; fi; \
+		echo "FAIL $(2), exit $$status after $$seconds s, see $(1)"; false; \
+	fi
+endef
+
+.PHONY: checks check-clock-switch check-reset-x check-reset-x-rtl check-reset-x-netlist \
+	check-reset-x-no-netlist check-reset-paths
+
+checks: check-clock-switch check-reset-x check-reset-paths
+
+# clock switch
+$(CHECK_DIR)/clock_switch/files.f: rtl/clock_switch.v rtl/clock_gate.v tests/clock_switch/clock_switch_tb.sv tools/checks.mk
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(CHECK_CELLS) $(filter-out tools/checks.mk,$^) > $@
+
+check-clock-switch: $(CHECK_DIR)/clock_switch/files.f
+	@failed=0; \
+	for seed in $(CLOCK_SWITCH_SEEDS); do \
+		log=$(CHECK_DIR)/clock_switch/seed_$$seed.log; \
+		start=$$(date +%s.%N); \
+		$(CHECK_POPPY) -f $< --top clock_switch_tb --seed $$seed > $$log 2>&1; \
+		status=$$?; \
+		$(call check_verdict,$$log,clock switch with seed $$seed,CLOCK SWITCH PASS) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# four-state reset, on the RTL and on the netlist
+$(CHECK_DIR)/reset_x/rtl.f: $(CHECK_RTL) tests/reset_x/reset_x_tb.sv tools/checks.mk
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(CHECK_CELLS) $(CHECK_SRAMS) $(filter-out tools/checks.mk,$^) > $@
+
+$(CHECK_DIR)/reset_x/netlist.f: $(CHECK_NETLIST) tests/reset_x/reset_x_tb.sv tools/checks.mk
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' -nospecify $(CHECK_CELLS) $(CHECK_SRAMS) \
+		$(filter-out tools/checks.mk,$^) > $@
+
+check-reset-x: check-reset-x-rtl $(if $(wildcard $(CHECK_NETLIST)),check-reset-x-netlist,check-reset-x-no-netlist)
+
+check-reset-x-rtl: $(CHECK_DIR)/reset_x/rtl.f
+	@start=$$(date +%s.%N); \
+	$(CHECK_POPPY) -f $< --top reset_x_tb --seed $(RESET_X_SEED) --cache $(CHECK_DIR)/reset_x/rtl_cache \
+		> $(CHECK_DIR)/reset_x/rtl.log 2>&1; \
+	status=$$?; \
+	$(call check_verdict,$(CHECK_DIR)/reset_x/rtl.log,four-state reset on the RTL,RESET X PASS)
+
+check-reset-x-netlist: $(CHECK_DIR)/reset_x/netlist.f
+	@start=$$(date +%s.%N); \
+	$(CHECK_POPPY) -f $< --top reset_x_tb --seed $(RESET_X_SEED) --cache $(CHECK_DIR)/reset_x/netlist_cache \
+		> $(CHECK_DIR)/reset_x/netlist.log 2>&1; \
+	status=$$?; \
+	$(call check_verdict,$(CHECK_DIR)/reset_x/netlist.log,four-state reset on $(CHECK_NETLIST),RESET X PASS)
+
+check-reset-x-no-netlist:
+	@echo "SKIP four-state reset on the netlist: $(CHECK_NETLIST) does not exist yet"
+
+# asynchronous resets against the output FIFO's RAM pins
+check-reset-paths: $(CHECK_NETLIST) scripts/check_reset_paths.tcl
+	@mkdir -p $(CHECK_DIR)/reset_paths
+	@start=$$(date +%s.%N); \
+	RESET_PATHS_NETLIST=$(CHECK_NETLIST) timeout $(CHECK_TIMEOUT) \
+		$(CHECK_STA) -no_init -no_splash -exit scripts/check_reset_paths.tcl \
+		> $(CHECK_DIR)/reset_paths/reset_paths.log 2>&1; \
+	status=$$?; \
+	grep -e '^RAM ' -e '^fan-in walk' -e '^timing paths' -e '^  step ' $(CHECK_DIR)/reset_paths/reset_paths.log; \
+	$(call check_verdict,$(CHECK_DIR)/reset_paths/reset_paths.log,reset paths on $(CHECK_NETLIST),RESET PATHS PASS)
