@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed against the block implementation specification before
 design work. The readers worked concrete cases through it and recomputed its
-budgets. A second reading of the plan added cases S1 to S6. Each row gives the
-failing case, its severity, the fix now in the specification, and the test or
-run that covers it. Runs named here are cases of the top-level testbench
-(tests/cases/) unless stated otherwise.
+budgets. A second reading of the plan added cases S1 to S6, and building the
+reference model found S7. Each row gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. Runs named
+here are cases of the top-level testbench (tests/cases/) unless stated
+otherwise.
 
 .. table:: Findings
 
@@ -38,9 +39,9 @@ run that covers it. Runs named here are cases of the top-level testbench
          at ss.                                                                leaves, about five levels.
    R8    With m_axis_tready low the FIFO fills and a status reply    moderate  Space for one reply is kept, symbol and sample packets are  backpressure
          is dropped.                                                           dropped first, s_axis_tready is low while a reply waits.
-   R9    A symbol index counted within a slot or frame (odd          moderate  j is taken from the finger's symbol in its frame and the    frame_offset (index wrap 63 to 0); a
-         multiples of 32) aliases periods 32 apart.                            frame parity, so it runs on without a break modulo 64.      frame end under a running finger is not
-                                                                                                                                           reached in a bench run
+   R9    A symbol index counted within a slot or frame (odd          moderate  k is taken from the finger's symbol in its frame and the    frame_offset (index wrap), finger_start
+         multiples of 32) aliases periods 32 apart.                            frame count, so it runs on without a break (see S7).        and delay_change (frame ends under
+                                                                                                                                           running fingers)
    R10   Finger delays reach only 512 chips past the frame start     moderate  A configured frame offset sets the reference chip index,    frame_offset; status word 2
          set at reset.                                                         and the status reply gives the timer.
    R11   A strong interferer leaves the wanted signal under half     moderate  A configured gain shift with rounding and clipping before   gain_levels
@@ -69,6 +70,10 @@ run that covers it. Runs named here are cases of the top-level testbench
    S6    The committed pointer jumps by a packet, so a Gray code     serious   The pointer is published through a request and              sign-off crossings (qualified scheme);
          changes several bits at once and a fab_clk edge can                   acknowledge handshake that holds it stable until fab_clk    resets
          capture a wrong pointer.                                              has taken it.
+   S7    A finger started during traffic has n_f up to 65 symbols    serious   Symbol indices and the readout index are 7 bits wide        finger_start, delay_change
+         ahead of the readout index. Within a 64-period window it              (modulo 128), and a period has passed a finger when n_f
+         reads as not passed, the readout stalls, and its first                lies 1 to 95 ahead. The RAMs still hold 64 periods.
+         results land on a period that is still open.
    ====  ==========================================================  ========  ==========================================================  ==========================================
 
 The readers' own estimates, which are not measurements, found these sound:

@@ -74,7 +74,7 @@ coefficient as its word arrives, and the FIR uses it from its next output.
 
 A packet is malformed when its opcode is unknown, its length is not the one
 in the table, tlast comes before word L, tlast is missing on word L, or its
-argument is out of range. A malformed packet is discarded and the error count
+finger index or frame offset is out of range. A malformed packet is discarded and the error count
 rises by one. Only coefficient words that arrived at or before word 32 of a
 COEFFICIENTS packet with a good header keep their effect. Where tlast is
 missing on word L, every word up to the next tlast belongs to the discarded

@@ -236,9 +236,11 @@ each finger at the start of each of its data symbols, and only enabled codes
 are accumulated and sent.
 
 While data symbol s of chip g is despread, the channel estimate is
-h = P_(m-1) + P_m + P_(m+1) with m = g div 256. These are the three most
-recent complete pilots, since P_(m+1) completes at the finger's chip 256(m+2).
-h is 18 bits, and its weight is w = h >> 6, 12 bits on each rail.
+h = P_(m-1) + P_m + P_(m+1) with m = g div 256. P_(m+1) completes with the
+finger's chip 256(m+2) - 1, just before the read side enters pilot period m.
+P_(m+2) completes on the last chip of that period, and the symbol that ends
+on the same chip must still use P_(m-1), P_m and P_(m+1). h is 18 bits, and
+its weight is w = h >> 6, 12 bits on each rail.
 
 On the 16th chip of a symbol the 15 sums and w move into the result buffer.
 During the next symbol period each enabled code's sum is weighted by the
@@ -252,12 +254,14 @@ each within 16 bits (the bound is 2 * 2032 * 1524 / 1024 = 6,048).
 Symbol index
 ~~~~~~~~~~~~
 
-A result goes to the combiner with its code c and its symbol index
-j = (s + 32 * (F_f mod 2)) mod 64, where s is the data symbol in the frame and
-F_f is the reference frame count at the finger's frame start that began the
-frame of chip g. A frame holds 2,400 symbols, which is 32 mod 64, so j counts
-symbols without a break across frames, and every finger gives one
-transmitted symbol the same j.
+A result goes to the combiner with its code c and its symbol index::
+
+   k = (s + 2400 F_f) mod 128 = (s + 96 (F_f mod 4)) mod 128
+
+where s is the data symbol in the frame and F_f is the reference frame count
+at the finger's frame start that began the frame of chip g. k counts symbols
+without a break across frames, and every finger gives one transmitted symbol
+the same k. The period index is j = k mod 64.
 
 Combiner
 ~~~~~~~~
@@ -269,18 +273,27 @@ wraps (5 x 6,048 < 32,768). The RAM is chosen by j mod 2 (even RAM for even
 j) and the word address is {(j >> 1) mod 32, c}, so word 0 of each group of 16
 is unused. I is in bits 31:16 and Q in bits 15:0.
 
-Each finger tells the combiner whether it is counted and the next index n_f
-that it will deliver. A running finger is counted. It delivers all enabled
-codes of symbol j and then sets n_f = j + 1 (at once if no code is
-enabled). When it starts running, n_f is
-the index of the first symbol of its frame (0 or 32). Period q has passed a
-finger when (n_f - q) mod 64 lies in 1 to 47.
+Each finger tells the combiner whether it is counted and the next symbol
+index n_f that it will deliver. A running finger is counted. It delivers all
+enabled codes of symbol k and then sets n_f = (k + 1) mod 128, at once if no
+code is enabled. When it starts running, n_f is the index of the first symbol
+of its frame, 96 (F_f mod 4) mod 128.
 
-The readout index q starts at n_f of the first finger to be counted, and is
-reloaded so whenever the count of counted fingers rises from zero. Period q is
-complete when at least one finger is counted and it has passed every counted
-finger. It is then read out as a symbol packet (its 15 words, codes 1 to 15),
-its words are cleared, and q counts up by one.
+The combiner keeps a 7-bit readout index q. Period q has passed a finger when
+(n_f - q) mod 128 lies in 1 to 95. Period q is complete when at least one
+finger is counted and it has passed every counted finger. It is then read out
+as a symbol packet (its 15 words, codes 1 to 15, from period j = q mod 64),
+its words are cleared, and q counts up by one. q starts at n_f of the first
+finger to be counted, and is reloaded so whenever the count of counted
+fingers rises from zero.
+
+The index is 7 bits wide, although the RAMs hold 64 periods, because a finger
+that starts during traffic has its n_f up to 65 symbols ahead of q: its delay
+buffer holds 32 symbols, the delay spread adds up to 32 more, and the slowest
+finger's result is one symbol late. A 64-period window would take such a
+finger for one that has not passed q, and its first results would then land
+on a period that is still open. In steady state every counted finger lies
+within 34 symbols of q.
 
 Both RAMs are cleared in 512 cycles after every core reset, and again when the
 last counted finger stops being counted, so that a later start finds no

@@ -229,7 +229,7 @@ module unzha_rake #(
     wire [16*NUM_FINGERS-1:0] result_i;
     wire [16*NUM_FINGERS-1:0] result_q;
     wire [NUM_FINGERS-1:0]    finger_counted;
-    wire [6*NUM_FINGERS-1:0]  finger_next_index;
+    wire [7*NUM_FINGERS-1:0]  finger_next_index;
     wire [2*NUM_FINGERS-1:0]  finger_state;
 
     genvar finger_index;
@@ -245,7 +245,7 @@ module unzha_rake #(
                 .sample_q     (fir_chip_q),
                 .chip_strobe  (chip_strobe),
                 .ref_chip     (ref_chip),
-                .frame_parity (frame_count[0]),
+                .frame_phase  (frame_count[1:0]),
                 .cfg_write    (finger_write[finger_index]),
                 .cfg_enable   (finger_enable),
                 .cfg_delay    (finger_delay),
@@ -258,7 +258,7 @@ module unzha_rake #(
                 .result_i     (result_i[16*finger_index +: 16]),
                 .result_q     (result_q[16*finger_index +: 16]),
                 .counted      (finger_counted[finger_index]),
-                .next_index   (finger_next_index[6*finger_index +: 6]),
+                .next_index   (finger_next_index[7*finger_index +: 7]),
                 .state        (finger_state[2*finger_index +: 2])
             );
         end
