@@ -642,7 +642,7 @@ def standard_paths(delays, seed):
             for index, delay in enumerate(delays)]
 
 
-WORKLOAD_FINGERS = [0, 401, 1202, 2047]
+WORKLOAD_FINGERS = [0, 401, 2047]
 
 
 def workload():
@@ -656,7 +656,7 @@ def fast_modulator():
 
 
 def aligned_fingers():
-    fingers = [0, 128, 256, 384]
+    fingers = [0, 128, 256]
     return workload_like("aligned_fingers", fingers, standard_paths(fingers, 12), 1, 24, 2)
 
 
@@ -763,7 +763,7 @@ def malformed():
 
     for index, delay in enumerate(fingers):
         case.config(finger_packet(index, 1, delay, code, ignored=(0x12345800, 0xFFFFE000)))
-    case.config(finger_packet(3, 0, 500, 99))
+    case.config(finger_packet(2, 0, 500, 99))
     code_wait(case)
     case.status(1)
     case.expect("symbols")
@@ -878,7 +878,7 @@ def resets():
     case.wait_samples(fab_samples)
     case.wait_symbols_guard()
     case.ready("off")
-    case.config([(header(model.OPCODE_FINGER, 2, 3), 0), ((1 << 31) | 40, 0)])
+    case.config([(header(model.OPCODE_FINGER, 2, 2), 0), ((1 << 31) | 40, 0)])
     case.wait_samples(fab_samples + model.SYMBOL_CHIPS * ready_chips)
     case.ready("on")
     case.wait_ns(100)
@@ -891,7 +891,7 @@ def resets():
     core_start = model.SYMBOL_CHIPS * core_chip
     case.wait_samples(core_start)
     case.ready("off")
-    case.config([(header(model.OPCODE_FINGER, 2, 3), 0), ((1 << 31) | 40, 0)])
+    case.config([(header(model.OPCODE_FINGER, 2, 2), 0), ((1 << 31) | 40, 0)])
     case.wait_samples(core_samples)
     case.ready("on")
     case.wait_ns(100)
@@ -932,7 +932,7 @@ def resets():
     case.start_mod(samples_c, gsm=True, keep_entries=kept)
     case.wait_samples(reset_samples - 24 * 40)
     case.ready("off")
-    case.config([(header(model.OPCODE_FINGER, 2, 3), 0), (12, 0)])
+    case.config([(header(model.OPCODE_FINGER, 2, 2), 0), (12, 0)])
     case.wait_samples(reset_samples)
     case.ready("on")
     case.wait_ns(100)

@@ -1,6 +1,6 @@
 import numpy as np
 
-NUM_FINGERS = 4
+NUM_FINGERS = 3
 
 FRAME_CHIPS = 38400
 FRAME_SYMBOLS = 2400

@@ -629,13 +629,19 @@ module unzha_rake_tb;
         mod_low = real'(period_ps - period_ps / 2) / 1000.0;
     endtask
 
+    // the handshake as the design saw it at the edge, since s_axis_tready may change just after it
+    logic s_axis_taken = 1'b0;
+
+    always @(posedge fab_clk)
+        s_axis_taken <= s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+
     task automatic send_config(input logic [31:0] data, input logic last);
         static int config_number = 0;
         int        number;
         config_number++;
         number = config_number;
-        if (s_axis_tvalid && fab_posedge_time == $realtime) begin
-            #(DRIVE_DELAY);
+        if (s_axis_tvalid && $realtime - fab_posedge_time < DRIVE_DELAY) begin
+            #(DRIVE_DELAY - ($realtime - fab_posedge_time));
         end else begin
             @(posedge fab_clk);
             #(DRIVE_DELAY);
@@ -643,14 +649,15 @@ module unzha_rake_tb;
         s_axis_tdata = data;
         s_axis_tlast = last;
         s_axis_tvalid = 1'b1;
-        do
+        do begin
             @(posedge fab_clk);
-        while (s_axis_tready !== 1'b1);
+            #(DRIVE_DELAY / 4);
+        end while (s_axis_taken !== 1'b1);
 
         // drop tvalid unless the next word follows at once
         fork
             begin
-                #(DRIVE_DELAY);
+                #(DRIVE_DELAY - DRIVE_DELAY / 4);
                 if (config_number == number)
                     s_axis_tvalid = 1'b0;
             end
