@@ -1,5 +1,5 @@
 module unzha_rake #(
-    parameter NUM_FINGERS = 4
+    parameter NUM_FINGERS = 3
 ) (
     input  wire        mod_clk,
     input  wire [3:0]  mod_data_i,
