@@ -11,9 +11,20 @@ module clock_switch (
     wire func_gated;
     wire scan_gated;
 
-    // scan_en is not retimed, so one capture pulse gives one capture
-    assign shift_select = test_mode & scan_en;
-    assign func_enable = ~shift_select;
+    // scan_en is not retimed, so one capture pulse gives one capture. The enables are cells of
+    // their own so that each root keeps its gates beside it and synthesis cannot share them
+    // between the three roots.
+    sky130_fd_sc_hd__and2_2 u_shift_select (
+        .A (test_mode),
+        .B (scan_en),
+        .X (shift_select)
+    );
+
+    sky130_fd_sc_hd__nand2_2 u_func_enable (
+        .A (test_mode),
+        .B (scan_en),
+        .Y (func_enable)
+    );
 
     // each gate latches its enable while its own clock is low
     clock_gate u_func_gate (

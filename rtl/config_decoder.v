@@ -70,6 +70,7 @@ module config_decoder #(
     reg [4:0]             coef_address;
     reg [11:0]            coef_value;
     reg [15:0]            error_count;
+    reg                   error_seen;
 
     // status reply
     reg        reply_pending;
@@ -197,6 +198,7 @@ module config_decoder #(
             coef_address <= 5'd0;
             coef_value <= 12'd0;
             error_count <= 16'd0;
+            error_seen <= 1'b0;
         end else begin
             offset_strobe <= 1'b0;
             finger_strobe <= {NUM_FINGERS{1'b0}};
@@ -229,7 +231,9 @@ module config_decoder #(
                 endcase
             end
 
-            if (malformed)
+            // the count follows a cycle later, to keep the decode and the increment apart
+            error_seen <= malformed;
+            if (error_seen)
                 error_count <= error_count + 16'd1;
         end
     end

@@ -53,9 +53,9 @@ module output_fifo (
         .rst_n_out (fab_reset_n_sync)
     );
 
-    // The clear starts with the second stage, so that it meets the reset
+    // the clear starts with the second stage, so that it meets the reset
     // without a gap, and ends with a third, so that the core's cleared request
-    // toggle has passed its synchronizer even after a short pulse.
+    // toggle has passed its synchronizer even after a short pulse
     always @(posedge fab_clk) begin
         fab_clear_shift <= {fab_clear_shift[1:0], ~fab_reset_n_sync};
     end
