@@ -91,6 +91,7 @@
       "+case=frame_offset",
       "+case=gain_levels",
       "+case=malformed",
+      "+case=finger_restart",
       "+case=smoke"
     ]
   },

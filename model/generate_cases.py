@@ -805,6 +805,41 @@ def backpressure():
     return case
 
 
+def finger_restart():
+    # Every finger is disabled with periods still open, the frame offset brings the next frame start
+    # near, and the fingers start again on a silent input. The partial-sum RAMs must have been cleared
+    # when the last finger stopped, so every symbol after the restart is zero.
+    case = Case("finger_restart")
+    fingers = [0, 484]
+    code = 5
+    restart_chips = 600
+    downlink = stimulus.Downlink(code, FRAME_START, 19)
+    first = first_packet_chip(fingers)
+    disable_chip = first + 12 * model.SYMBOL_CHIPS
+    silent_chip = disable_chip + 40
+    restart_chip = disable_chip + 30 + restart_chips
+    results_chip = restart_chip + (fingers[-1] >> 2) + model.DELAY_CHIPS + 2 * model.SYMBOL_CHIPS
+    chips = results_chip + 56 * model.SYMBOL_CHIPS
+    samples = downlink.received(stream_length(chips), standard_paths(fingers, 19), 2.0, 15.0)
+    samples[stimulus.MOD_SAMPLES_PER_CHIP * silent_chip:] = 0
+    case.epoch.downlinks.append((downlink, FRAME_START))
+    umts_setup(case, fingers, code)
+    case.expect("symbols")
+    case.start_mod(samples, gsm=False)
+    case.wait_samples(stimulus.MOD_SAMPLES_PER_CHIP * disable_chip)
+    for index, delay in enumerate(fingers):
+        case.config(finger_packet(index, 0, delay, code))
+    case.wait_samples(stimulus.MOD_SAMPLES_PER_CHIP * (disable_chip + 30))
+    case.line("expect_zero_symbols")
+    case.config(offset_packet(model.FRAME_CHIPS - restart_chips))
+    for index, delay in enumerate(fingers):
+        case.config(finger_packet(index, 1, delay, code))
+    case.wait_stream()
+    case.line("require_symbols 50")
+    case.end()
+    return case
+
+
 def long_run(name, fingers, code, paths, seed, late_writes, tail_chips):
     case = Case(name)
     downlink = stimulus.Downlink(code, FRAME_START, seed)
@@ -952,7 +987,7 @@ def resets():
 
 
 CASE_BUILDERS = [workload, fast_modulator, aligned_fingers, gsm, resets, backpressure, frame_offset,
-                 gain_levels, malformed, finger_start, delay_change]
+                 gain_levels, malformed, finger_restart, finger_start, delay_change]
 
 
 def main():

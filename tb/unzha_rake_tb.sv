@@ -292,6 +292,7 @@ module unzha_rake_tb;
     logic [31:0]  symbol_expected[$];
     logic [31:0]  sample_expected[$];
     bit           symbols_checked = 1'b0;
+    bit           symbols_zero = 1'b0;
     bit           samples_checked = 1'b0;
     string        symbol_file = "";
     string        sample_file = "";
@@ -361,6 +362,13 @@ module unzha_rake_tb;
     task automatic check_symbols(input int seq);
         int first;
         int bad;
+        if (symbols_zero) begin
+            for (int k = 1; k < 16; k++)
+                if (packet_word[k] !== 32'h0)
+                    report_error($sformatf("symbol packet %0d word %0d: expected 0 received %08h", seq, k, packet_word[k]));
+            symbol_matches[symbol_epoch]++;
+            return;
+        end
         if (!symbols_checked || seq >= symbol_expected.size() / 16)
             return;
         first = seq * 16;
@@ -773,7 +781,7 @@ module unzha_rake_tb;
                 $fclose(fd);
                 estimate += (bytes / 3 + 8) * period_ns;
             end
-            "hold_mod", "wait_stream", "expect_none", "end", "figure": begin
+            "hold_mod", "wait_stream", "expect_none", "expect_zero_symbols", "end", "figure": begin
                 if (count != 1)
                     return "takes no argument";
             end
@@ -926,6 +934,7 @@ module unzha_rake_tb;
             "expect_symbols": begin
                 symbol_file = case_file(words[1]);
                 load_words(symbol_file, 16, symbol_expected);
+                symbols_zero = 1'b0;
                 symbols_checked = 1'b1;
                 symbol_epoch++;
                 symbol_matches.push_back(0);
@@ -937,7 +946,14 @@ module unzha_rake_tb;
                 sample_epoch++;
                 sample_matches.push_back(0);
             end
+            "expect_zero_symbols": begin
+                symbols_checked = 1'b0;
+                symbols_zero = 1'b1;
+                symbol_epoch++;
+                symbol_matches.push_back(0);
+            end
             "expect_none": begin
+                symbols_zero = 1'b0;
                 symbols_checked = 1'b0;
                 samples_checked = 1'b0;
                 symbol_epoch++;
