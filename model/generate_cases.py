@@ -700,7 +700,8 @@ def frame_offset():
 
 def gain_levels():
     case = Case("gain_levels")
-    fingers = [0, 50]
+    # one symbol apart, so both fingers update one word of the even and the odd RAM together
+    fingers = [0, 64]
     code = 7
     gain = 10
     downlink = stimulus.Downlink(code, FRAME_START, 4)

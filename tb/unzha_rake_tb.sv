@@ -27,6 +27,7 @@ module unzha_rake_tb;
     wire        m_axis_tvalid;
     wire        m_axis_tlast;
     logic       m_axis_tready = 1'b1;
+    logic       test_mode = 1'b0;
     wire [7:0]  scan_out;
 
     unzha_rake dut (
@@ -48,7 +49,7 @@ module unzha_rake_tb;
         .fab_rst_n     (fab_rst_n),
         .scan_clk      (1'b0),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (8'h00),
         .scan_out      (scan_out)
     );
@@ -791,6 +792,10 @@ module unzha_rake_tb;
                 if (words[0] == "wait_symbols")
                     estimate += real'(number) * 16.0 * 22.0 * CORE_PERIOD;
             end
+            "test_mode": begin
+                if (count != 2 || !(words[1] == "0" || words[1] == "1"))
+                    return "expects 0 or 1";
+            end
             "wait_ns": begin
                 if (count != 2 || !parse_decimal(words[1], number))
                     return "expects a time in ns";
@@ -946,6 +951,7 @@ module unzha_rake_tb;
                 sample_epoch++;
                 sample_matches.push_back(0);
             end
+            "test_mode": test_mode = (words[1] == "1");
             "expect_zero_symbols": begin
                 symbols_checked = 1'b0;
                 symbols_zero = 1'b1;
