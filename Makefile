@@ -1,7 +1,7 @@
 DESIGN := unzha_rake
 # empty keeps the RTL's own default, as the testbench sees it
 NUM_FINGERS ?=
-THREADS ?= 6
+THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_BUILD ?= build/flow
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -23,23 +23,73 @@ SCAN_DIR := $(FLOW_BUILD)/3_scan
 PLACE_GLOBAL_DIR := $(FLOW_BUILD)/4_place_global
 PLACE_DETAIL_DIR := $(FLOW_BUILD)/5_place_detail
 EQUIVALENCE_DIR := $(FLOW_BUILD)/6_equivalence
+CTS_DIR := $(FLOW_BUILD)/6_cts
+ROUTE_GLOBAL_DIR := $(FLOW_BUILD)/7_route_global
+ROUTE_DIR := $(FLOW_BUILD)/8_route
+GDS_DIR := $(FLOW_BUILD)/9_gds
+CLOCKED_STAGES := 6_cts 7_route_global 8_route
+TIMED_STAGES := 4_place_global 5_place_detail $(CLOCKED_STAGES)
 
 # every tool takes THREADS threads, so targets run one at a time
 .NOTPARALLEL:
 
-.PHONY: all ci flow ci-flow synth floorplan scan place-global place-detail timing \
-	constraints-check equivalence signoff-bench early-signoff floorplan-check pictures FORCE
+.PHONY: all ci signoff flow ci-flow synth floorplan scan place-global place-detail timing \
+	constraints-check equivalence signoff-bench early-signoff floorplan-check pictures \
+	cts route-global route gds layout stage-reports FORCE
 
 all: flow
 
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include tools/checks2.mk
 
 flow: place-detail timing pictures
 
+# everything through the merged GDS, with the timing and clock reports of each stage after the tree
+layout: gds stage-reports $(FLOW_BUILD)/layout.png $(ROUTE_DIR)/floorplan_check.txt $(ROUTE_DIR)/markers.txt
+
+# the router's markers left after detailed routing; a missing report fails too
+$(ROUTE_DIR)/markers.txt: $(ROUTE_DIR)/$(DESIGN).odb
+	rm -f $@
+	test -f $(ROUTE_DIR)/drc.rpt
+	echo "router markers $$(grep -c 'violation type' $(ROUTE_DIR)/drc.rpt)" > $@
+	grep -q '^router markers 0$$' $@ || { cat $@; echo "failed: router markers in $(ROUTE_DIR)/drc.rpt"; exit 1; }
+
+# the floorplan and scan check once more on the routed DEF, where it also judges the halos and the
+# layers of the routed wires
+$(ROUTE_DIR)/floorplan_check.txt: $(ROUTE_DIR)/$(DESIGN).odb $(PLACE_GLOBAL_DIR)/$(DESIGN).odb scripts/floorplan_check.tcl
+	rm -f $@
+	CHECK_DEF=$(ROUTE_DIR)/$(DESIGN).def openroad -exit -no_splash -threads $(THREADS) scripts/floorplan_check.tcl > $(ROUTE_DIR)/floorplan_check.log 2>&1 \
+		|| { grep -v '^\[INFO' $(ROUTE_DIR)/floorplan_check.log | tail -n 20; echo "failed: floorplan check of the routed DEF"; exit 1; }
+	grep -v '^\[INFO' $(ROUTE_DIR)/floorplan_check.log > $@
+
+stage-reports: $(foreach stage,$(CLOCKED_STAGES),$(FLOW_BUILD)/$(stage)/summary.txt $(foreach mode,func shift,\
+	$(FLOW_BUILD)/$(stage)/timing_$(mode).txt $(FLOW_BUILD)/$(stage)/clocks_$(mode).txt))
+
+gds: $(GDS_DIR)/$(DESIGN).gds
+
+# Cells and SRAMs from the kit, merged into the routed DEF by KLayout. The rules here name the
+# database, since the DEF beside it has no recipe of its own and make would not see it change.
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
+
+$(GDS_DIR)/$(DESIGN).gds: $(ROUTE_DIR)/$(DESIGN).odb flow/gds_merge.py $(VIEW_FILES)
+	mkdir -p $(GDS_DIR)
+	rm -f $@
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ROUTE_DIR)/$(DESIGN).def --out $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		$(foreach lef,$(filter %.lef,$(VIEW_FILES)),--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--gds $(gds)) > $(GDS_DIR)/gds_merge.log 2>&1 \
+		|| { tail -n 20 $(GDS_DIR)/gds_merge.log; echo "failed: GDS merge, see $(GDS_DIR)/gds_merge.log"; exit 1; }
+
+$(FLOW_BUILD)/layout.png: $(ROUTE_DIR)/$(DESIGN).odb flow/picture.tcl
+	PICTURE_DEF=$(ROUTE_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
+
 # the whole CI: sign-off's bench checks, the testbench, the project's checks and the flow
-ci: signoff-bench sim-all checks ci-flow
+ci: ci-flow signoff-bench sim-all checks
 
 # the flow through global placement, then the checks on what it placed
 ci-flow: place-global constraints-check equivalence early-signoff floorplan-check pictures
@@ -52,7 +102,7 @@ constraints-check: $(foreach mode,func shift,$(PLACE_GLOBAL_DIR)/timing_$(mode).
 	tclsh scripts/constraints_verdict.tcl $(PLACE_GLOBAL_DIR) func shift
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(FLOW_BUILD)/signoff_bench --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(FLOW_BUILD)/signoff_bench --only lock,design,bench,coverage,mutants
 
 early-signoff: $(PLACE_GLOBAL_DIR)/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(FLOW_BUILD)/early_signoff --early $<
@@ -69,5 +119,10 @@ $(FLOW_BUILD)/floorplan.png: $(FLOORPLAN_DIR)/$(DESIGN).def flow/picture.tcl
 $(FLOW_BUILD)/placement.png: $(PLACE_GLOBAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/placement_picture.log 2>&1
+
+# the whole sign-off on the routed layout, then the project's own checks on it
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory checks layout-checks
 
 FORCE:
