@@ -57,6 +57,35 @@ timed at the UMTS rates, which cover GSM. ``shift`` has test_mode = 1 and
 scan_en = 1, and scan_clk then drives all three trees. Capture is clocked from
 the functional clock pins and is not a timed mode.
 
+Targets
+-------
+
+.. table:: Implementation targets
+
+   =================================  ===========================================================
+   Target                             Limit
+   =================================  ===========================================================
+   setup                              met at ss_100C_1v60 with 5% OCV, in both modes
+   hold                               met at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, in both
+                                      modes
+   setup uncertainty                  0.35 ns core_clk, 0.50 ns mod_clk, 0.60 ns fab_clk and
+                                      scan_clk
+   hold uncertainty                   0.05 ns
+   insertion delay and skew at ss     core_clk 4.0 / 0.6 ns, mod_clk 3.0 / 0.5 ns, fab_clk
+                                      3.5 / 0.6 ns, over all sinks (registers and SRAM clock pins)
+   hold buffers                       under 8% of the standard-cell area
+   static IR drop                     3% on each rail, with 5 mW for each SRAM macro
+   utilization                        45% of the core at the floorplan, by cells and macros
+   throughput                         at most 22 core cycles per chip, with all 15 codes of every
+                                      finger reaching the output
+   =================================  ===========================================================
+
+Setup is signed off at the slow corner only, where the paths are longest. The
+core_clk budget is 11.837 ns less 0.35 ns of uncertainty and 5% of derate on
+the data path, about 10.9 ns of logic and wire, and the slowest path at the
+slow corner is a 13 by 12 multiplier or a 22-bit CIC integrator of some 35
+cells.
+
 Units
 -----
 
@@ -83,9 +112,11 @@ Wrappers hold every cell that is instantiated by name: sram_256x32,
 sram_512x32, clock_gate (sky130_fd_sc_hd__sdlclkp with its test enable on
 scan_en), clock_switch, sync_2ff and reset_sync.
 
-NUM_FINGERS is a parameter of the top level from 3 to 5. It is set from the
-cell count of the first synthesis (see runs/), and the macro count is
-NUM_FINGERS + 3.
+NUM_FINGERS is a parameter of the top level from 3 to 5, and the macro count
+is NUM_FINGERS + 3. The first synthesis gave 38,460 cells with three fingers,
+41,110 with four and 45,061 with five (runs, finger count), so NUM_FINGERS is
+3, the value nearest the planned 38,000 cells, and the block has six SRAM
+macros.
 
 Arithmetic
 ----------
@@ -138,6 +169,12 @@ computed exactly in 30 bits (the bound is 32 * 4094 * 2048 < 2^28). The
 hardware forms 31 pre-added pairs and the centre tap, and six
 multiply-accumulates per rail reach three outputs in 16 cycles. The order of
 the products does not change the result.
+
+The filter works in frames of 16 cycles and gives the outputs of a frame two
+cycles apart. The fingers' chip schedule needs 21 cycles, so the outputs are
+paced: an output leaves at least 5 cycles after the one before it and at least
+16 cycles after the third before it. Consecutive chip strobes are
+then 21 or more cycles apart, and at most three outputs wait for their slot.
 
 The gain cut uses the shift s = g + 4, where g (0 to 15) is the configured
 gain shift::
@@ -251,6 +288,32 @@ conjugate of w::
 
 each within 16 bits (the bound is 2 * 2032 * 1524 / 1024 = 6,048).
 
+.. table:: Finger slot schedule (cycles after the chip strobe)
+
+   ========  ================================================================
+   Cycle     Work
+   ========  ================================================================
+   0         f mod 512 and the frame-start compares for the active and pending
+             delays are registered
+   1         start, stop or restart; descrambling; the Gold registers step;
+             the delay RAM reads an even chip's word or writes two chips; the
+             code enable mask is sampled on a symbol's first chip
+   2         the delay RAM's read data is registered
+   3 to 17   code c = cycle - 2: its entry is selected, the chip added or
+             subtracted and written back through the entry's clock gate
+   18        on a symbol's 16th chip the sums, w and k move into the result
+             buffer
+   19        the pilot sum takes e, and a finished pilot enters the history
+             after the load of cycle 18
+   20        idle, so the next strobe can come at cycle 21
+   ========  ================================================================
+
+The weighting multiplier is one 12 by 12 multiplier used four times a code.
+The first result is offered 25 cycles after the strobe that loaded the buffer
+and each further code 5 cycles later, so the 15 codes leave 77 cycles after
+the load when the combiner takes them at once. The buffer must be empty before
+the next load, 352 cycles later at the nominal rate.
+
 Symbol index
 ~~~~~~~~~~~~
 
@@ -311,7 +374,8 @@ Memories
    ============================  ====================================  =====================  =================================
    Instance                      Macro                                 Ports used             Contents
    ============================  ====================================  =====================  =================================
-   u_finger_N.u_delay_ram        sky130_sram_1kbyte_1rw1r_32x256_8     port 0, core_clk       512 descrambled chips
+   g_finger[N].u_finger          sky130_sram_1kbyte_1rw1r_32x256_8     port 0, core_clk       512 descrambled chips
+   .u_delay_ram
    u_combiner.u_even_ram         sky130_sram_2kbyte_1rw1r_32x512_8     port 0, core_clk       partial sums, even periods
    u_combiner.u_odd_ram          sky130_sram_2kbyte_1rw1r_32x512_8     port 0, core_clk       partial sums, odd periods
    u_output_fifo.u_ram           sky130_sram_2kbyte_1rw1r_32x512_8     port 0 write, port 1   output packets
@@ -328,6 +392,67 @@ mod 256.
 
 The macros have a typical Liberty view only, so every timing figure at their
 pins is an estimate and carries a 10% derate.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall, and its core is
+sized so that the standard cells and macros of the synthesized netlist fill
+45% of it. With about 0.46 mm2 of cells and 1.43 mm2 of macros this gives a
+core of about 2,600 um by 1,620 um. Data flows from west to east.
+
+.. table:: Macro placement
+
+   ==================================  =======  ======  ==============================================
+   Macros, west to east                Row      Orient  Place
+   ==================================  =======  ======  ==============================================
+   delay RAMs of fingers 0 and 1,      north    R0      flush with the core top, from x = 300 um,
+   even partial-sum RAM                                 60 um apart
+   delay RAM of finger 2, odd          south    MX      flush with the core bottom, from x = 300 um,
+   partial-sum RAM                                      60 um apart
+   output FIFO RAM                     middle   R0      between the two partial-sum RAMs, midway
+                                                        between the rows
+   ==================================  =======  ======  ==============================================
+
+The south row is mirrored so that every port 0 faces the middle band, where
+the finger and combiner logic lies next to its RAM's pins. Macro top edges
+stand about 0.8 um above a multiple of 6.9 um, which routes cleanly past the
+macro pins. The front decimator and channel filter lie at the west end, the
+ports and the configuration path at the east end.
+
+.. table:: Pins
+
+   =====  ============================================================  ======
+   Edge   Pins                                                          Layer
+   =====  ============================================================  ======
+   west   mod_clk at the middle, mod_data_i and mod_data_q beside it    met3
+   east   fab_clk at the middle, s_axis and m_axis                      met3
+   south  core_clk within 100 um of the southwest corner, the resets,   met2
+          scan_clk, scan_en, test_mode, scan_in and scan_out
+   =====  ============================================================  ======
+
+Signals route on met1 to met4. The power grid has met1 rails, vertical met4
+straps and horizontal met5 straps every 27.2 um, which also cross and connect
+each macro's met4 supply pins (vccd1 and vssd1). Each met5 strap ends in a
+block supply pin at the west and east edges, and these are the feed points for
+the static drop analysis.
+
+Clocks
+------
+
+Each functional clock enters through its clock switch and then drives its
+own tree, with the clock gates at the leaves. core_clk enters at the
+southwest corner while its loads lie across the die, so its tree is the
+deepest. mod_clk and fab_clk have short local trees at the west and east
+ends. The SRAM clock pins are balanced with the registers around them.
+
+In shift all three trees run from scan_clk with different insertion delays,
+so every FIFO pointer and data path, synchronizer and chain join between
+domains becomes a hold path. These are closed by hold buffers, which must stay
+under 8% of the standard-cell area. The modulator's capture registers are
+clocked at the mean arrival of the mod_clk tree, so the 1.0 ns minimum
+clock-to-out lies inside the insertion delay and hold on the modulator inputs
+is closed with delay cells.
 
 Resets and test
 ---------------
