@@ -2,10 +2,13 @@ include = "signoff/unzha_rake.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/1_synth/unzha_rake.v"
-def = "build/flow/8_route/unzha_rake.def"
-gds = "build/flow/9_gds/unzha_rake.gds"
+synth = "$layout/1_synth/unzha_rake.v"
+def = "$layout/8_route/unzha_rake.def"
+gds = "$layout/9_gds/unzha_rake.gds"
 
 [[mode]]
 name = "func"
@@ -56,3 +59,38 @@ scheme = "reset"
 from = ["core_rst_n", "mod_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through two-stage synchronizers in each domain"
+
+# two-stage synchronizers: Gray pointers, the publication request and acknowledge, the reply flag and the mode bit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_decoder.mode_gsm", "u_config_decoder.reply_pending", "u_config_fifo.u_async_fifo.read_gray", "u_config_fifo.u_async_fifo.write_gray", "u_output_fifo.read_gray", "u_output_fifo.request", "u_output_fifo.request_seen", "u_sample_fifo.u_async_fifo.read_gray", "u_sample_fifo.u_async_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, the output FIFO's publication request and acknowledge, the reply-waiting flag and the mode bit, which changes only while mod_rst_n is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_output_fifo.fab_clear_shift"]
+modes = ["func"]
+reason = "the fab reset as seen in core_clk, through a reset synchronizer and two more flops, empties the output FIFO's write side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output_fifo.published"]
+to = ["u_output_fifo.committed_copy"]
+reason = "the committed pointer is held while its request crosses, and fab_clk takes it only after the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.u_async_fifo.entry"]
+to = ["u_channel_filter.u_fir_filter.g_line[*].sample", "u_channel_filter.u_halfband_filter.g_rail[*].even_0", "u_channel_filter.u_halfband_filter.g_rail[*].odd_0", "u_channel_filter.u_halfband_filter.g_rail[*].outer_pair"]
+reason = "sample FIFO words, read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_fifo.u_async_fifo.entry"]
+reason = "configuration FIFO words, read only below the synchronized Gray write pointer"
+
+# lockup latches at scan chain joins
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each join between clock domains in a scan chain passes a lockup latch that holds the data for half a shift cycle"
