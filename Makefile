@@ -33,7 +33,7 @@ TIMED_STAGES := 4_place_global 5_place_detail $(CLOCKED_STAGES)
 # every tool takes THREADS threads, so targets run one at a time
 .NOTPARALLEL:
 
-.PHONY: all ci signoff flow ci-flow synth floorplan scan place-global place-detail timing \
+.PHONY: all ci signoff handoff flow ci-flow synth floorplan scan place-global place-detail timing \
 	constraints-check equivalence signoff-bench early-signoff floorplan-check pictures \
 	cts route-global route gds layout stage-reports FORCE
 
@@ -119,6 +119,22 @@ $(FLOW_BUILD)/floorplan.png: $(FLOORPLAN_DIR)/$(DESIGN).def flow/picture.tcl
 $(FLOW_BUILD)/placement.png: $(PLACE_GLOBAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/placement_picture.log 2>&1
+
+# hand-off views: GDS, abstract, netlist, parasitics and timing views at each corner, the
+# constraints of both modes and the hold report
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: gds report-hold
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(GDS_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
+	cp $(CONSTRAINTS) $(HANDOFF_DIR)/constraints/
+	cp build/checks/hold_report.txt $(HANDOFF_DIR)/
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_DIR=$(HANDOFF_DIR) ROUTE_DEF=$(ROUTE_DIR)/$(DESIGN).def HANDOFF_CORNER=$$corner \
+			openroad -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF_DIR)/$$corner.log; echo "failed: hand-off views at $$corner"; exit 1; }; \
+	done
 
 # the whole sign-off on the routed layout, then the project's own checks on it
 signoff: layout

@@ -14,7 +14,33 @@ global_placement -density $place_density
 source flow/scan_stitch.tcl
 
 # placement with the chains
-global_placement -density $place_density -timing_driven -skip_initial_place
+global_placement -density $place_density -timing_driven -routability_driven -skip_initial_place
+
+# read registers
+# At this density the registers that take a macro's read data drift up to 140 um from their pins.
+# Each is put just outside the halo, opposite its pin, and legalized with the rest.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(($macro_halo + 4.0) * $dbu)}]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$y - [$box yMin] <= [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $reach}]
+        } else {
+            set y [expr {[$box yMax] + $reach}]
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {$inst eq $macro || ![regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+            $inst setLocation $x $y
+        }
+    }
+}
 
 write_db $out/$design.odb
 write_def $out/$design.def

@@ -83,6 +83,20 @@ foreach inst $flops {
     }
 }
 
+# flops with an asynchronous reset or set
+# A chain ends on one of these, so that scan_out is known once the reset is asserted.
+set reset_flops {}
+foreach inst $flops {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "" && ![regexp {__conb_} [[[$driver getInst] getMaster] getName]]} {
+            dict set reset_flops [$inst getName] 1
+        }
+    }
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -130,20 +144,60 @@ proc ordered {strip} {
     return $sections
 }
 
-# keeps a first stage off the end of a section by swapping it with the nearest flop before it
-proc settle_end {members} {
-    global first_stages
+# Swaps the nearest fitting flop to the end of a section. A section never ends on a first stage, and
+# the last section of a chain ends on a flop with a reset.
+proc settle_end {members ends_chain} {
+    global first_stages reset_flops
     set last [expr {[llength $members] - 1}]
     for {set at $last} {$at >= 0} {incr at -1} {
-        if {![dict exists $first_stages [[lindex $members $at] getName]]} break
+        set name [[lindex $members $at] getName]
+        if {[dict exists $first_stages $name]} continue
+        if {!$ends_chain || [dict exists $reset_flops $name]} break
     }
-    if {$at < 0} { error "scan stitch: a section holds only first stages of synchronizers" }
+    if {$at < 0} { error "scan stitch: no flop fits the end of a section of [llength $members]" }
     if {$at != $last} {
         set keep [lindex $members $at]
         set members [lreplace $members $at $at [lindex $members $last]]
         set members [lreplace $members $last $last $keep]
     }
     return $members
+}
+
+# end flops
+# A strip whose last section holds no flop with a reset trades its first flop there for the
+# nearest fitting one of the same domain and edge in the next strip, or else in the one before.
+proc fits_end {inst} {
+    global first_stages reset_flops
+    set name [$inst getName]
+    expr {[dict exists $reset_flops $name] && ![dict exists $first_stages $name]}
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [lindex [ordered [lindex $strips $chain]] end] domain falling members
+    if {[llength [lmap inst $members { if {![fits_end $inst]} continue; set inst }]]} continue
+    set middle [expr {[tcl::mathop::+ {*}[lmap inst $members { lindex [centre $inst] 0 }]] / [llength $members]}]
+    set traded 0
+    foreach other [list [expr {$chain + 1}] [expr {$chain - 1}]] {
+        if {$other < 0 || $other >= $scan_chains} continue
+        set best ""
+        foreach inst [lindex $strips $other] {
+            if {![fits_end $inst] || [is_falling $inst] != $falling || [dict get $flop_domain [$inst getName]] ne $domain} continue
+            set distance [expr {abs([lindex [centre $inst] 0] - $middle)}]
+            if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
+        }
+        if {$best eq ""} continue
+        set given [lindex $members 0]
+        set here [lindex $strips $chain]
+        set there [lindex $strips $other]
+        lset here [lsearch -exact $here $given] $best
+        lset there [lsearch -exact $there $best] $given
+        lset strips $chain $here
+        lset strips $other $there
+        set traded 1
+        break
+    }
+    if {!$traded} { error "scan stitch: no flop with a reset can end chain $chain" }
+    puts "scan stitch: chain $chain ends on [$best getName] from strip $other"
 }
 
 set chain_file [open $out/scan_chains.txt w]
@@ -163,7 +217,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set falling_domains {}
     foreach section $sections {
         lassign $section domain falling members
-        set members [settle_end $members]
+        set members [settle_end $members [expr {$section eq [lindex $sections end]}]]
         if {$falling} { dict set falling_domains $domain 1 }
         if {[dict size $falling_domains] > 1} {
             error "scan stitch: chain $chain would join falling-edge flops of two domains"

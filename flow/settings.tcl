@@ -3,6 +3,10 @@ set design unzha_rake
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_liberty [dict create \
+    ss $cell_liberty \
+    tt $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    ff $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set views $build/views
@@ -12,8 +16,9 @@ set modes {func constraints/func.sdc shift constraints/shift.sdc}
 set threads $::env(THREADS)
 
 # cells
-# The probe cells and the low-power cells with supply pins of their own serve no logic here.
-set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# The probe cells and the low-power cells with supply pins of their own serve no logic here. and2_0
+# abutting o21ai_1 breaks npc.2 in the kit's deck, so it is not used.
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # floorplan
 set site unithd
@@ -55,4 +60,40 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 set scan_domain_order {fab core mod}
 
 # placement
-set place_density 0.50
+set place_density 0.35
+
+# clock trees
+set clock_roots {core_clk u_core_clock_switch mod_clk u_mod_clock_switch fab_clk u_fab_clock_switch}
+set switch_inset 12.0
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
+set switch_cells {u_func_gate.u_cell sky130_fd_sc_hd__sdlclkp_4 u_scan_gate.u_cell sky130_fd_sc_hd__sdlclkp_4
+                  u_clock_or sky130_fd_sc_hd__or2_4}
+set clock_trunk_layers met3-met4
+# insertion delay and skew at ss over every sink, registers and SRAM clock pins alike
+set clock_limits {core_clk {4.0 0.6} mod_clk {3.0 0.5} fab_clk {3.5 0.6}}
+set scan_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set scan_clock_spacing 350.0
+set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
+set shift_balance_tolerance 0.1
+
+# repair after the tree
+set hold_margin 0.12
+# Routing moves the scan_clk branches and the tree roots apart, which took up to 0.14 ns of shift
+# hold at tt and ff, so shift keeps a wider margin.
+set shift_hold_margin 0.25
+# Sign-off extracts the routed nets with the kit's maximum RC, which the estimates fall short of, so
+# repairs keep a share of the slew and load limits in hand.
+set slew_margin 30
+set cap_margin 20
+
+# global route
+# Less capacity on the lower layers leaves room for the pin access of the dense cell rows.
+set layer_adjustments {met1 0.40 met2 0.35 met3 0.10 met4 0.10}
+set congestion_iterations 100
+set port_buffer sky130_fd_sc_hd__buf_2
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# detailed route
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

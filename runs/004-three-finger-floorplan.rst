@@ -10,7 +10,7 @@ directions. Its vertical gaps are now derived from the core height in the
 floorplan check, in place of the fixed 220 um of the four-finger floorplan.
 
 The three-finger sizes below come from ``make ci-flow`` on 20 December 2026,
-whose synthesis record has the digest 9d29ee560bfd (37,800 cells, 8 threads),
+whose synthesis record has the digest db3d4fc1d14e (37,800 cells, 8 threads),
 and the four-finger ones from the run before this change.
 
 .. table:: Floorplan, four fingers and three

@@ -7,7 +7,7 @@ target density of 0.5 and with capacity adjustments of 0.45, 0.35, 0.10 and
 gcell edges, most of them on met1. The congestion report put them under the
 delay RAM of finger 1, where the finger's code accumulators and weighting
 buffer lie (near x = 1,260 um, y = 1,060 to 1,210 um), and at the east edge
-near the stream pins. Every edge still had free tracks (note GRT-9010), and
+near the stream pins. Every edge still had free tracks, and
 0.0% of the die was above 100% of what detailed routing can fill.
 
 Each placement was taken through detailed placement, the clock tree and the
@@ -30,7 +30,7 @@ The flow now places at 0.35, routability-driven, with adjustments of 0.40,
 database of the 0.35 placement the first global route then left 2 tracks. The
 repairs of the later flow (slew and load with margins, port buffers, 4,730
 hold buffers) raise this, and in the final run (synthesis digest
-9d29ee560bfd) the last route of the stage leaves 24 tracks on 24 edges, all
+db3d4fc1d14e) the last route of the stage leaves 24 tracks on 24 edges, all
 with free tracks. Lower adjustments on met1 and met2 (0.35 and
 0.30) left 15 tracks at the 0.5 placement, which only moves the count, not
 the routes. Detailed routing of the 0.35 placement ended with no markers.

@@ -15,12 +15,12 @@ get no tree and the builder copies no gate. That took the core_clk switch to
 0.33 and 0.50 ns.
 
 The rest of the insertion delay is the depth of the tree itself. The builder
-made 12 to 15 levels for the 9,018 sinks of core_clk in every trial, with
+made 12 to 15 levels for the 9,000 or so sinks of core_clk in every trial, with
 0.25 to 0.48 ns a level. The deepest sinks lie behind the RTL clock gates,
 each of which gets a buffer and a leaf buffer of its own, and the branches
 without a gate are padded to match them.
 
-.. table:: Trials on one placement, core_clk and mod_clk right after the tree (ss, late, derated)
+.. table:: Trials, core_clk and mod_clk right after the tree (ss, late, derated)
 
    =========================================================  ==============  ==============
    Tree                                                       core_clk (ns)   mod_clk (ns)
@@ -45,7 +45,7 @@ clkbuf_16 alone.
 Shift balance
 -------------
 
-In the final run (synthesis digest 9d29ee560bfd) scan_clk reaches the three
+In the final run (synthesis digest db3d4fc1d14e) scan_clk reaches the three
 switches over 4, 7 and 4 buffers of its own (clkbuf_8 every 350 um). The
 balance loop then measures the mean shift insertion delay of each tree and
 adds delay cells on the scan branches of the shallower trees until each is

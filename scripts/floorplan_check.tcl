@@ -12,8 +12,7 @@ set target_aspect 1.6
 set aspect_tolerance 0.01
 set target_start_x 300.0
 set target_gap 60.0
-set target_fifo_gap 220.0
-set fifo_gap_tolerance 25.0
+set read_register_reach 100.0
 set target_chains 8
 set core_clk_corner_reach 100.0
 set mod_clk_middle_reach 10.0
@@ -78,10 +77,10 @@ verdict utilization [expr {abs($floorplan_utilization - $target_utilization) <= 
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set placed_area [expr {$placed_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
 }
-puts [format "note utilization after placement %.2f %% with taps, scan and repair" \
+puts [format "note utilization after placement %.2f %% with taps, scan and repair, without fill" \
     [expr {100.0 * ($placed_area + $macro_area) / $core_area}]]
 
 # macros
@@ -139,15 +138,23 @@ if {[llength $fifo_ram] != 1 || [llength $even_ram] != 1 || [llength $odd_ram] !
     set upper_gap [microns [expr {[$above yMin] - [$fifo yMax]}]]
     set lower_gap [microns [expr {[$fifo yMin] - [$below yMax]}]]
     if {[[lindex $fifo_ram 0] getOrient] ne "R0"} { lappend faults "output fifo RAM is not R0" }
-    if {[$fifo xMin] != [$above xMin]} { lappend faults "output fifo RAM is not below the even RAM" }
+
+    # The gaps follow from the core height: the band between the rows less the RAM, halved. Putting
+    # the top on the grid moves the RAM by up to half a grid step.
+    set target_gap_y [expr {([microns [$above yMin]] - [microns [$below yMax]] - [microns [$fifo getDY]]) / 2.0}]
     foreach gap [list $upper_gap $lower_gap] {
-        if {abs($gap - $target_fifo_gap) > $fifo_gap_tolerance} { lappend faults [format "gap %.1f um" $gap] }
+        if {abs($gap - $target_gap_y) > $macro_grid / 2.0 + 0.01} {
+            lappend faults [format "gap %.1f um, not %.1f" $gap $target_gap_y]
+        }
     }
+    set centre [expr {([$above xMin] + [$above xMax] + [$below xMin] + [$below xMax]) / 4.0}]
+    set offset_x [microns [expr {([$fifo xMin] + [$fifo xMax]) / 2.0 - $centre}]]
+    if {abs($offset_x) > 0.5} { lappend faults [format "output fifo RAM %.2f um off the centre between the partial-sum RAMs" $offset_x] }
     set offset [expr {fmod([microns [$fifo yMax]], $macro_grid)}]
     if {abs($offset - $macro_top_offset) > $macro_top_tolerance} { lappend faults [format "top %.2f um above the grid" $offset] }
 }
 verdict fifo_ram [expr {![llength $faults]}] \
-    [expr {[llength $faults] ? [join $faults "; "] : [format "R0, %.1f um below the even RAM and %.1f um above the odd one" $upper_gap $lower_gap]}]
+    [expr {[llength $faults] ? [join $faults "; "] : [format "R0, centred, %.1f um below the even RAM and %.1f um above the odd one (derived %.1f)" $upper_gap $lower_gap $target_gap_y]}]
 
 # overlaps, grid and core
 set faults {}
@@ -234,6 +241,34 @@ if {$legal} {
     puts "note halo_cells not judged, since the placement is not legal yet: $intruders cell centres lie in a macro halo"
 }
 
+# read registers
+# Read data is captured with no logic between the macro pin and the register, so the register
+# on each dout pin must stand near that pin: port 1 for the output fifo RAM, port 0 elsewhere.
+set faults {}
+set captured 0
+set farthest 0.0
+foreach macro $macros {
+    set port [expr {[lsearch -exact $fifo_ram $macro] >= 0 ? 1 : 0}]
+    foreach iterm [$macro getITerms] {
+        if {![string match "dout$port*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] eq $macro || ![regexp {__s?e?df} [[[$load getInst] getMaster] getName]]} continue
+            set box [[$load getInst] getBBox]
+            set distance [microns [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2)
+                                          + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]]
+            incr captured
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $read_register_reach} {
+                lappend faults [format "%s %.0f um from %s/%s" [[$load getInst] getName] $distance [$macro getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+if {$captured == 0} { lappend faults "no register reads a dout pin" }
+verdict read_registers [expr {![llength $faults]}] \
+    [expr {[llength $faults] ? "[llength $faults] of $captured: [join [lrange $faults 0 4] {; }]" : [format "%d registers on dout pins, the farthest %.0f um away" $captured $farthest]}]
+
 # pins by edge
 proc edge_of {term} {
     global die
@@ -296,19 +331,32 @@ if {$unconnected} { lappend faults "$unconnected supply pins of cells or macros 
 verdict supply [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lsort -unique $faults] "; "] : "pins on $top_layer_supply at the west and east edges, every supply pin connected"}]
 
 # routing layers
+# The DEF is read as text here: every layer named in a routed signal net must lie at or below the
+# top signal layer. Special nets (the supply grid) are left out.
 set faults {}
+set routed 0
 set top_signal [[[ord::get_db_tech] findLayer $top_layer_signal] getRoutingLevel]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} { lappend faults "[$net getName] above $top_layer_signal" }
+set channel [open $placed r]
+set in_nets 0
+set net ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[string match "END NETS*" $line]} break
+    if {!$in_nets} continue
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net $name }
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line] {
+        incr routed
+        set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+        if {$level > $top_signal} { lappend faults "$net on $layer" }
     }
 }
-verdict routing_layers [expr {![llength $faults] && [$block getMaxRoutingLayer] <= $top_signal}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "signals on met1 to $top_layer_signal"}]
+close $channel
+if {$routed} {
+    verdict routing_layers [expr {![llength $faults] && [$block getMaxRoutingLayer] <= $top_signal}] \
+        [expr {[llength $faults] ? [join [lrange [lsort -unique $faults] 0 4] "; "] : "signals on met1 to $top_layer_signal, $routed routed segments read"}]
+} else {
+    puts "note routing_layers not judged, since the DEF holds no routed signal wire"
+}
 
 # scan chains
 # The chain file gives the order; the wiring of the DEF must follow it, and the clock domains are
@@ -401,6 +449,14 @@ dict for {chain members} $chains {
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     if {[through_buffers $out_net] ne $link} { lappend faults "chain $chain: scan_out\[$chain\] is not driven by $last" }
     if {[string match {*stage1*} $last]} { lappend faults "chain $chain ends on $last, a synchronizer's first stage" }
+    set reset_pins [lmap pin {RESET_B SET_B} {
+        set iterm [[$block findInst $last] findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "" || [regexp {__conb_} [[[$driver getInst] getMaster] getName]]} continue
+        set pin
+    }]
+    if {![llength $reset_pins]} { lappend faults "chain $chain ends on $last, which has no asynchronous reset" }
     lappend lengths $flops
 }
 set unchained [llength [lmap {name count} $scan_flops { if {$count == 1} continue; set name }]]

@@ -31,6 +31,12 @@ foreach source $sources {
         # router can protect.
         set count [regsub -all -line {^(\s*)DIRECTION INPUT ;$} $text "&\n\\1ANTENNAGATEAREA $gate_area ;" text]
         if {$count == 0} { error "$source: no input pins, not the LEF expected" }
+        # The copy names the macro's GDS cell as FOREIGN, so that a GDS merge takes the layout from
+        # the GDS and the size and origin from here.
+        if {![regexp -line {^\s*FOREIGN } $text]} {
+            set count [regsub -line {^MACRO (\S+)\s*$} $text "&\n   FOREIGN \\1 0 0 ;" text]
+            if {$count != 1} { error "$source: no MACRO line, not the LEF expected" }
+        }
     } else {
         error "$source: neither Liberty nor LEF"
     }
