@@ -7,13 +7,17 @@ EQCHECK ?= eqcheck
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
 LAYPNR_RUN := $(LAYPNR) -exit -no_splash -threads $(THREADS)
+# options and commands of laypnr's own, which the stage scripts take through FLOW_HOOK
+export FLOW_HOOK := tools/laypnr_hook.tcl
+FLOW_SETTINGS += $(FLOW_HOOK)
 KIT_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # A laypnr run fails on its own errors and also on any warning of the timer (STA-), which is how a
-# constraint that matches nothing shows.
+# constraint that matches nothing shows. The SRAM views are read once for each corner from the
+# clock tree on, which warns STA-1140 every time and is left out.
 define laypnr_run
 	$(LAYPNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed: $(1), see $(2)"; exit 1; }
-	! grep -n '^\[WARNING STA-' $(2) || { echo "failed: timer warnings in $(2)"; exit 1; }
+	! grep -n '^\[WARNING STA-' $(2) | grep -v 'STA-1140' || { echo "failed: timer warnings in $(2)"; exit 1; }
 endef
 
 # stage records: a stage reruns when the content of what it reads changes
@@ -36,6 +40,18 @@ $(PLACE_GLOBAL_DIR)/inputs.sha256: $(SCAN_DIR)/$(DESIGN).odb FORCE
 $(PLACE_DETAIL_DIR)/inputs.sha256: $(PLACE_GLOBAL_DIR)/$(DESIGN).odb FORCE
 	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
 		$(FLOW_SETTINGS) flow/place_detail.tcl
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DETAIL_DIR)/$(DESIGN).odb FORCE
+	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
+		$(FLOW_SETTINGS) flow/clock_tree.tcl flow/clock_shift.tcl flow/clock_nets.tcl
+
+$(ROUTE_GLOBAL_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb FORCE
+	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
+		$(FLOW_SETTINGS) flow/route_global.tcl
+
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_GLOBAL_DIR)/$(DESIGN).odb FORCE
+	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
+		$(FLOW_SETTINGS) flow/route.tcl
 
 # synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -73,6 +89,30 @@ $(PLACE_DETAIL_DIR)/$(DESIGN).odb: $(PLACE_DETAIL_DIR)/inputs.sha256
 	rm -f $@
 	$(call laypnr_run,flow/place_detail.tcl,$(PLACE_DETAIL_DIR)/place_detail.log)
 
+cts: $(CTS_DIR)/$(DESIGN).odb
+
+# the tree is built and repaired in the functional mode, then balanced and repaired in shift
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256
+	rm -f $@
+	$(call laypnr_run,flow/clock_tree.tcl,$(CTS_DIR)/clock_tree.log)
+	$(call laypnr_run,flow/clock_shift.tcl,$(CTS_DIR)/clock_shift.log)
+
+route-global: $(ROUTE_GLOBAL_DIR)/$(DESIGN).odb
+
+$(ROUTE_GLOBAL_DIR)/$(DESIGN).odb: $(ROUTE_GLOBAL_DIR)/inputs.sha256
+	rm -f $@
+	$(call laypnr_run,flow/route_global.tcl,$(ROUTE_GLOBAL_DIR)/route_global.log)
+
+route: $(ROUTE_DIR)/$(DESIGN).odb
+
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
+	rm -f $@
+	$(call laypnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+$(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/$(DESIGN).odb
+$(ROUTE_GLOBAL_DIR)/$(DESIGN).def: $(ROUTE_GLOBAL_DIR)/$(DESIGN).odb
+$(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).v: $(ROUTE_DIR)/$(DESIGN).odb
+
 $(FLOORPLAN_DIR)/$(DESIGN).def: $(FLOORPLAN_DIR)/$(DESIGN).odb
 $(PLACE_GLOBAL_DIR)/$(DESIGN).def $(PLACE_GLOBAL_DIR)/$(DESIGN).v: $(PLACE_GLOBAL_DIR)/$(DESIGN).odb
 
@@ -82,11 +122,27 @@ $(FLOW_BUILD)/$(1)/timing_$(2).txt: $(FLOW_BUILD)/$(1)/$(DESIGN).odb flow/check_
 	rm -f $$@
 	$$(call laypnr_run,flow/check_timing.tcl,$(FLOW_BUILD)/$(1)/check_timing_$(2).log)
 endef
-$(foreach stage,4_place_global 5_place_detail,$(foreach mode,func shift,$(eval $(call timing_rule,$(stage),$(mode)))))
-$(FLOW_BUILD)/%/timing_func.txt: export MODE = func
-$(FLOW_BUILD)/%/timing_shift.txt: export MODE = shift
-$(PLACE_GLOBAL_DIR)/timing_%.txt: export STAGE = 4_place_global
-$(PLACE_DETAIL_DIR)/timing_%.txt: export STAGE = 5_place_detail
+$(foreach stage,$(TIMED_STAGES),$(foreach mode,func shift,$(eval $(call timing_rule,$(stage),$(mode)))))
+$(FLOW_BUILD)/%/timing_func.txt $(FLOW_BUILD)/%/clocks_func.txt: export MODE = func
+$(FLOW_BUILD)/%/timing_shift.txt $(FLOW_BUILD)/%/clocks_shift.txt: export MODE = shift
+$(foreach stage,$(TIMED_STAGES),$(eval $(FLOW_BUILD)/$(stage)/timing_%.txt $(FLOW_BUILD)/$(stage)/clocks_%.txt: export STAGE = $(stage)))
+
+# cells, hold buffers and utilization
+define summary_rule
+$(FLOW_BUILD)/$(1)/summary.txt: $(FLOW_BUILD)/$(1)/$(DESIGN).odb flow/stage_summary.tcl $(FLOW_SETTINGS)
+	rm -f $$@
+	$$(call laypnr_run,flow/stage_summary.tcl,$(FLOW_BUILD)/$(1)/summary.log)
+$(FLOW_BUILD)/$(1)/summary.txt: export STAGE = $(1)
+endef
+$(foreach stage,$(TIMED_STAGES),$(eval $(call summary_rule,$(stage))))
+
+# clock insertion delay and skew by tree
+define clock_rule
+$(FLOW_BUILD)/$(1)/clocks_$(2).txt: $(FLOW_BUILD)/$(1)/$(DESIGN).odb flow/clock_report.tcl flow/clock_nets.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
+	rm -f $$@
+	$$(call laypnr_run,flow/clock_report.tcl,$(FLOW_BUILD)/$(1)/clock_report_$(2).log)
+endef
+$(foreach stage,$(CLOCKED_STAGES),$(foreach mode,func shift,$(eval $(call clock_rule,$(stage),$(mode)))))
 
 timing: $(foreach mode,func shift,$(PLACE_DETAIL_DIR)/timing_$(mode).txt)
 
