@@ -23,11 +23,11 @@ otherwise.
          a symbol word as the next header. A reset cut into a                  only the packet being written, and the input drops the
          configuration packet makes its next word a header.                    rest of a cut packet up to its tlast.
    R3    A plain clock mux changes select with core_clk high and     serious   Each root has two clock gates, each latching its enable     shift timing; the clock switch
-         gives an early edge and a runt on the core tree.                      while its own clock is low, ORed (see S4 for the            simulation (not built yet)
+         gives an early edge and a runt on the core tree.                      while its own clock is low, ORed (see S4 for the            simulation (check-clock-switch)
                                                                                enable).
    R4    After a core reset the partial sums of open periods and     serious   Both partial-sum RAMs are cleared after a core reset, and   resets, checked against the model after
          the delay buffer's old chips are used again.                          a finger sends nothing until 512 chips have been written    the reset; four-state reset simulation
-                                                                               since it started.                                           (not built yet)
+                                                                               since it started.                                           (check-reset-x)
    R5    Fingers at 0, 32, 64 and 96 chips deliver 60 results in     serious   A 15-entry result buffer per finger, drained during the     aligned_fingers
          one chip to one RAM, which takes at most 11                           next symbol period. The worst period needs 150 of 348
          read-modify-writes in 22 cycles.                                      port cycles.
@@ -35,7 +35,7 @@ otherwise.
          reach the grid. In R0 at the east edge, dout1 is 150 to               partial-sum RAMs, read registers within about 100 um of     sign-off electrical on the dout nets
          540 um from its registers against 27.6 fF.                            the pins.
    R7    An east-west core_clk trunk on met4 crosses every supply    serious   The trunk runs east-west on met3 and north-south on met4,   insertion and skew report at every
-         strap, and six buffer levels plus the gate exceed 4.0 ns              branching from the pin, with the clock gates at the         corner (not built yet)
+         strap, and six buffer levels plus the gate exceed 4.0 ns              branching from the pin, with the clock gates at the         corner (report-clocks: over at ss)
          at ss.                                                                leaves, about five levels.
    R8    With m_axis_tready low the FIFO fills and a status reply    moderate  Space for one reply is kept, symbol and sample packets are  backpressure
          is dropped.                                                           dropped first, s_axis_tready is low while a reply waits.
@@ -49,7 +49,7 @@ otherwise.
    R12   A filter strip of 900 um pushes the macro rows east until   moderate  The west strip is sized from the filter's area (about       floorplan picture and utilization report
          144 um remain for the output RAM and the east logic.                  300 um), the rows start near x = 300 um.                    at placement
    R13   A short mod_clk branch for the input registers gains at     moderate  The capture registers are clocked at the mean arrival and   sign-off clocks and hold on mod_data at
-         most 0.5 ns under the port register rule.                             hold is closed with delay cells.                            every corner (not run yet)
+         most 0.5 ns under the port register rule.                             hold is closed with delay cells.                            every corner (whole run full4)
    S1    A finger enabled during traffic either adds wrongly         serious   A finger starts at its next frame start and is counted by   finger_start
          descrambled results until its frame start, or blocks                  the combiner only from the first period of that frame,
          every period's completion so that period j+64 lands on                so earlier periods complete without it.
@@ -62,10 +62,10 @@ otherwise.
          I+Q, which overflows 8 bits at I = Q = 100.                           chip is x, jx, -x or -jx, and the gain cut clips chips to
                                                                                +/-127.
    S4    With the functional enable retimed by two cycles, one       serious   scan_en drives the gate enables without retiming, and the   capture simulation of each domain (not
-         capture pulse captures nothing, or a gate stays open                  tester holds every clock low while scan_en changes.         built yet)
+         capture pulse captures nothing, or a gate stays open                  tester holds every clock low while scan_en changes.         built yet; the switch alone: check-clock-switch)
          and later shift pulses capture.
    S5    An asynchronous core reset near a clock edge clears the     serious   The output FIFO's write side is reset synchronously, its    static check that no asynchronous reset
-         output RAM's write address bits at different times and                controls come from registers, and the committed pointer     reaches the RAM's pins (not built yet)
+         output RAM's write address bits at different times and                controls come from registers, and the committed pointer     reaches the RAM's pins (check-reset-paths)
          overwrites a committed word.                                          survives a core reset and reloads the write address.
    S6    The committed pointer jumps by a packet, so a Gray code     serious   The pointer is published through a request and              sign-off crossings (qualified scheme);
          changes several bits at once and a fab_clk edge can                   acknowledge handshake that holds it stable until fab_clk    resets

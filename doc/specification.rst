@@ -17,6 +17,10 @@ WLAN mode is not built. Everything seen at the ports is specified in the
 interface specification (interface.rst), and the design review in
 design_review.rst.
 
+The RTL is frozen from commit 5c40f37, the last change that a sign-off report
+called for (the clock switch enables). A later RTL change needs a reason from
+a report, a review or a failing test.
+
 Rates and clocks
 ----------------
 
