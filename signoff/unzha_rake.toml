@@ -95,10 +95,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each join between clock domains in a scan chain passes a lockup latch that holds the data for half a shift cycle"
 
-# chains that end in the mod_clk domain
+# chains that end in the mod_clk domain, whichever flops the stitch puts last
 [[crossing]]
 scheme = "other"
-from = ["u_front_decimator.u_halfband_filter.g_rail[1].inner_term[6]", "u_front_decimator.u_halfband_filter.g_rail[1].odd_1[0]", "u_sample_fifo.u_async_fifo.entry[3][17]"]
+from = ["u_front_decimator.*", "u_sample_fifo.u_async_fifo.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries the last flop of its chain, which the tester reads only in shift; in the functional mode the output is unused"
