@@ -89,7 +89,12 @@ $(FLOW_BUILD)/layout.png: $(ROUTE_DIR)/$(DESIGN).odb flow/picture.tcl
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
 
 # the whole CI: sign-off's bench checks, the testbench, the project's checks and the flow
-ci: ci-flow signoff-bench sim-all checks
+# each part in a make of its own, so that the later ones see what the flow has built
+ci:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory signoff-bench
+	$(MAKE) --no-print-directory sim-all
+	$(MAKE) --no-print-directory checks
 
 # the flow through global placement, then the checks on what it placed
 ci-flow: place-global constraints-check equivalence early-signoff floorplan-check pictures
@@ -135,6 +140,12 @@ handoff: gds report-hold
 			openroad -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 			|| { tail -n 20 $(HANDOFF_DIR)/$$corner.log; echo "failed: hand-off views at $$corner"; exit 1; }; \
 	done
+
+# the README's picture of the routed layout
+doc/images/layout.png: $(ROUTE_DIR)/$(DESIGN).def flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/readme_picture.log 2>&1
 
 # the whole sign-off on the routed layout, then the project's own checks on it
 signoff: layout

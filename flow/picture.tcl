@@ -5,7 +5,9 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # the supply grid would hide the cells
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
