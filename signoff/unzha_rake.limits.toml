@@ -66,3 +66,8 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_core_cycles_per_chip"
 max = 22.0
+
+# outline fixed at RTL freeze: 1.6:1, 45% starting utilization of the frozen netlist and its macros
+[[goal]]
+figure = "die_area_um2"
+max = 4310000
