@@ -11,6 +11,9 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 
 set parameters [expr {$env(NUM_FINGERS) eq "" ? {} : [list -parameter NUM_FINGERS=$env(NUM_FINGERS)]}]
+# Modules are kept only to name the cells, with logic optimised across their borders, so that
+# every cell in the flat netlist carries its unit's instance path for the floorplan's regions.
+set_keep_hierarchy -all -across
 read_rtl -top $design {*}$parameters {*}$env(RTL_FILES)
 
 # registers as written
@@ -29,4 +32,4 @@ synthesize -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cell_usage.txt
 report_estimate > $out/estimate.txt
-write_netlist $out/$design.v
+write_netlist -flat -paths $out/$design.v
