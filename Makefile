@@ -43,6 +43,10 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/checks2.mk
+-include tools/handover.mk
+-include tools/scan_capture.mk
+-include tools/crossing.mk
+-include flow/pictures.mk
 
 flow: place-detail timing pictures
 
