@@ -182,7 +182,14 @@ module output_fifo (
                 fab_ready <= 1'b1;
         end
 
-        if (fab_ready & ~core_hold)
+    end
+
+    // The free count drops at once when a core reset starts, so that no word is offered room
+    // while the clear behind it has not yet begun.
+    always @(posedge core_clk or negedge core_reset_n_sync) begin
+        if (!core_reset_n_sync)
+            free_words <= 10'd0;
+        else if (fab_ready & ~core_hold)
             free_words <= 10'd512 - used_words;
         else
             free_words <= 10'd0;
