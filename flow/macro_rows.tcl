@@ -81,16 +81,16 @@ proc place_macro_rows {core_bottom core_top} {
         set x [snap [expr {$x + $width + $macro_gap}] $site_width]
     }
 
-    # output fifo RAM, centred between the partial-sum RAMs
-    # The two rows differ in length, so the even and odd RAMs do not stand one above the other.
+    # output fifo RAM, below the even RAM and midway between the rows
+    # Its west edge lines up with the even RAM's, so that the finger logic below the north delay
+    # RAMs keeps the band to itself.
     set above [[$block findInst [lindex $even_ram 0]] getBBox]
     set below [[$block findInst [lindex $odd_ram 0]] getBBox]
     lassign [macro_size [lindex $fifo_ram 0]] width height
     set middle [expr {([$above yMin] + [$below yMax]) / 2.0 / $dbu}]
     set top [expr {$middle + $height / 2.0}]
     set top [expr {$macro_grid * round(($top - $macro_top_offset) / $macro_grid) + $macro_top_offset}]
-    set centre [expr {([$above xMin] + [$above xMax] + [$below xMin] + [$below xMax]) / 4.0 / $dbu}]
-    set x [snap [expr {$centre - $width / 2.0}] $site_width]
+    set x [snap [expr {[$above xMin] / double($dbu)}] $site_width]
     place_macro -macro_name [lindex $fifo_ram 0] -location [list $x [expr {$top - $height}]] -orientation R0 -exact
 
     foreach name [concat $north_row $south_row $fifo_ram] {

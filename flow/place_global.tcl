@@ -6,6 +6,8 @@ read_db $build/3_scan/$design.odb
 read_sdc [dict get $modes func]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/regions.tcl
 
 # first placement, for the chain order
 global_placement -density $place_density
@@ -19,7 +21,6 @@ global_placement -density $place_density -timing_driven -routability_driven -ski
 # read registers
 # At this density the registers that take a macro's read data drift up to 140 um from their pins.
 # Each is put just outside the halo, opposite its pin, and legalized with the rest.
-set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(($macro_halo + 4.0) * $dbu)}]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -41,6 +42,11 @@ foreach macro [$block getInsts] {
         }
     }
 }
+
+# The regions have placed the units. Legalization and the repairs that follow would push the clock
+# and repair buffers that they add out of any region, so the regions end here.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 write_db $out/$design.odb
 write_def $out/$design.def

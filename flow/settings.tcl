@@ -31,7 +31,8 @@ set tap_distance 14
 set signal_layers met1-met4
 
 # macro rows
-set macro_start_x 300.0
+# The west end is left to the modulator domain and the channel filter.
+set macro_start_x 700.0
 set macro_gap 60.0
 set macro_halo 10.0
 set macro_grid 6.9
@@ -61,6 +62,10 @@ set scan_domain_order {fab core mod}
 
 # placement
 set place_density 0.35
+# regions, sized for each unit's cells after scan, repair and hold buffers at about half density
+set modulator_region_width 200.0
+set modulator_region_height 700.0
+set finger_region_depth 260.0
 
 # clock trees
 set clock_roots {core_clk u_core_clock_switch mod_clk u_mod_clock_switch fab_clk u_fab_clock_switch}
@@ -70,6 +75,21 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
 set switch_cells {u_func_gate.u_cell sky130_fd_sc_hd__sdlclkp_4 u_scan_gate.u_cell sky130_fd_sc_hd__sdlclkp_4
                   u_clock_or sky130_fd_sc_hd__or2_4}
 set clock_trunk_layers met3-met4
+# A leaf buffer drives up to 36 sinks, so core_clk's 9,000 sinks take four levels of quarters.
+set leaf_sinks 36
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set trunk_reach 1200.0
+set halves_above_sinks 100000
+set leaf_span 100000.0
+# a node drives at most about 0.3 pF of wire before its long branches get repeaters, at the
+# estimate's clock wire capacitance (met3, pF/um)
+set node_load_limit 0.3
+set wire_capacitance 2.15e-4
+set branch_reach 900.0
+# Leaf nets more than the skew aim ahead of the latest sink are padded, the longer delay cell first.
+set skew_aim 0.4
+set pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
 # insertion delay and skew at ss over every sink, registers and SRAM clock pins alike
 set clock_limits {core_clk {4.0 0.6} mod_clk {3.0 0.5} fab_clk {3.5 0.6}}
 set scan_clock_buffer sky130_fd_sc_hd__clkbuf_8
@@ -94,6 +114,10 @@ set congestion_iterations 100
 set port_buffer sky130_fd_sc_hd__buf_2
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+
+# eco on the routed layout
+# Hold on extracted wires keeps a small margin for the difference from the sign-off extraction.
+set eco_hold_margin 0.05
 
 # detailed route
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

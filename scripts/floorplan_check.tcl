@@ -10,7 +10,7 @@ set target_utilization 45.0
 set utilization_tolerance 1.0
 set target_aspect 1.6
 set aspect_tolerance 0.01
-set target_start_x 300.0
+set target_start_x 700.0
 set target_gap 60.0
 set read_register_reach 100.0
 set target_chains 8
@@ -147,14 +147,13 @@ if {[llength $fifo_ram] != 1 || [llength $even_ram] != 1 || [llength $odd_ram] !
             lappend faults [format "gap %.1f um, not %.1f" $gap $target_gap_y]
         }
     }
-    set centre [expr {([$above xMin] + [$above xMax] + [$below xMin] + [$below xMax]) / 4.0}]
-    set offset_x [microns [expr {([$fifo xMin] + [$fifo xMax]) / 2.0 - $centre}]]
-    if {abs($offset_x) > 0.5} { lappend faults [format "output fifo RAM %.2f um off the centre between the partial-sum RAMs" $offset_x] }
+    set offset_x [microns [expr {[$fifo xMin] - [$above xMin]}]]
+    if {abs($offset_x) > 0.5} { lappend faults [format "output fifo RAM %.2f um off the even RAM's west edge" $offset_x] }
     set offset [expr {fmod([microns [$fifo yMax]], $macro_grid)}]
     if {abs($offset - $macro_top_offset) > $macro_top_tolerance} { lappend faults [format "top %.2f um above the grid" $offset] }
 }
 verdict fifo_ram [expr {![llength $faults]}] \
-    [expr {[llength $faults] ? [join $faults "; "] : [format "R0, centred, %.1f um below the even RAM and %.1f um above the odd one (derived %.1f)" $upper_gap $lower_gap $target_gap_y]}]
+    [expr {[llength $faults] ? [join $faults "; "] : [format "R0, below the even RAM, %.1f um below the even RAM and %.1f um above the odd one (derived %.1f)" $upper_gap $lower_gap $target_gap_y]}]
 
 # overlaps, grid and core
 set faults {}
