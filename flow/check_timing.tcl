@@ -11,7 +11,7 @@ read_sdc [dict get $modes $mode]
 source $platform/setRC.tcl
 switch $stage {
     7_route_global { estimate_parasitics -global_routing; set parasitics "estimated from the global route" }
-    8_route {
+    8_route - 9_eco {
         extract_for_timing $platform/rcx_patterns.rules $out/timing_$mode.spef
         set parasitics "extracted"
     }

@@ -36,3 +36,18 @@ proc root_net {switch} {
     global block
     [[$block findInst $switch.u_clock_or] findITerm X] getNet
 }
+
+# mean arrival of scan_clk at the sinks of one tree
+proc shift_insertion {switch} {
+    lassign [clock_network [root_net $switch]] nets sinks
+    set total 0.0
+    set count 0
+    foreach {iterm level} $sinks {
+        set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {!$count} { error "shift balance: no timed sink under $switch" }
+    expr {$total / $count}
+}

@@ -10,7 +10,7 @@ read_sdc [dict get $modes $mode]
 source $platform/setRC.tcl
 switch $stage {
     7_route_global { estimate_parasitics -global_routing }
-    8_route { extract_for_timing $platform/rcx_patterns.rules $out/clocks_$mode.spef }
+    8_route - 9_eco { extract_for_timing $platform/rcx_patterns.rules $out/clocks_$mode.spef }
     default { estimate_parasitics -placement }
 }
 set block [ord::get_db_block]

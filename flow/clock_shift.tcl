@@ -32,21 +32,6 @@ proc buffer_branch {load from spacing cell} {
     return $count
 }
 
-# mean arrival of scan_clk at the sinks of one tree
-proc shift_insertion {switch} {
-    lassign [clock_network [root_net $switch]] nets sinks
-    set total 0.0
-    set count 0
-    foreach {iterm level} $sinks {
-        set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} continue
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    if {!$count} { error "shift balance: no timed sink under $switch" }
-    expr {$total / $count}
-}
-
 # scan clock branches
 # scan_clk enters at the south edge and reaches the switches at the southwest corner and at the
 # middle of the west and east edges, so each branch is buffered like a trunk.

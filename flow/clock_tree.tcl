@@ -41,11 +41,24 @@ foreach {clock switch} $clock_roots {
 estimate_parasitics -placement
 
 # trees
-# With each switch at its pin, the nets from the clock ports to the switches need no tree.
+# The trees come from the project's own script, which places every buffer, and are then held
+# against the repairs.
+source flow/clock_distribution.tcl
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
-set_cts_config -skip_nets [dict keys $clock_roots]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none {*}$tree_options
+set built_buffers {}
+set gate_count 0
+foreach {clock switch} $clock_roots { build_clock $clock $switch }
+set_propagated_clock [all_clocks]
+detailed_placement
+set pad_delays {}
+foreach {clock switch} $clock_roots { balance_clock $clock $switch }
+foreach inst $built_buffers { set_dont_touch [get_cells [$inst getName]] }
+foreach {clock switch} $clock_roots {
+    lassign [clock_network [root_net $switch]] nets sinks
+    foreach net [dict keys $nets] { set_dont_touch [get_nets [$net getName]] }
+}
+puts "clock tree: [llength $built_buffers] buffers"
 
 # trunks
 # Nets of a tree that reach no sink are its trunk. They take double width and spacing, and the
