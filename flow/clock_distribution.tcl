@@ -57,18 +57,7 @@ proc split_halves {items} {
     list [lrange $sorted 0 [expr {$count - 1}]] [lrange $sorted $count end]
 }
 
-# width and height of the box around the items
-proc extent {items} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-
-# Parts of many sinks span long ways, so they split in two only, and no buffer drives four long
-# branches.
 proc quarters {items} {
-    global halves_above_sinks
-    if {[items_weight $items] > $halves_above_sinks} { return [split_halves $items] }
     set parts {}
     foreach half [split_halves $items] {
         foreach part [split_halves $half] {
@@ -131,29 +120,31 @@ proc drive_items {items name} {
 }
 
 # The inputs that a net's driver takes for these items, each a buffer or one item. A gate that
-# holds at least a sixth of the sinks is driven from here, beside the quarters of the rest.
+# holds at least a sixteenth of the sinks is driven from here, beside the quarters of the rest:
+# with the buffer behind it, it then reaches its sinks over as many levels as the quarters do.
 proc build_level {items name} {
-    global leaf_sinks leaf_span
+    global leaf_sinks gate_pull_ratio
     set weight [items_weight $items]
-    if {$weight <= $leaf_sinks && [extent $items] <= $leaf_span} { return $items }
+    if {$weight <= $leaf_sinks} { return $items }
     set inputs {}
     set rest {}
     foreach item $items {
-        if {[is_clock_gate [lindex $item 0]] && [lindex $item 3] * 6 >= $weight} {
+        if {[is_clock_gate [lindex $item 0]] && [lindex $item 3] * $gate_pull_ratio >= $weight} {
             lappend inputs $item
         } else {
             lappend rest $item
         }
     }
     if {![llength $rest]} { return $inputs }
-    if {[items_weight $rest] <= $leaf_sinks && [extent $rest] <= $leaf_span} {
+    if {[items_weight $rest] <= $leaf_sinks} {
         return [lappend inputs [drive_items $rest ${name}_leaf]]
     }
+
     set index 0
     foreach part [quarters $rest] {
         if {[llength $part] == 1} {
             lappend inputs [lindex $part 0]
-        } elseif {[items_weight $part] <= $leaf_sinks && [extent $part] <= $leaf_span} {
+        } elseif {[items_weight $part] <= $leaf_sinks} {
             lappend inputs [drive_items $part ${name}_$index]
         } else {
             lappend inputs [drive_items [build_level $part ${name}_$index] ${name}_$index]
@@ -180,11 +171,13 @@ proc build_net {net name} {
     if {![llength $items]} { return 0 }
     set inputs [build_level $items $name]
 
-    # a gate stands at the centre of what it drives
+    # A gate stands at the centre of what it drives. One that drives more than one input gets a
+    # buffer of the tree beside it, since the gate's own output is too weak for the wires.
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [regexp {__s?dlclkp_\d+$} [[[$driver getInst] getMaster] getName]]} {
         lassign [weighted_centre $inputs] x y
         [$driver getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        if {[llength $inputs] > 1} { drive_items $inputs ${name}_gate_output }
     }
     return [items_weight $items]
 }

@@ -80,8 +80,7 @@ set leaf_sinks 36
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set trunk_reach 1200.0
-set halves_above_sinks 100000
-set leaf_span 100000.0
+set gate_pull_ratio 16
 # a node drives at most about 0.3 pF of wire before its long branches get repeaters, at the
 # estimate's clock wire capacitance (met3, pF/um)
 set node_load_limit 0.3
@@ -118,6 +117,7 @@ set antenna_margin 30
 # eco on the routed layout
 # Hold on extracted wires keeps a small margin for the difference from the sign-off extraction.
 set eco_hold_margin 0.05
+set eco_setup_margin 0.1
 
 # detailed route
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
