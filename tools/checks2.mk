@@ -5,8 +5,8 @@ LAYOUT_BUILD ?= $(or $(FLOW_BUILD),build/flow)
 LAYOUT_THREADS ?= 4
 LAYOUT_TIMEOUT ?= 1800
 
-ROUTED_NETLIST ?= $(LAYOUT_BUILD)/8_route/unzha_rake.v
-ROUTED_DEF ?= $(LAYOUT_BUILD)/8_route/unzha_rake.def
+ROUTED_NETLIST ?= $(LAYOUT_BUILD)/9_eco/unzha_rake.v
+ROUTED_DEF ?= $(LAYOUT_BUILD)/9_eco/unzha_rake.def
 PLACED_NETLIST ?= $(LAYOUT_BUILD)/5_place_detail/unzha_rake.v
 FLOORPLAN_DEF ?= $(LAYOUT_BUILD)/2_floorplan/unzha_rake.def
 SCAN_CHAINS ?= $(LAYOUT_BUILD)/4_place_global/scan_chains.txt

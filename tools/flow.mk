@@ -35,7 +35,7 @@ $(SCAN_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/$(DESIGN).odb FORCE
 
 $(PLACE_GLOBAL_DIR)/inputs.sha256: $(SCAN_DIR)/$(DESIGN).odb FORCE
 	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
-		$(FLOW_SETTINGS) flow/place_global.tcl flow/scan_stitch.tcl
+		$(FLOW_SETTINGS) flow/place_global.tcl flow/regions.tcl flow/scan_stitch.tcl
 
 $(PLACE_DETAIL_DIR)/inputs.sha256: $(PLACE_GLOBAL_DIR)/$(DESIGN).odb FORCE
 	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
@@ -43,7 +43,7 @@ $(PLACE_DETAIL_DIR)/inputs.sha256: $(PLACE_GLOBAL_DIR)/$(DESIGN).odb FORCE
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DETAIL_DIR)/$(DESIGN).odb FORCE
 	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
-		$(FLOW_SETTINGS) flow/clock_tree.tcl flow/clock_shift.tcl flow/clock_nets.tcl
+		$(FLOW_SETTINGS) flow/clock_tree.tcl flow/clock_distribution.tcl flow/clock_shift.tcl flow/clock_nets.tcl
 
 $(ROUTE_GLOBAL_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb FORCE
 	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
@@ -52,6 +52,10 @@ $(ROUTE_GLOBAL_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb FORCE
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_GLOBAL_DIR)/$(DESIGN).odb FORCE
 	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
 		$(FLOW_SETTINGS) flow/route.tcl
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
+	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
+		$(FLOW_SETTINGS) flow/eco_shift.tcl flow/eco.tcl flow/clock_nets.tcl
 
 # synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -105,6 +109,14 @@ $(ROUTE_GLOBAL_DIR)/$(DESIGN).odb: $(ROUTE_GLOBAL_DIR)/inputs.sha256
 
 route: $(ROUTE_DIR)/$(DESIGN).odb
 
+# the last repairs on the routed layout, shift first and then the functional mode
+eco: $(ECO_DIR)/$(DESIGN).odb
+
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha256
+	rm -f $@
+	$(call laypnr_run,flow/eco_shift.tcl,$(ECO_DIR)/eco_shift.log)
+	$(call laypnr_run,flow/eco.tcl,$(ECO_DIR)/eco.log)
+
 $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
 	rm -f $@
 	$(call laypnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log)
@@ -112,6 +124,7 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
 $(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/$(DESIGN).odb
 $(ROUTE_GLOBAL_DIR)/$(DESIGN).def: $(ROUTE_GLOBAL_DIR)/$(DESIGN).odb
 $(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).v: $(ROUTE_DIR)/$(DESIGN).odb
+$(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).v: $(ECO_DIR)/$(DESIGN).odb
 
 $(FLOORPLAN_DIR)/$(DESIGN).def: $(FLOORPLAN_DIR)/$(DESIGN).odb
 $(PLACE_GLOBAL_DIR)/$(DESIGN).def $(PLACE_GLOBAL_DIR)/$(DESIGN).v: $(PLACE_GLOBAL_DIR)/$(DESIGN).odb

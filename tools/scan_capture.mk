@@ -4,7 +4,7 @@ CHECK_DIR ?= build/checks
 LAYOUT_BUILD ?= $(or $(FLOW_BUILD),build/flow)
 LAYOUT_THREADS ?= 4
 LAYOUT_TIMEOUT ?= 1800
-ROUTED_NETLIST ?= $(LAYOUT_BUILD)/8_route/unzha_rake.v
+ROUTED_NETLIST ?= $(LAYOUT_BUILD)/9_eco/unzha_rake.v
 SCAN_CHAINS ?= $(LAYOUT_BUILD)/4_place_global/scan_chains.txt
 # the stitched netlist of the global placement, the last that CI builds
 STITCHED_NETLIST ?= $(LAYOUT_BUILD)/4_place_global/unzha_rake.v
