@@ -367,7 +367,7 @@ proc driver_of {net} {
 # the net behind buffers and inverter pairs, or NULL behind an odd number of inverters
 proc through_buffers {net} {
     set inverted 0
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
         set driver [driver_of $net]
         if {$driver eq ""} break
         set master [[[$driver getInst] getMaster] getName]
@@ -383,7 +383,7 @@ proc through_buffers {net} {
 proc domain_of {inst} {
     set pin [expr {[[$inst getMaster] findMTerm CLK_N] ne "NULL" ? "CLK_N" : [[$inst getMaster] findMTerm GATE_N] ne "NULL" ? "GATE_N" : "CLK"}]
     set net [[$inst findITerm $pin] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
         set driver [driver_of $net]
         if {$driver eq ""} break
         set source [$driver getInst]
