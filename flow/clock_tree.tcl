@@ -41,24 +41,47 @@ foreach {clock switch} $clock_roots {
 estimate_parasitics -placement
 
 # trees
-# The trees come from the project's own script, which places every buffer, and are then held
-# against the repairs.
+# The trees of core_clk and mod_clk come from the project's own script, which places every buffer,
+# and are then held against the repairs. fab_clk's few hundred sinks at the east edge have no
+# clock gates, and the tree builder balances them more closely.
 source flow/clock_distribution.tcl
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set built_buffers {}
 set gate_count 0
-foreach {clock switch} $clock_roots { build_clock $clock $switch }
+set pad_delays {}
+set builder_nets {}
+foreach {clock switch} $clock_roots {
+    if {$clock in $own_tree_clocks} {
+        build_clock $clock $switch
+    } else {
+        # the builder takes the nets behind the clock gates only when they are named
+        lassign [clock_network [root_net $switch]] nets sinks
+        foreach net [dict keys $nets] {
+            set driver [$net getFirstOutput]
+            if {$net eq [root_net $switch] || [regexp {__s?dlclkp_} [[[$driver getInst] getMaster] getName]]} {
+                lappend builder_nets [$net getName]
+            }
+        }
+    }
+}
 set_propagated_clock [all_clocks]
 detailed_placement
-set pad_delays {}
-foreach {clock switch} $clock_roots { balance_clock $clock $switch }
+foreach {clock switch} $clock_roots {
+    if {$clock in $own_tree_clocks} { balance_clock $clock $switch }
+}
 foreach inst $built_buffers { set_dont_touch [get_cells [$inst getName]] }
 foreach {clock switch} $clock_roots {
+    if {$clock ni $own_tree_clocks} continue
     lassign [clock_network [root_net $switch]] nets sinks
     foreach net [dict keys $nets] { set_dont_touch [get_nets [$net getName]] }
 }
-puts "clock tree: [llength $built_buffers] buffers"
+puts "clock tree: [llength $built_buffers] buffers of the own trees"
+if {[llength $builder_nets]} {
+    set_cts_config -skip_nets [dict keys $clock_roots]
+    clock_tree_synthesis -clk_nets $builder_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -apply_ndr none {*}$tree_options
+}
 
 # trunks
 # Nets of a tree that reach no sink are its trunk. They take double width and spacing, and the

@@ -75,6 +75,7 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
 set switch_cells {u_func_gate.u_cell sky130_fd_sc_hd__sdlclkp_4 u_scan_gate.u_cell sky130_fd_sc_hd__sdlclkp_4
                   u_clock_or sky130_fd_sc_hd__or2_4}
 set clock_trunk_layers met3-met4
+set own_tree_clocks {core_clk mod_clk}
 # A leaf buffer drives up to 36 sinks, so core_clk's 9,000 sinks take four levels of quarters.
 set leaf_sinks 36
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
