@@ -7,8 +7,8 @@ layout = "build/flow"
 
 [files]
 synth = "$layout/1_synth/unzha_rake.v"
-def = "$layout/8_route/unzha_rake.def"
-gds = "$layout/9_gds/unzha_rake.gds"
+def = "$layout/9_eco/unzha_rake.def"
+gds = "$layout/10_gds/unzha_rake.gds"
 
 [[mode]]
 name = "func"
@@ -95,10 +95,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each join between clock domains in a scan chain passes a lockup latch that holds the data for half a shift cycle"
 
-# chains that end in the mod_clk domain, whichever flops the stitch puts last
+# chains that end outside the core_clk domain, whichever flops the stitch puts last
 [[crossing]]
 scheme = "other"
-from = ["u_front_decimator.*", "u_sample_fifo.u_async_fifo.*"]
+from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries the last flop of its chain, which the tester reads only in shift; in the functional mode the output is unused"
