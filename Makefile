@@ -26,8 +26,11 @@ EQUIVALENCE_DIR := $(FLOW_BUILD)/6_equivalence
 CTS_DIR := $(FLOW_BUILD)/6_cts
 ROUTE_GLOBAL_DIR := $(FLOW_BUILD)/7_route_global
 ROUTE_DIR := $(FLOW_BUILD)/8_route
-GDS_DIR := $(FLOW_BUILD)/9_gds
-CLOCKED_STAGES := 6_cts 7_route_global 8_route
+ECO_DIR := $(FLOW_BUILD)/9_eco
+GDS_DIR := $(FLOW_BUILD)/10_gds
+# the layout that sign-off and the hand-off views take
+FINAL_DIR := $(ECO_DIR)
+CLOCKED_STAGES := 6_cts 7_route_global 8_route 9_eco
 TIMED_STAGES := 4_place_global 5_place_detail $(CLOCKED_STAGES)
 
 # every tool takes THREADS threads, so targets run one at a time
@@ -51,22 +54,22 @@ include tools/flow.mk
 flow: place-detail timing pictures
 
 # everything through the merged GDS, with the timing and clock reports of each stage after the tree
-layout: gds stage-reports $(FLOW_BUILD)/layout.png $(ROUTE_DIR)/floorplan_check.txt $(ROUTE_DIR)/markers.txt
+layout: gds stage-reports $(FLOW_BUILD)/layout.png $(FINAL_DIR)/floorplan_check.txt $(FINAL_DIR)/markers.txt
 
-# the router's markers left after detailed routing; a missing report fails too
-$(ROUTE_DIR)/markers.txt: $(ROUTE_DIR)/$(DESIGN).odb
+# the router's markers left after the last detailed routing; a missing report fails too
+$(FINAL_DIR)/markers.txt: $(FINAL_DIR)/$(DESIGN).odb
 	rm -f $@
-	test -f $(ROUTE_DIR)/drc.rpt
-	echo "router markers $$(grep -c 'violation type' $(ROUTE_DIR)/drc.rpt)" > $@
-	grep -q '^router markers 0$$' $@ || { cat $@; echo "failed: router markers in $(ROUTE_DIR)/drc.rpt"; exit 1; }
+	test -f $(FINAL_DIR)/drc.rpt
+	echo "router markers $$(grep -c 'violation type' $(FINAL_DIR)/drc.rpt)" > $@
+	grep -q '^router markers 0$$' $@ || { cat $@; echo "failed: router markers in $(FINAL_DIR)/drc.rpt"; exit 1; }
 
 # the floorplan and scan check once more on the routed DEF, where it also judges the halos and the
 # layers of the routed wires
-$(ROUTE_DIR)/floorplan_check.txt: $(ROUTE_DIR)/$(DESIGN).odb $(PLACE_GLOBAL_DIR)/$(DESIGN).odb scripts/floorplan_check.tcl
+$(FINAL_DIR)/floorplan_check.txt: $(FINAL_DIR)/$(DESIGN).odb $(PLACE_GLOBAL_DIR)/$(DESIGN).odb scripts/floorplan_check.tcl
 	rm -f $@
-	CHECK_DEF=$(ROUTE_DIR)/$(DESIGN).def openroad -exit -no_splash -threads $(THREADS) scripts/floorplan_check.tcl > $(ROUTE_DIR)/floorplan_check.log 2>&1 \
-		|| { grep -v '^\[INFO' $(ROUTE_DIR)/floorplan_check.log | tail -n 20; echo "failed: floorplan check of the routed DEF"; exit 1; }
-	grep -v '^\[INFO' $(ROUTE_DIR)/floorplan_check.log > $@
+	CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def openroad -exit -no_splash -threads $(THREADS) scripts/floorplan_check.tcl > $(FINAL_DIR)/floorplan_check.log 2>&1 \
+		|| { grep -v '^\[INFO' $(FINAL_DIR)/floorplan_check.log | tail -n 20; echo "failed: floorplan check of the routed DEF"; exit 1; }
+	grep -v '^\[INFO' $(FINAL_DIR)/floorplan_check.log > $@
 
 stage-reports: $(foreach stage,$(CLOCKED_STAGES),$(FLOW_BUILD)/$(stage)/summary.txt $(foreach mode,func shift,\
 	$(FLOW_BUILD)/$(stage)/timing_$(mode).txt $(FLOW_BUILD)/$(stage)/clocks_$(mode).txt))
@@ -78,18 +81,18 @@ gds: $(GDS_DIR)/$(DESIGN).gds
 GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
 
-$(GDS_DIR)/$(DESIGN).gds: $(ROUTE_DIR)/$(DESIGN).odb flow/gds_merge.py $(VIEW_FILES)
+$(GDS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).odb flow/gds_merge.py $(VIEW_FILES)
 	mkdir -p $(GDS_DIR)
 	rm -f $@
-	$(PYTHON_EXE) flow/gds_merge.py --def $(ROUTE_DIR)/$(DESIGN).def --out $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DIR)/$(DESIGN).def --out $@ --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		$(foreach lef,$(filter %.lef,$(VIEW_FILES)),--lef $(lef)) \
 		$(foreach gds,$(GDS_CELLS),--gds $(gds)) > $(GDS_DIR)/gds_merge.log 2>&1 \
 		|| { tail -n 20 $(GDS_DIR)/gds_merge.log; echo "failed: GDS merge, see $(GDS_DIR)/gds_merge.log"; exit 1; }
 
-$(FLOW_BUILD)/layout.png: $(ROUTE_DIR)/$(DESIGN).odb flow/picture.tcl
-	PICTURE_DEF=$(ROUTE_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+$(FLOW_BUILD)/layout.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1
 
 # the whole CI: sign-off's bench checks, the testbench, the project's checks and the flow
@@ -129,24 +132,89 @@ $(FLOW_BUILD)/placement.png: $(PLACE_GLOBAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/placement_picture.log 2>&1
 
-# hand-off views: GDS, abstract, netlist, parasitics and timing views at each corner, the
-# constraints of both modes and the hold report
+# hand-off views from the routed layout, each read back once: GDS, abstract, Liberty and SPEF at
+# each corner, netlist and its scan chains, the constraints of both modes resolved, database and
+# DEF, and the hold report
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_TIMEOUT ?= 1800
+HANDOFF_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+HANDOFF_GDS ?= $(GDS_DIR)/$(DESIGN).gds
+HANDOFF_CHAINS ?= $(PLACE_GLOBAL_DIR)/scan_chains.txt
+HANDOFF_HOLD_REPORT ?= $(or $(CHECK_DIR),build/checks)/hold_report.txt
+HANDOFF_SOURCES := $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_CHAINS) $(HANDOFF_HOLD_REPORT)
 
-handoff: gds report-hold
-	mkdir -p $(HANDOFF_DIR)/constraints
-	cp $(GDS_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
-	cp $(CONSTRAINTS) $(HANDOFF_DIR)/constraints/
-	cp build/checks/hold_report.txt $(HANDOFF_DIR)/
+.PHONY: handoff-views handoff-check
+
+handoff: handoff-views handoff-check
+
+# The layout and the hold report are taken as built and never remade here, so that a hand-off from
+# a frozen layout cannot start its stages again. The report must be newer than the routed DEF.
+handoff-views:
+	@for file in $(HANDOFF_SOURCES); do \
+		test -f $$file || { echo "failed: $$file is missing (make layout, make report-hold)"; exit 1; }; \
+	done
+	@test $(HANDOFF_HOLD_REPORT) -nt $(HANDOFF_DEF) \
+		|| { echo "failed: $(HANDOFF_HOLD_REPORT) is older than $(HANDOFF_DEF)"; exit 1; }
+	@grep -q '^HOLD REPORT PASS' $(HANDOFF_HOLD_REPORT) || { echo "failed: $(HANDOFF_HOLD_REPORT) did not pass"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $(HANDOFF_DIR)/$(DESIGN).* $(HANDOFF_DIR)/$(DESIGN)_* $(HANDOFF_DIR)/scan_chains.txt \
+		$(HANDOFF_DIR)/hold_report.txt $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_DIR)/logs/*
+	cp $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DESIGN).def
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/scan_chains.txt
+	cp $(HANDOFF_HOLD_REPORT) $(HANDOFF_DIR)/hold_report.txt
 	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_DIR=$(HANDOFF_DIR) ROUTE_DEF=$(ROUTE_DIR)/$(DESIGN).def HANDOFF_CORNER=$$corner \
-			openroad -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF_DIR)/$$corner.log; echo "failed: hand-off views at $$corner"; exit 1; }; \
+		log=$(HANDOFF_DIR)/logs/views_$$corner.log; \
+		HANDOFF_DIR=$(HANDOFF_DIR) ROUTE_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+			openroad -exit -no_splash -threads $(THREADS) flow/handoff.tcl > $$log 2>&1 \
+			&& grep -q "^HANDOFF VIEWS DONE $$corner" $$log \
+			|| { tail -n 20 $$log; echo "failed: hand-off views at $$corner, see $$log"; exit 1; }; \
+		! grep -n '^\[WARNING STA-' $$log || { echo "failed: timer warnings in $$log"; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+		log=$(HANDOFF_DIR)/logs/constraints_$$mode.log; \
+		HANDOFF_DIR=$(HANDOFF_DIR) ROUTE_DEF=$(HANDOFF_DEF) HANDOFF_MODE=$$mode HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+			openroad -exit -no_splash -threads $(THREADS) scripts/handoff_sdc.tcl > $$log 2>&1 \
+			&& grep -q "^HANDOFF CONSTRAINTS DONE $$mode" $$log \
+			|| { tail -n 20 $$log; echo "failed: hand-off constraints of $$mode, see $$log"; exit 1; }; \
+		! grep -n '^\[WARNING STA-' $$log | grep -v 'STA-1140' || { echo "failed: timer warnings in $$log"; exit 1; }; \
 	done
 
+# A readback passes on exit 0 with its own pass line and no warning, so one that cannot run fails.
+# The timing sessions run up to THREADS at once.
+handoff-check:
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@rm -f $(HANDOFF_DIR)/logs/check_* $(HANDOFF_DIR)/MANIFEST.txt
+	@start=$$(date +%s.%N); \
+	logs=$(HANDOFF_DIR)/logs; \
+	export HANDOFF_DIR=$(HANDOFF_DIR) CHECK_VIEWS=$(VIEWS) CHECK_CHAINS=$(HANDOFF_DIR)/scan_chains.txt; \
+	{ timeout $(HANDOFF_TIMEOUT) $(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/$(DESIGN).gds \
+		--lef $(HANDOFF_DIR)/$(DESIGN).lef --top $(DESIGN); echo "exit $$?"; } > $$logs/check_gds.log 2>&1; \
+	{ timeout $(HANDOFF_TIMEOUT) openroad -exit -no_splash -threads $(THREADS) scripts/handoff_layout.tcl; \
+		echo "exit $$?"; } > $$logs/check_layout.log 2>&1; \
+	{ timeout $(HANDOFF_TIMEOUT) openroad -exit -no_splash -threads $(THREADS) scripts/handoff_database.tcl; \
+		echo "exit $$?"; } > $$logs/check_database.log 2>&1; \
+	for corner in $(HANDOFF_CORNERS); do \
+		{ CHECK_CORNER=$$corner timeout $(HANDOFF_TIMEOUT) sta -no_init -no_splash -exit scripts/handoff_liberty.tcl; \
+			echo "exit $$?"; } > $$logs/check_liberty_$$corner.log 2>&1; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do echo $$corner $$mode; done; done \
+		| xargs -P $(THREADS) -L 1 sh -c '{ CHECK_CORNER=$$0 CHECK_MODE=$$1 timeout $(HANDOFF_TIMEOUT) \
+			sta -no_init -no_splash -exit scripts/handoff_timing.tcl; echo "exit $$?"; } \
+			> $(HANDOFF_DIR)/logs/check_timing_$$0_$$1.log 2>&1'; \
+	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)"; \
+	status=$$?; \
+	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	if [ $$status -eq 0 ] && grep -q '^HANDOFF CHECK PASS' $(HANDOFF_DIR)/MANIFEST.txt; then \
+		echo "PASS hand-off readback, $$(sed -n 's/^HANDOFF CHECK PASS //p' $(HANDOFF_DIR)/MANIFEST.txt) in $(HANDOFF_DIR), $$seconds s"; \
+	else \
+		echo "FAIL hand-off readback, exit $$status after $$seconds s, see $(HANDOFF_DIR)/MANIFEST.txt"; false; \
+	fi
+
 # the README's picture of the routed layout
-doc/images/layout.png: $(ROUTE_DIR)/$(DESIGN).def flow/picture.tcl
+doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	mkdir -p doc/images
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/readme_picture.log 2>&1
