@@ -57,6 +57,34 @@ proc split_halves {items} {
     list [lrange $sorted 0 [expr {$count - 1}]] [lrange $sorted $count end]
 }
 
+# width and height of the box around the items
+proc extent {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# A leaf's sinks are split in halves until each part spans no more than the leaf span, so that
+# every leaf net stays short enough for a sharp edge at the registers.
+proc compact_parts {items} {
+    global leaf_span
+    if {[llength $items] < 2 || [extent $items] <= $leaf_span} { return [list $items] }
+    set parts {}
+    foreach half [split_halves $items] { lappend parts {*}[compact_parts $half] }
+    return $parts
+}
+
+# one leaf buffer for each compact part of the items
+proc drive_leaves {items name} {
+    set inputs {}
+    set index 0
+    foreach part [compact_parts $items] {
+        lappend inputs [drive_items $part ${name}_leaf$index]
+        incr index
+    }
+    return $inputs
+}
+
 proc quarters {items} {
     set parts {}
     foreach half [split_halves $items] {
@@ -137,7 +165,7 @@ proc build_level {items name} {
     }
     if {![llength $rest]} { return $inputs }
     if {[items_weight $rest] <= $leaf_sinks} {
-        return [lappend inputs [drive_items $rest ${name}_leaf]]
+        return [concat $inputs [drive_leaves $rest ${name}]]
     }
 
     set index 0
@@ -145,7 +173,7 @@ proc build_level {items name} {
         if {[llength $part] == 1} {
             lappend inputs [lindex $part 0]
         } elseif {[items_weight $part] <= $leaf_sinks} {
-            lappend inputs [drive_items $part ${name}_$index]
+            lappend inputs {*}[drive_leaves $part ${name}_$index]
         } else {
             lappend inputs [drive_items [build_level $part ${name}_$index] ${name}_$index]
         }
@@ -156,7 +184,7 @@ proc build_level {items name} {
 
 # Builds the tree below a net, gates first, and returns the net's sink count.
 proc build_net {net name} {
-    global clock_gate_cell gate_count dbu
+    global clock_gate_cell gate_count dbu leaf_sinks
     set items {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -172,12 +200,18 @@ proc build_net {net name} {
     set inputs [build_level $items $name]
 
     # A gate stands at the centre of what it drives. One that drives more than one input gets a
-    # buffer of the tree beside it, since the gate's own output is too weak for the wires.
+    # buffer of the tree beside it, since the gate's own output is too weak for the wires, and a
+    # gate's own sinks go on compact leaves behind that buffer.
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [regexp {__s?dlclkp_\d+$} [[[$driver getInst] getMaster] getName]]} {
         lassign [weighted_centre $inputs] x y
         [$driver getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        if {[llength $inputs] > 1} { drive_items $inputs ${name}_gate_output }
+        if {[llength $inputs] > 1 && [items_weight $inputs] <= $leaf_sinks} {
+            set leaves [drive_leaves $inputs ${name}_gate_output]
+            if {[llength $leaves] > 1} { drive_items $leaves ${name}_gate_output }
+        } elseif {[llength $inputs] > 1} {
+            drive_items $inputs ${name}_gate_output
+        }
     }
     return [items_weight $items]
 }

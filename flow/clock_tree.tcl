@@ -101,13 +101,13 @@ puts "clock tree: $trunk_nets trunk nets under clock_trunk"
 detailed_placement
 
 # slew and load
-# The tree builder moves each clock gate toward its registers, which stretches the enable nets
-# behind the gates and the test enables of the switches, so slew and load are repaired again.
-# test_mode and scan_en stand under case analysis in both modes, which hides the slew of every net
-# behind them (the scan_en tree, the reset bypass selects, the switch enables), so their case is
-# lifted for the repair and the constraints are read again after it.
+# The tree moves each clock gate to the centre of its registers, which stretches the enable nets
+# behind the gates, so slew and load are repaired again. The test pins (test_mode, scan_en,
+# scan_in) stand under case analysis, which hides the slew of every net behind them (the scan_en
+# tree, the reset bypass selects, the switch enables, the chain inputs), so their case is lifted
+# for the repair and the constraints are read again after it.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_sdc [dict get $modes func]
 detailed_placement

@@ -78,6 +78,8 @@ set clock_trunk_layers met3-met4
 set own_tree_clocks {core_clk mod_clk}
 # A leaf buffer drives up to 36 sinks, so core_clk's 9,000 sinks take four levels of quarters.
 set leaf_sinks 36
+# a leaf net spans at most this width plus height, in um
+set leaf_span 200.0
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set trunk_reach 1200.0
@@ -116,7 +118,11 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # eco on the routed layout
-# Hold on extracted wires keeps a small margin for the difference from the sign-off extraction.
+# The routed wires are extracted with the kit's rules from its Calibre decks, as sign-off takes
+# them: maximum RC for setup, slew and load at ss, minimum RC for hold. Hold keeps a small margin
+# for the difference in extraction.
+set rc_rules_slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
 
