@@ -10,10 +10,10 @@ source $platform/setRC.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # slew, load and fanout on the routed wires
-# test_mode and scan_en stand under case analysis in both modes, which hides the nets behind them,
-# so the case is lifted for the repair.
-extract_for_timing $platform/rcx_patterns.rules $out/func.spef
-unset_case_analysis [get_ports {test_mode scan_en}]
+# The test pins stand under case analysis in both modes, which hides the nets behind them, the
+# chain inputs among them, so the case is lifted for the repair.
+extract_for_timing $rc_rules_slow $out/func.spef
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
 repair_design
 read_sdc [dict get $modes func]
 
@@ -21,10 +21,13 @@ read_sdc [dict get $modes func]
 # Hold cells of the shift session can sit on functional paths near their setup limit, so setup is
 # mended by sizing alone, with no buffer taken out, and hold is checked again after it. The hold
 # cells stand at the driver's end of their nets, so slew and load are repaired once more behind them.
-extract_for_timing $platform/rcx_patterns.rules $out/func.spef
+extract_for_timing $rc_rules_fast $out/func_fast.spef
 repair_timing -hold -hold_margin $eco_hold_margin
+extract_for_timing $rc_rules_slow $out/func.spef
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
+extract_for_timing $rc_rules_fast $out/func_fast.spef
 repair_timing -hold -hold_margin $eco_hold_margin
+extract_for_timing $rc_rules_slow $out/func.spef
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # legal places for the new and changed cells alone
@@ -86,17 +89,17 @@ detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_
 # The cells placed by the repairs take their final wires only now, so slew, load and setup are read
 # once more on the routed wires and mended by sizing and buffering, and the router takes the
 # changed nets again.
-extract_for_timing $platform/rcx_patterns.rules $out/func.spef
+extract_for_timing $rc_rules_slow $out/func.spef
 set before [cell_places]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set worst [sta::worst_slack -max]
 puts [format "eco: worst setup slack %.3f ns on the routed wires" $worst]
-if {$worst < 0} { repair_timing -setup -sequence size -setup_margin $eco_setup_margin }
+if {$worst < $eco_setup_margin} { repair_timing -setup -sequence size -setup_margin $eco_setup_margin }
 if {[cell_places] ne $before} {
     place_changed $before
     global_route -congestion_iterations $congestion_iterations -congestion_report_file $out/congestion.rpt -verbose
     detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-    extract_for_timing $platform/rcx_patterns.rules $out/func.spef
+    extract_for_timing $rc_rules_slow $out/func.spef
     puts [format "eco: worst setup slack %.3f ns after the second routing" [sta::worst_slack -max]]
 }
 

@@ -24,11 +24,10 @@ close $channel
 # scan_clk branches most. The mean shift arrival of each tree is measured on the routed wires, and
 # delay cells go before the switches of the earlier trees until they are within the tolerance of
 # the latest. A delay cell's own delay is read from each one placed.
-extract_for_timing $platform/rcx_patterns.rules $out/shift.spef
+extract_for_timing $rc_rules_slow $out/shift.spef
 set insertion {}
 foreach {clock switch} $clock_roots { dict set insertion $switch [shift_insertion $switch] }
 set target [tcl::mathfunc::max {*}[dict values $insertion]]
-set delay_cell [lindex $scan_delay_cells 0]
 foreach {clock switch} $clock_roots {
     set gap [expr {$target - [dict get $insertion $switch]}]
     puts [format "shift balance after routing: %s %.3f ns, %.3f ns before the latest" $switch [dict get $insertion $switch] $gap]
@@ -36,22 +35,33 @@ foreach {clock switch} $clock_roots {
     unset_dont_touch [get_cells $switch.u_scan_gate.u_cell]
     set gate [[$block findInst $switch.u_scan_gate.u_cell] getBBox]
     set at [list [expr {[$gate xMin] / double($dbu)}] [expr {[$gate yMin] / double($dbu)}]]
-    set added 0
-    while {$gap > $shift_balance_tolerance && $added < 8} {
-        set inst [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $load] -location $at \
-            -buffer_name scan_clock_trim -net_name scan_clock_trim]
-        estimate_parasitics -placement
-        set step [expr {[get_property [get_pins [get_full_name $inst]/X] arrival_max_rise] -
-                        [get_property [get_pins [get_full_name $inst]/A] arrival_max_rise]}]
-        set gap [expr {$gap - $step}]
-        incr added
+    set added {}
+    foreach cell $scan_delay_cells {
+        while {$gap > $shift_balance_tolerance} {
+            set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location $at \
+                -buffer_name scan_clock_trim -net_name scan_clock_trim]
+            set name [get_full_name $inst]
+            estimate_parasitics -placement
+            set step [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+            # a cell that would pass the latest tree by more than the tolerance is taken out again
+            if {$step > $gap + $shift_balance_tolerance} {
+                if {[$block findInst $name] eq "NULL"} { error "shift balance: no trial cell $name" }
+                remove_buffers $name
+                break
+            }
+            set gap [expr {$gap - $step}]
+            lappend added $cell
+            set_dont_touch [get_cells $name]
+        }
     }
     set_dont_touch [get_cells $switch.u_scan_gate.u_cell]
-    puts [format "shift balance after routing: %s takes %d delay cells" $switch $added]
+    puts [format "shift balance after routing: %s takes %s, %.3f ns left" $switch [expr {[llength $added] ? $added : "no cell"}] $gap]
 }
 
 # hold in shift on the routed wires
-extract_for_timing $platform/rcx_patterns.rules $out/shift.spef
-repair_timing -hold -hold_margin $eco_hold_margin
+# The trim cells' nets have no wires until the second session routes them, so shift keeps the
+# wider margin of the clock tree stage.
+extract_for_timing $rc_rules_fast $out/shift_fast.spef
+repair_timing -hold -hold_margin $shift_hold_margin
 
 write_db $out/shift.odb

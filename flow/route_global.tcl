@@ -16,12 +16,12 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $out/congestion.rpt -verbose
 
-# Slew and load, with the case of test_mode and scan_en lifted as in the clock tree stage, so that
-# the nets behind them are repaired too.
+# Slew and load, with the case of the test pins lifted as in the clock tree stage, so that the nets
+# behind them are repaired too.
 proc repair_electrical {} {
     global modes slew_margin cap_margin
     estimate_parasitics -global_routing
-    unset_case_analysis [get_ports {test_mode scan_en}]
+    unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     read_sdc [dict get $modes func]
     estimate_parasitics -global_routing
