@@ -219,9 +219,24 @@ doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/readme_picture.log 2>&1
 
-# the whole sign-off on the routed layout, then the project's own checks on it
+# The whole sign-off of the routed layout: the sign-off run, which records its figures in
+# runs/signoff.csv, the release run, the project's own checks and the hand-off views. Every part
+# runs even when an earlier one fails, and the target fails at the end if any part did.
+SIGNOFF_OUT := build/signoff
+
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory checks layout-checks
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	for run in run release; do \
+		option=$$(if [ $$run = run ]; then echo --record; else echo --release; fi); \
+		echo "signoff run $(SIGNOFF_CONFIG) $$option, log $(SIGNOFF_OUT)/$$run.log"; \
+		signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $$option --out $(SIGNOFF_OUT)/$$run > $(SIGNOFF_OUT)/$$run.log 2>&1 \
+			|| status=1; \
+		grep -e '^PASS' -e '^FAIL' -e '^SIGNOFF' $(SIGNOFF_OUT)/$$run.log \
+			|| { echo "failed: no verdict in $(SIGNOFF_OUT)/$$run.log"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory -k checks layout-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 FORCE:
