@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed against the block implementation specification before
 design work. The readers worked concrete cases through it and recomputed its
-budgets. A second reading of the plan added cases S1 to S6, and building the
-reference model found S7. Each row gives the failing case, its severity, the
-fix now in the specification, and the test or run that covers it. Runs named
-here are cases of the top-level testbench (tests/cases/) unless stated
-otherwise.
+budgets. A second reading of the plan added cases S1 to S6, building the
+reference model found S7, and the crossing simulation of the output FIFO
+found S8. The floorplan by data flow and the own clock trees changed the
+fixes of R7 and R12. Each row gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. Runs named here
+are cases of the top-level testbench (tests/cases/) unless stated otherwise.
 
 .. table:: Findings
 
@@ -34,9 +35,13 @@ otherwise.
    R6    Rotated to R270 the output RAM's met4 supply pins cannot    serious   Every macro R0 or MX, the output RAM between the two        floorplan check in CI (orientations);
          reach the grid. In R0 at the east edge, dout1 is 150 to               partial-sum RAMs, read registers within about 100 um of     sign-off electrical on the dout nets
          540 um from its registers against 27.6 fF.                            the pins.
-   R7    An east-west core_clk trunk on met4 crosses every supply    serious   The trunk runs east-west on met3 and north-south on met4,   insertion and skew report at every
-         strap, and six buffer levels plus the gate exceed 4.0 ns              branching from the pin, with the clock gates at the         corner (report-clocks: over at ss)
-         at ss.                                                                leaves, about five levels.
+   R7    An east-west core_clk trunk on met4 crosses every supply    serious   The core_clk and mod_clk trees are built by the flow's own  insertion and skew report at every corner
+         strap, and six buffer levels plus the gate exceed 4.0 ns              script from the placement: a trunk on met3 and met4 to the  (report-clocks: over at ss, pending)
+         at ss.                                                                middle of the sinks, quarters of equal sink count down to
+                                                                               compact leaves, each clock gate where its branch matches
+                                                                               the others. core_clk still needs about ten levels over
+                                                                               some 3,000 um and stays over 4.0 ns at ss (three attempts,
+                                                                               run records 006 and 012).
    R8    With m_axis_tready low the FIFO fills and a status reply    moderate  Space for one reply is kept, symbol and sample packets are  backpressure
          is dropped.                                                           dropped first, s_axis_tready is low while a reply waits.
    R9    A symbol index counted within a slot or frame (odd          moderate  k is taken from the finger's symbol in its frame and the    frame_offset (index wrap), finger_start
@@ -46,8 +51,11 @@ otherwise.
          set at reset.                                                         and the status reply gives the timer.
    R11   A strong interferer leaves the wanted signal under half     moderate  A configured gain shift with rounding and clipping before   gain_levels
          an LSB of an 8-bit chip.                                              the fingers, and the mean power in the status reply.
-   R12   A filter strip of 900 um pushes the macro rows east until   moderate  The west strip is sized from the filter's area (about       floorplan picture and utilization report
-         144 um remain for the output RAM and the east logic.                  300 um), the rows start near x = 300 um.                    at placement
+   R12   A filter strip of 900 um pushes the macro rows east until   moderate  The rows start at x = 700 um. The modulator domain (200     floorplan check in CI (macro start and the
+         144 um remain for the output RAM and the east logic.                  um) and the channel filter (480 um) hold the west end in    output RAM's place), unit pictures and
+                                                                               placement regions of their own, the output RAM stands       global route overflow (run record 011)
+                                                                               under the even RAM and the fabric logic keeps 140 um at
+                                                                               the east edge.
    R13   A short mod_clk branch for the input registers gains at     moderate  The capture registers are clocked at the mean arrival and   sign-off clocks and hold on mod_data at
          most 0.5 ns under the port register rule.                             hold is closed with delay cells.                            every corner (whole run full4)
    S1    A finger enabled during traffic either adds wrongly         serious   A finger starts at its next frame start and is counted by   finger_start
@@ -61,19 +69,26 @@ otherwise.
    S3    Descrambling by a code of the form 1+j makes each rail      serious   The code is rotated by 45 degrees, so each descrambled      gain_levels (strong input)
          I+Q, which overflows 8 bits at I = Q = 100.                           chip is x, jx, -x or -jx, and the gain cut clips chips to
                                                                                +/-127.
-   S4    With the functional enable retimed by two cycles, one       serious   scan_en drives the gate enables without retiming, and the   capture simulation of each domain (not
-         capture pulse captures nothing, or a gate stays open                  tester holds every clock low while scan_en changes.         built yet; the switch alone: check-clock-switch)
-         and later shift pulses capture.
+   S4    With the functional enable retimed by two cycles, one       serious   scan_en drives the gate enables without retiming, and the   check-clock-switch; check-scan-capture
+         capture pulse captures nothing, or a gate stays open and              tester holds every clock low while scan_en changes.         (load, one capture pulse and unload for
+         later shift pulses capture.                                                                                                       each domain alone and all together, on the
+                                                                                                                                           routed and the stitched netlists)
    S5    An asynchronous core reset near a clock edge clears the     serious   The output FIFO's write side is reset synchronously, its    static check that no asynchronous reset
          output RAM's write address bits at different times and                controls come from registers, and the committed pointer     reaches the RAM's pins (check-reset-paths)
          overwrites a committed word.                                          survives a core reset and reloads the write address.
-   S6    The committed pointer jumps by a packet, so a Gray code     serious   The pointer is published through a request and              sign-off crossings (qualified scheme);
-         changes several bits at once and a fab_clk edge can                   acknowledge handshake that holds it stable until fab_clk    resets
-         capture a wrong pointer.                                              has taken it.
+   S6    The committed pointer jumps by a packet, so a Gray code     serious   The pointer is published through a request and acknowledge  sign-off crossings (qualified scheme);
+         changes several bits at once and a fab_clk edge can                   handshake that holds it stable until fab_clk has taken it.  resets; check-output-fifo-crossing (random
+         capture a wrong pointer.                                                                                                          sampling of each synchronized bit, resets
+                                                                                                                                           during publication)
    S7    A finger started during traffic has n_f up to 65 symbols    serious   Symbol indices and the readout index are 7 bits wide        finger_start, delay_change
          ahead of the readout index. Within a 64-period window it              (modulo 128), and a period has passed a finger when n_f
          reads as not passed, the readout stalls, and its first                lies 1 to 95 ahead. The RAMs still hold 64 periods.
          results land on a period that is still open.
+   S8    A core reset pulse shorter than a cycle leaves the output   serious   The free count resets with the core reset synchronizer and  check-output-fifo-first-write
+         FIFO's free count at its old value while the clear behind             reads zero from the start of the reset until the clear has
+         it has not begun, so a writer that starts in the first                ended (run record 010).
+         cycle after the pin rises loses its first word and the
+         packet is committed without its header.
    ====  ==========================================================  ========  ==========================================================  ==========================================
 
 The readers' own estimates, which are not measurements, found these sound:

@@ -17,9 +17,9 @@ WLAN mode is not built. Everything seen at the ports is specified in the
 interface specification (interface.rst), and the design review in
 design_review.rst.
 
-The RTL is frozen from commit 5c40f37, the last change that a sign-off report
-called for (the clock switch enables). A later RTL change needs a reason from
-a report, a review or a failing test.
+The RTL is frozen from commit a3122ad, the last change that a failing test
+called for (the output FIFO's free count, design review S8). A later RTL
+change needs a reason from a report, a review or a failing test.
 
 Rates and clocks
 ----------------
@@ -410,19 +410,41 @@ core of about 2,600 um by 1,620 um. Data flows from west to east.
    ==================================  =======  ======  ==============================================
    Macros, west to east                Row      Orient  Place
    ==================================  =======  ======  ==============================================
-   delay RAMs of fingers 0 and 1,      north    R0      flush with the core top, from x = 300 um,
+   delay RAMs of fingers 0 and 1,      north    R0      flush with the core top, from x = 700 um,
    even partial-sum RAM                                 60 um apart
-   delay RAM of finger 2, odd          south    MX      flush with the core bottom, from x = 300 um,
+   delay RAM of finger 2, odd          south    MX      flush with the core bottom, from x = 700 um,
    partial-sum RAM                                      60 um apart
-   output FIFO RAM                     middle   R0      between the two partial-sum RAMs, midway
-                                                        between the rows
+   output FIFO RAM                     middle   R0      below the even RAM, its west edge in line
+                                                        with the even RAM's, midway between the rows
    ==================================  =======  ======  ==============================================
 
 The south row is mirrored so that every port 0 faces the middle band, where
 the finger and combiner logic lies next to its RAM's pins. Macro top edges
 stand about 0.8 um above a multiple of 6.9 um, which routes cleanly past the
-macro pins. The front decimator and channel filter lie at the west end, the
-ports and the configuration path at the east end.
+macro pins.
+
+Global placement holds every unit in a region of its own, laid out along the
+data flow. The regions are inclusive, so the top-level glue and the repair
+buffers may enter them, and they are released once global placement ends, so
+that legalization and the later repairs are free to place the buffers they add.
+
+.. table:: Placement regions
+
+   ==============  =========================================================  ==================================================
+   Region          Units                                                      Place
+   ==============  =========================================================  ==================================================
+   modulator       front_decimator, sample_fifo, the mod_clk reset and        west edge, 200 um wide, 700 um tall, centred on
+                   gsm_mode synchronizers                                     mod_clk
+   filter          channel_filter                                             from the modulator region to the macro rows, the
+                                                                              full core height
+   finger0 to 2    each finger                                                260 um deep at the port-0 edge of its delay RAM
+   decoder         config_decoder                                             between the north and south fingers
+   combiner        combiner, chip_timer, stream_arbiter                       between the fingers and the output FIFO RAM,
+                                                                              north of the odd RAM
+   output          output_fifo                                                below the output FIFO RAM, at its port 0
+   configuration   config_fifo and its core-side reset synchronizer           above the output FIFO RAM
+   fabric          axis_input, axis_output, the fab_clk synchronizers         east of the output FIFO RAM, at the east edge
+   ==============  =========================================================  ==================================================
 
 .. table:: Pins
 
@@ -445,10 +467,18 @@ Clocks
 ------
 
 Each functional clock enters through its clock switch and then drives its
-own tree, with the clock gates at the leaves. core_clk enters at the
-southwest corner while its loads lie across the die, so its tree is the
-deepest. mod_clk and fab_clk have short local trees at the west and east
-ends. The SRAM clock pins are balanced with the registers around them.
+own tree. core_clk enters at the southwest corner while its loads lie across
+the die, so its tree is the deepest. Its tree is built by the flow's own
+script: a trunk of clock buffers from the switch to the middle of the sinks,
+then nodes that split the sinks into four parts of equal count, down to leaf
+buffers of at most 36 sinks. A clock gate counts with the sinks behind it and
+hangs from the node where its branch has the size of the others, followed by a
+buffer, so that gated and free sinks pass the same number of levels. Long
+branches get repeaters, and branches that reach their sinks early are padded
+with delay cells. mod_clk's tree in the modulator region is built by the same
+script. fab_clk, whose few hundred sinks at the east end have no clock gates,
+takes its tree from the tree builder. The SRAM clock pins are sinks of the
+same trees as the registers around them.
 
 In shift all three trees run from scan_clk with different insertion delays,
 so every FIFO pointer and data path, synchronizer and chain join between
