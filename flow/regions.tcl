@@ -1,7 +1,7 @@
 # placement regions
 # Every unit is held in a region along the data flow, west to east: the modulator domain beside
 # its pins, the channel filter next to it, each finger at the port-0 edge of its delay RAM, the
-# combiner between the partial-sum RAMs, the output FIFO's write side and the stream arbiter at
+# combiner and the stream arbiter between the partial-sum RAMs, the output FIFO's write side at
 # port 0 of the FIFO RAM, the configuration FIFO above it and the fabric ports at the east edge.
 # The configuration decoder, whose registers set every finger and the filter, lies between the
 # fingers.
@@ -79,9 +79,9 @@ set members {
     modulator     {u_front_decimator.* u_sample_fifo.* u_sample_fifo_wr_reset_sync.* u_sample_fifo_rd_reset_sync.*
                    u_mod_reset_sync.* u_gsm_mode_sync.*}
     filter        {u_channel_filter.*}
-    combiner      {u_combiner.* u_chip_timer.*}
+    combiner      {u_combiner.* u_chip_timer.* u_stream_arbiter.*}
     decoder       {u_config_decoder.*}
-    output        {u_output_fifo.* u_stream_arbiter.*}
+    output        {u_output_fifo.*}
     configuration {u_config_fifo.* u_config_fifo_rd_reset_sync.*}
     fabric        {u_config_fifo_wr_reset_sync.* u_axis_input.* u_axis_output.* u_fab_reset_sync.*
                    u_reply_waiting_sync.*}
