@@ -58,6 +58,23 @@ foreach {clock switch} $clock_roots {
     puts [format "shift balance after routing: %s takes %s, %.3f ns left" $switch [expr {[llength $added] ? $added : "no cell"}] $gap]
 }
 
+# The trims are legalized beside their switches while every other cell stays where it was routed,
+# and are then held, since the later repairs would otherwise move them away from the switch.
+remove_fillers
+set trims {}
+foreach inst [$block getInsts] {
+    if {[string match scan_clock_trim* [$inst getName]]} {
+        lappend trims $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+foreach inst $trims { $inst setPlacementStatus FIRM }
+
 # hold in shift on the routed wires
 # The trim cells' nets have no wires until the second session routes them, so shift keeps the
 # wider margin of the clock tree stage.
