@@ -38,7 +38,7 @@ TIMED_STAGES := 4_place_global 5_place_detail $(CLOCKED_STAGES)
 
 .PHONY: all ci signoff handoff flow ci-flow synth floorplan scan place-global place-detail timing \
 	constraints-check equivalence signoff-bench early-signoff floorplan-check pictures \
-	cts route-global route gds layout stage-reports FORCE
+	cts route-global route eco gds layout stage-reports FORCE
 
 all: flow
 

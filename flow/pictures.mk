@@ -24,12 +24,12 @@ $(foreach map,units domains,$(UNIT_PICTURE_DIR)/placement_$(map).png $(UNIT_PICT
 	$(call unit_pictures,$<,$(UNIT_PICTURE_DIR)/placement,global placement,1600,$(UNIT_PICTURE_DIR)/placement_pictures.log)
 
 $(foreach map,units domains,$(UNIT_PICTURE_DIR)/routed_$(map).png $(UNIT_PICTURE_DIR)/routed_$(map).txt) &: \
-		$(ROUTE_DIR)/$(DESIGN).def flow/picture_units.py
+		$(FINAL_DIR)/$(DESIGN).def flow/picture_units.py
 	$(call unit_pictures,$<,$(UNIT_PICTURE_DIR)/routed,routed layout,1600,$(UNIT_PICTURE_DIR)/routed_pictures.log)
 
 # the documents' copies, from the routed layout
 doc-unit-pictures: $(DOC_IMAGE_DIR)/routed_units.png
 
 $(foreach map,units domains,$(DOC_IMAGE_DIR)/routed_$(map).png $(DOC_IMAGE_DIR)/routed_$(map).txt) &: \
-		$(ROUTE_DIR)/$(DESIGN).def flow/picture_units.py
+		$(FINAL_DIR)/$(DESIGN).def flow/picture_units.py
 	$(call unit_pictures,$<,$(DOC_IMAGE_DIR)/routed,routed layout,900,$(UNIT_PICTURE_DIR)/doc_pictures.log)
