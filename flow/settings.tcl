@@ -79,7 +79,7 @@ set own_tree_clocks {core_clk mod_clk}
 # A leaf buffer drives up to 36 sinks, so core_clk's 9,000 sinks take four levels of quarters.
 set leaf_sinks 36
 # a leaf net spans at most this width plus height, in um
-set leaf_span 200.0
+set leaf_span 150.0
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set trunk_reach 1200.0
