@@ -27,13 +27,13 @@ a3122ad).
 
 .. table:: Crossing simulation before and after
 
-   ====================================  ================  ================
-   Run                                   416a251           after the change
-   ====================================  ================  ================
-   check-output-fifo-crossing, 16 seeds  16 pass           16 pass
-   check-output-fifo-first-write         seeds 1 to 3 fail 3 of 3 pass
-   bench case resets                     pass              pass
-   ====================================  ================  ================
+   ====================================  ==================  ================
+   Run                                   416a251             after the change
+   ====================================  ==================  ================
+   check-output-fifo-crossing, 16 seeds  16 pass             16 pass
+   check-output-fifo-first-write         seeds 1 to 3 fail   3 of 3 pass
+   bench case resets                     pass                pass
+   ====================================  ==================  ================
 
 The broken variants (a binary read pointer, a synchronizer replaced by a wire)
 still fail in check-output-fifo-crossing-broken. Three mutants of the output

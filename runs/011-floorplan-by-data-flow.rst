@@ -28,7 +28,7 @@ they add.
 
    ===================  ====================  ====================
    Unit                 record 005 layout     placement by data
-                        (rebuilt, B1)         flow (run full6)
+                        (rebuilt, B1)         flow (run full8)
    ===================  ====================  ====================
    front decimator      1,844, 208            97, 772
    sample FIFO          2,133, 189            176, 999
@@ -45,7 +45,7 @@ they add.
 .. table:: Registers by clock domain at global placement
 
    ========  ==========================  ==========================
-   Domain    B1: mean place (um),        full6: mean place (um),
+   Domain    B1: mean place (um),        full8: mean place (um),
              distance to core_clk pin    distance to core_clk pin
    ========  ==========================  ==========================
    core_clk  1,470, 791; 1,537 um        802, 809; 1,284 um
@@ -58,26 +58,27 @@ y = 820 um, where they lay about 2,000 um from it. The core_clk registers
 moved 250 um nearer the core_clk pin on average.
 
 The first placement with regions put the stream arbiter with the output FIFO
-in the 163 um between the FIFO RAM and the odd RAM, and global routing
-overflowed by 697 tracks on 607 gcell edges there and at the finger 1 region
-(run full5). The arbiter, which takes the combiner's symbols, now shares the
-combiner's region, and the overflow fell to 112 tracks on 107 edges, against
-21 tracks in B1. Detailed routing ended with no marker in both runs.
+in the 163 um between the FIFO RAM and the odd RAM. Global routing overflowed
+by 82 tracks in run full5 and by 697 tracks on 607 gcell edges in run full7,
+most of them there and in the finger 1 region. The arbiter, which takes the
+combiner's symbols, now shares the combiner's region, and the overflow was 112
+tracks on 107 edges in run full8, against 21 tracks in B1. Detailed routing
+ended with no marker in every run.
 
 .. table:: Routed results (ss for setup, worst of three corners for hold)
 
    ==============================  =============  =============  =============
-   Figure                          B1             full5          full6
+   Figure                          B1             full7          full8
    ==============================  =============  =============  =============
    global route overflow (tracks)  21             697            112
-   setup slack, worst (ns)         +0.817         +0.136         +0.421
-   hold slack, worst (ns)          +0.112         +0.108         +0.136
-   hold buffers, share of area     4.49%          4.82%          4.69%
-   cell area (um2)                 645,424        656,443        662,075
+   setup slack, worst (ns)         +0.817         +0.091         +0.421
+   hold slack, worst (ns)          +0.112         +0.020         +0.136
+   hold buffers, share of area     4.49%          4.77%          4.69%
+   cell area (um2)                 645,424        654,374        662,075
    router markers                  0              0              0
    ==============================  =============  =============  =============
 
-The setup slack of full5 and full6 is lower than B1's because the flow's own
+The setup slack of full7 and full8 is lower than B1's because the flow's own
 clock trees (record 012) leave more skew. The figures are the flow's own
 reports of the last stage, with the platform's extraction rules; sign-off's
 own figures for the final run are in record 014.
