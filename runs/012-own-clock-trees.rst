@@ -11,7 +11,7 @@ centre of what it drives. A clock gate counts with its sinks, hangs from the
 node where its branch has a sixteenth of the sinks or more, and is followed
 by a buffer, so that gated and free sinks pass the same number of levels.
 Long branches get repeaters next to their driver, a leaf is split until it
-spans no more than 200 um, and branches that reach their sinks early get pad
+spans no more than 150 um, and branches that reach their sinks early get pad
 cells up to 0.4 ns behind the latest sink. fab_clk keeps the builder's tree.
 
 Attempts against the insertion limits
@@ -59,25 +59,27 @@ place of the centre of their sinks (3d) made the latest sink later.
 Results after routing
 ---------------------
 
-.. table:: Clock trees after the ECO stage (ss, extracted, ns)
+.. table:: Clock trees after routing (ss, extracted, latest sink and skew, ns)
 
-   ========  ==================================  ============================  ===============
-   Clock     Record 006 (builder), routed        Run full5 (own tree), ECO     Limit
-   ========  ==================================  ============================  ===============
-   core_clk  4.813 / 5.155, skew 0.342           3.566 / 4.455, skew 0.889     4.0 / 0.6
-   mod_clk   3.667 / 3.764, skew 0.097           2.402 / 3.063, skew 0.661     3.0 / 0.5
-   fab_clk   2.437 / 2.582, skew 0.145           2.112 / 2.732, skew 0.621     3.5 / 0.6
-   ========  ==================================  ============================  ===============
+   ========  =======================  =======================  =======================  ===============
+   Clock     Record 006 (builder)     Run full5 (own tree)     Run full13, release1     Limit
+   ========  =======================  =======================  =======================  ===============
+   core_clk  5.155, skew 0.342        4.455, skew 0.889        4.890, skew 1.211        4.0 / 0.6
+   mod_clk   3.764, skew 0.097        3.063, skew 0.661        3.066, skew 0.859        3.0 / 0.5
+   fab_clk   2.582, skew 0.145        2.732, skew 0.621        2.591, skew 0.129        3.5 / 0.6
+   ========  =======================  =======================  =======================  ===============
 
-The own tree takes the latest core_clk sink 0.7 ns earlier and mod_clk's
-0.7 ns earlier, but core_clk stays 0.46 ns over its insertion limit and
-mod_clk 0.06 ns, and neither meets its skew limit: the pads can only delay a
-branch as far as its own latest sink allows, and a branch that mixes early and
-late sinks is left as it is. Sign-off's clock check on run full5 also found
-1,170 register clock pins over its 150 ps slew limit at tt, all behind leaf
-buffers whose sinks were spread over 500 um or more. The leaves were then split
-until they span 200 um or less; the figures of the final run are in record
-014.
+The own tree takes the latest core_clk sink 0.3 to 0.7 ns earlier than the
+builder's and mod_clk's 0.7 ns earlier, but core_clk stays 0.9 ns over its
+insertion limit and mod_clk 0.07 ns, and neither meets its skew limit: the
+pads can only delay a branch as far as its own latest sink allows, and a
+branch that mixes early and late sinks is left as it is. Sign-off's clock
+check on run full5 also found 1,170 register clock pins over its 150 ps slew
+limit at tt, all behind leaf buffers whose sinks were spread over 500 um or
+more. Leaves split until they span 200 um left 28 pins at 157 ps (run full12);
+at 150 um every pin passed (runs full13 and release1), at the price of
+0.17 ns more on the latest core_clk sink and 0.12 ns more skew, since the
+nodes above the leaves then drive more of them.
 
 The insertion limits of core_clk and mod_clk stay open after these three
 attempts, with their best figures and the cause above, in the pending list.
