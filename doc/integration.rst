@@ -9,10 +9,9 @@ ports and their timing are specified in the unzha_rake interface, and the
 hold slack of every crossing and chain join in the hand-over report (Hand-over
 timing of unzha_rake).
 
-The figures come from a frozen snapshot of a routed layout, whose routed stage
-gives 53,616 cells, 4,814 of them hold buffers, and 645,424 um2 of cell area,
-the cell area recorded for run full4. Each table names the report it was read
-from.
+The figures come from the layout of run release1 (commit 9efce94), whose ECO
+stage gives 58,745 cells, 8,610 of them hold buffers, and 689,384 um2 of cell
+area. Each table names the report it was read from.
 
 Pins
 ----
@@ -22,7 +21,7 @@ edges, each at the die boundary. A met2 pin is 0.14 um by about 0.49 um and a
 met3 pin 0.80 um by 0.30 um. Positions are pin centres from the southwest die
 corner.
 
-.. table:: Signal pins (routed DEF of the snapshot)
+.. table:: Signal pins (routed DEF of run release1)
 
    ============================================================================================  =====  =====  ================================
    Pins                                                                                          Edge   Layer  Centre (um)
@@ -30,15 +29,15 @@ corner.
    mod_clk                                                                                       west   met3   y = 820.42
    mod_data_i[3:0], then mod_data_q[3:0]                                                         west   met3   y = 780.98 to 790.50, 1.36 apart
    fab_clk                                                                                       east   met3   y = 820.42
-   m_axis_tdata[31:0], m_axis_tvalid, m_axis_tlast, m_axis_tready, s_axis_tvalid, s_axis_tready  east   met3   y = 959.14 to 1008.10
-   s_axis_tdata[31:0], s_axis_tlast                                                              east   met3   y = 1016.26 to 1091.06
+   m_axis_tdata[31:0], m_axis_tvalid, m_axis_tlast, m_axis_tready, s_axis_tvalid, s_axis_tready  east   met3   y = 1018.98 to 1069.30
+   s_axis_tdata[31:0], s_axis_tlast                                                              east   met3   y = 1052.98 to 1135.94
    core_clk                                                                                      south  met2   x = 39.79
-   mod_rst_n                                                                                     south  met2   x = 1700.39
-   scan_en                                                                                       south  met2   x = 1731.67
-   test_mode                                                                                     south  met2   x = 1742.71
-   scan_clk                                                                                      south  met2   x = 1746.39
-   core_rst_n                                                                                    south  met2   x = 1803.43
-   fab_rst_n                                                                                     south  met2   x = 1877.95
+   mod_rst_n                                                                                     south  met2   x = 700.35
+   test_mode                                                                                     south  met2   x = 836.51
+   scan_clk                                                                                      south  met2   x = 1075.71
+   scan_en                                                                                       south  met2   x = 1647.03
+   core_rst_n                                                                                    south  met2   x = 1893.59
+   fab_rst_n                                                                                     south  met2   x = 1972.71
    scan_in[7:0], scan_out[7:0]                                                                   south  met2   in the chain table under Scan
    ============================================================================================  =====  =====  ================================
 
@@ -50,7 +49,7 @@ straps over the core and horizontal met5 straps every 27.2 um across the whole
 die, over the macros too. Each met5 strap ends in a supply pin at the west and
 at the east edge, and every one of these pins is a feed point of the grid.
 
-.. table:: Supply pins (routed DEF of the snapshot)
+.. table:: Supply pins (routed DEF of run release1)
 
    ====  =====  =====  ===============  ===========  =======================================
    Net   Layer  Edges  Pins per edge    Size (um)    Centres (um)
@@ -73,54 +72,57 @@ gate of each of the three switches through a buffered branch and then runs
 down the same trees. The chip sees the block's clocks at the pins, so its own
 trees must reach each pin early by the block's insertion delay.
 
-.. table:: Clock entry points (routed DEF of the snapshot)
+.. table:: Clock entry points (routed DEF of run release1)
 
    ========  ============================  ========================================
    Clock     Pin                           First cell
    ========  ============================  ========================================
-   core_clk  south edge, x = 39.79 um      clock switch at (39.6, 21.8) um
-   mod_clk   west edge, y = 820.42 um      clock switch at (24.4, 821.4) um
-   fab_clk   east edge, y = 820.42 um      clock switch at (2565.4, 816.0) um
-   scan_clk  south edge, x = 1746.39 um    a branch to each of the three switches
+   core_clk  south edge, x = 39.79 um      clock switch at (40.0, 24.5) um
+   mod_clk   west edge, y = 820.42 um      clock switch at (22.5, 818.7) um
+   fab_clk   east edge, y = 820.42 um      clock switch at (2569.6, 821.4) um
+   scan_clk  south edge, x = 1075.71 um    a branch to each of the three switches
    ========  ============================  ========================================
 
 The insertion delay below is the late arrival of the rising edge at every
 sink, from the pin, with the 5% late derate of the constraints. The sinks are
 the register, latch and SRAM clock pins of each tree. ``make report-clocks`` on
-the snapshot read it with the snapshot's parasitics as extracted by OpenROAD.
+run release1 read it with parasitics extracted by OpenROAD with the
+platform's rules.
 
-.. table:: Functional clock trees (make report-clocks on the snapshot)
+.. table:: Functional clock trees (make report-clocks on run release1)
 
    ========  =====  ============  ===================================  =========  =================
    Clock     Sinks  Corner        Insertion earliest / mean / latest   Skew (ns)  Limit at ss (ns)
                                   (ns)
    ========  =====  ============  ===================================  =========  =================
-   core_clk  9,015  ss_100C_1v60  4.930 / 5.129 / 5.266                0.336      4.0 / 0.6
-   core_clk  9,015  tt_025C_1v80  2.816 / 2.928 / 2.989                0.173      n/a
-   core_clk  9,015  ff_n40C_1v95  1.928 / 2.017 / 2.065                0.137      n/a
-   mod_clk   1,123  ss_100C_1v60  3.528 / 3.571 / 3.608                0.080      3.0 / 0.5
-   mod_clk   1,123  tt_025C_1v80  1.976 / 2.005 / 2.024                0.047      n/a
-   mod_clk   1,123  ff_n40C_1v95  1.340 / 1.374 / 1.397                0.057      n/a
-   fab_clk   486    ss_100C_1v60  2.353 / 2.464 / 2.482                0.129      3.5 / 0.6
-   fab_clk   486    tt_025C_1v80  1.320 / 1.395 / 1.407                0.087      n/a
-   fab_clk   486    ff_n40C_1v95  0.902 / 0.960 / 0.970                0.068      n/a
+   core_clk  9,022  ss_100C_1v60  3.565 / 4.208 / 4.738                1.173      4.0 / 0.6
+   core_clk  9,022  tt_025C_1v80  2.003 / 2.373 / 2.678                0.675      n/a
+   core_clk  9,022  ff_n40C_1v95  1.372 / 1.629 / 1.839                0.467      n/a
+   mod_clk   1,123  ss_100C_1v60  2.167 / 2.549 / 3.016                0.849      3.0 / 0.5
+   mod_clk   1,123  tt_025C_1v80  1.194 / 1.395 / 1.642                0.448      n/a
+   mod_clk   1,123  ff_n40C_1v95  0.806 / 0.941 / 1.105                0.299      n/a
+   fab_clk   483    ss_100C_1v60  2.438 / 2.541 / 2.566                0.128      3.5 / 0.6
+   fab_clk   483    tt_025C_1v80  1.368 / 1.434 / 1.451                0.084      n/a
+   fab_clk   483    ff_n40C_1v95  0.933 / 0.983 / 0.996                0.063      n/a
    ========  =====  ============  ===================================  =========  =================
 
-core_clk and mod_clk are over the specification's insertion limits at
-ss_100C_1v60, which is an open item of the sign-off, and every skew is within
-its limit. Six of the core_clk sinks and one of the fab_clk sinks are SRAM
-clock pins, whose load comes from the typical SRAM view at every corner.
+core_clk and mod_clk are over the specification's insertion and skew limits
+at ss_100C_1v60, which stands open in the pending list, and fab_clk is within
+them. Six of the core_clk sinks and one of the fab_clk sinks are SRAM clock
+pins, whose load comes from the typical SRAM view at every corner. A chip
+that balances its own trees to the block should take the mean arrival, since
+the block's registers at its ports are clocked near it.
 
-.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on the snapshot)
+.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on run release1)
 
-   ============  ========  ========  ========  ====================
-   Corner        core_clk  mod_clk   fab_clk   Earliest to latest
-                 (ns)      (ns)      (ns)      sink (ns)
-   ============  ========  ========  ========  ====================
-   ss_100C_1v60  6.890     6.874     7.255     6.691 to 7.273
-   tt_025C_1v80  3.924     3.878     4.084     3.813 to 4.096
-   ff_n40C_1v95  2.694     2.648     2.767     2.604 to 2.777
-   ============  ========  ========  ========  ====================
+   ============  ========  ========  ========  ============================
+   Corner        core_clk  mod_clk   fab_clk   Between the earliest and
+                 (ns)      (ns)      (ns)      latest sink (ns)
+   ============  ========  ========  ========  ============================
+   ss_100C_1v60  5.714     5.921     5.753     1.316
+   tt_025C_1v80  3.223     3.292     3.250     0.687
+   ff_n40C_1v95  2.208     2.227     2.222     0.467
+   ============  ========  ========  ========  ============================
 
 The scan_in and scan_out budgets of the shift constraints count from the mean
 scan_clk arrival at the port flops, which the table above gives for each
@@ -197,19 +199,19 @@ functional clock pin gives exactly one capture (unzha_rake block
 specification, section Resets and test). The constraints time the shift and
 the functional mode only, so capture has no timed mode of its own.
 
-.. table:: Scan chains (chain list and routed DEF of the snapshot)
+.. table:: Scan chains (chain list and routed DEF of run release1)
 
    =====  ===============  ================  =====  ==============  ==============================
    Chain  scan_in x (um)   scan_out x (um)   Flops  Lockup latches  Trees in shift order
    =====  ===============  ================  =====  ==============  ==============================
-   0      158.93           169.05            1,326  0               core_clk
-   1      486.91           497.03            1,326  0               core_clk
-   2      814.89           825.01            1,326  0               core_clk
+   0      158.93           169.05            1,327  1               core_clk, mod_clk
+   1      486.91           497.03            1,327  0               core_clk
+   2      814.89           825.01            1,328  0               core_clk
    3      1143.33          1152.99           1,327  0               core_clk
-   4      1471.31          1480.97           1,326  2               fab_clk, core_clk, mod_clk
-   5      1799.29          1809.41           1,326  2               fab_clk, core_clk, mod_clk
-   6      2127.27          2137.39           1,326  2               fab_clk, core_clk, mod_clk
-   7      2455.25          2465.37           1,327  1               fab_clk, core_clk
+   4      1471.31          1480.97           1,327  0               core_clk
+   5      1799.29          1809.41           1,328  0               core_clk
+   6      2127.27          2137.39           1,327  0               core_clk
+   7      2455.25          2465.37           1,328  1               fab_clk, core_clk
    =====  ===============  ================  =====  ==============  ==============================
 
 The hold slack of each join in shift is given in Hand-over timing of
@@ -224,19 +226,19 @@ therefore shared between its own grid, up to those pins, and the block's 3%.
 The SRAM macros have no power model, so the analysis takes 5 mW for each of
 the six.
 
-.. table:: Static drop (whole sign-off run full4)
+.. table:: Static drop (whole sign-off run release1)
 
    =======================================  ====================================
    Figure                                   Value
    =======================================  ====================================
    limit on each rail (specification)       3%, 54 mV
    SRAM power taken for the analysis        5 mW each, 30 mW for six (estimate)
-   block power on the simulated workload    90.2 mW (estimate)
-   static drop measured                     0.30%, 5.5 mV (estimate)
+   block power on the simulated workload    95.5 mW (estimate)
+   static drop measured, VDD and VSS        0.28%, 5.0 mV each (estimate)
    =======================================  ====================================
 
-The drop of the snapshot layout has not been measured on its own. Its cell
-area and hold-buffer share equal those recorded for run full4.
+The worst drop lies at the delay RAM of finger 1, near the middle of the north
+row, farthest from the supply pins at the west and east edges.
 
 Estimates
 ---------
