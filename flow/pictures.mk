@@ -27,8 +27,12 @@ $(foreach map,units domains,$(UNIT_PICTURE_DIR)/routed_$(map).png $(UNIT_PICTURE
 		$(FINAL_DIR)/$(DESIGN).def flow/picture_units.py
 	$(call unit_pictures,$<,$(UNIT_PICTURE_DIR)/routed,routed layout,1600,$(UNIT_PICTURE_DIR)/routed_pictures.log)
 
-# the documents' copies, from the routed layout
-doc-unit-pictures: $(DOC_IMAGE_DIR)/routed_units.png
+# the documents' copies, from the global placement and the routed layout
+doc-unit-pictures: $(DOC_IMAGE_DIR)/routed_units.png $(DOC_IMAGE_DIR)/placement_units.png
+
+$(foreach map,units domains,$(DOC_IMAGE_DIR)/placement_$(map).png $(DOC_IMAGE_DIR)/placement_$(map).txt) &: \
+		$(PLACE_GLOBAL_DIR)/$(DESIGN).def flow/picture_units.py
+	$(call unit_pictures,$<,$(DOC_IMAGE_DIR)/placement,global placement,900,$(UNIT_PICTURE_DIR)/doc_placement_pictures.log)
 
 $(foreach map,units domains,$(DOC_IMAGE_DIR)/routed_$(map).png $(DOC_IMAGE_DIR)/routed_$(map).txt) &: \
 		$(FINAL_DIR)/$(DESIGN).def flow/picture_units.py
