@@ -40,8 +40,10 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
          at ss.                                                                middle of the sinks, quarters of equal sink count down to
                                                                                compact leaves, each clock gate where its branch matches
                                                                                the others. core_clk still needs about ten levels over
-                                                                               some 3,000 um and stays over 4.0 ns at ss (three attempts,
-                                                                               run records 006 and 012).
+                                                                               some 3,000 um and stays over 4.0 ns at ss after three
+                                                                               attempts (run records Clock trees against the insertion
+                                                                               limits, and Clock trees built by the project's own
+                                                                               script).
    R8    With m_axis_tready low the FIFO fills and a status reply    moderate  Space for one reply is kept, symbol and sample packets are  backpressure
          is dropped.                                                           dropped first, s_axis_tready is low while a reply waits.
    R9    A symbol index counted within a slot or frame (odd          moderate  k is taken from the finger's symbol in its frame and the    frame_offset (index wrap), finger_start
@@ -53,8 +55,8 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
          an LSB of an 8-bit chip.                                              the fingers, and the mean power in the status reply.
    R12   A filter strip of 900 um pushes the macro rows east until   moderate  The rows start at x = 700 um. The modulator domain (200     floorplan check in CI (macro start and the
          144 um remain for the output RAM and the east logic.                  um) and the channel filter (480 um) hold the west end in    output RAM's place), unit pictures and
-                                                                               placement regions of their own, the output RAM stands       global route overflow (run record 011)
-                                                                               under the even RAM and the fabric logic keeps 140 um at
+                                                                               placement regions of their own, the output RAM stands       global route overflow (run record
+                                                                               under the even RAM and the fabric logic keeps 140 um at     Floorplan by data flow)
                                                                                the east edge.
    R13   A short mod_clk branch for the input registers gains at     moderate  The capture registers are clocked at the mean arrival and   sign-off clocks and hold on mod_data at
          most 0.5 ns under the port register rule.                             hold is closed with delay cells.                            every corner (whole run full4)
@@ -86,8 +88,8 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
          results land on a period that is still open.
    S8    A core reset pulse shorter than a cycle leaves the output   serious   The free count resets with the core reset synchronizer and  check-output-fifo-first-write
          FIFO's free count at its old value while the clear behind             reads zero from the start of the reset until the clear has
-         it has not begun, so a writer that starts in the first                ended (run record 010).
-         cycle after the pin rises loses its first word and the
+         it has not begun, so a writer that starts in the first                ended (run record Output FIFO: first write after a short
+         cycle after the pin rises loses its first word and the                core reset).
          packet is committed without its header.
    ====  ==========================================================  ========  ==========================================================  ==========================================
 

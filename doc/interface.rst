@@ -2,8 +2,8 @@ unzha_rake interface
 ====================
 
 This is everything seen at the ports of unzha_rake. The arithmetic and timing
-rules that give the output values are in the block specification
-(specification.rst), sections Arithmetic and Resets and test.
+rules that give the output values are in the unzha_rake block specification,
+sections Arithmetic and Resets and test.
 
 Ports
 -----

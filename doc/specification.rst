@@ -14,8 +14,8 @@ The filter plan and the time-multiplexed despreading follow "A 50mW HSDPA
 Baseband Receiver ASIC with Multimode Digital Front-End" (ISSCC 2007, paper
 14.4), sections on the digital front-end and the WCDMA/HSDPA receiver. Its
 WLAN mode is not built. Everything seen at the ports is specified in the
-interface specification (interface.rst), and the design review in
-design_review.rst.
+unzha_rake interface specification, and the findings of the plan's review are
+kept in the Design review.
 
 The RTL is frozen from commit a3122ad, the last change that a failing test
 called for (the output FIFO's free count, design review S8). A later RTL

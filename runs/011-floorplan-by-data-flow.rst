@@ -1,14 +1,14 @@
 Floorplan by data flow
 ======================
 
-The placement of record 005 had one density for the die and no regions.
-Logic covered the whole core: the channel filter, with 42% of the cells, lay
-at the east end around the output FIFO RAM, the front decimator and sample
-FIFO in the southeast, 1,800 um or more from mod_clk, and the fingers at the
-west end. The core_clk tree then spanned the die from its southwest pin, and
-mod_clk's tree started with the way back to its pin. The pictures of
-flow/picture_units.py (placement by unit and by clock domain, with a table of
-each unit's spread) made this plain.
+The placement of the run record Placement density and global route overflow
+had one density for the die and no regions. Logic covered the whole core: the
+channel filter, with 42% of the cells, lay at the east end around the output
+FIFO RAM, the front decimator and sample FIFO in the southeast, 1,800 um or
+more from mod_clk, and the fingers at the west end. The core_clk tree then
+spanned the die from its southwest pin, and mod_clk's tree started with the
+way back to its pin. The pictures of flow/picture_units.py (placement by unit
+and by clock domain, with a table of each unit's spread) made this plain.
 
 Synthesis now keeps every module only to name its cells, with logic still
 optimised across the borders (the netlist was the same, cell for cell), so
@@ -27,7 +27,7 @@ they add.
 .. table:: Mean cell place by unit at global placement (um)
 
    ===================  ====================  ====================
-   Unit                 record 005 layout     placement by data
+   Unit                 earlier placement     placement by data
                         (rebuilt, B1)         flow (run full8)
    ===================  ====================  ====================
    front decimator      1,844, 208            97, 772
@@ -79,6 +79,7 @@ ended with no marker in every run.
    ==============================  =============  =============  =============
 
 The setup slack of full7 and full8 is lower than B1's because the flow's own
-clock trees (record 012) leave more skew. The figures are the flow's own
-reports of the last stage, with the platform's extraction rules; sign-off's
-own figures for the final run are in record 014.
+clock trees (run record Clock trees built by the project's own script) leave
+more skew. The figures are the flow's own reports of the last stage, with the
+platform's extraction rules; sign-off's own figures for the final run are in
+the run record Whole sign-off of release 1.0.

@@ -1,36 +1,37 @@
 Clock trees built by the project's own script
 =============================================
 
-The tree builder gave core_clk 12 to 15 levels in every setting tried in
-record 006, with a latest sink at 5.155 ns against the specification's
-4.0 ns at ss. The core_clk and mod_clk trees are now built by
-flow/clock_distribution.tcl from the placement: a trunk of clkbuf_16 from the
-switch to the middle of the sinks, then nodes that split the sinks into four
-parts of equal count down to leaves of at most 36 sinks, each buffer at the
-centre of what it drives. A clock gate counts with its sinks, hangs from the
-node where its branch has a sixteenth of the sinks or more, and is followed
-by a buffer, so that gated and free sinks pass the same number of levels.
-Long branches get repeaters next to their driver, a leaf is split until it
-spans no more than 150 um, and branches that reach their sinks early get pad
-cells up to 0.4 ns behind the latest sink. fab_clk keeps the builder's tree.
+The tree builder gave core_clk 12 to 15 levels in every setting tried in the
+run record Clock trees against the insertion limits, with a latest sink at
+5.155 ns against the specification's 4.0 ns at ss. The core_clk and mod_clk
+trees are now built by flow/clock_distribution.tcl from the placement: a trunk
+of clkbuf_16 from the switch to the middle of the sinks, then nodes that split
+the sinks into four parts of equal count down to leaves of at most 36 sinks,
+each buffer at the centre of what it drives. A clock gate counts with its
+sinks, hangs from the node where its branch has a sixteenth of the sinks or
+more, and is followed by a buffer, so that gated and free sinks pass the same
+number of levels. Long branches get repeaters next to their driver, a leaf is
+split until it spans no more than 150 um, and branches that reach their sinks
+early get pad cells up to 0.4 ns behind the latest sink. fab_clk keeps the
+builder's tree.
 
 Attempts against the insertion limits
 -------------------------------------
 
 Three attempts of different kinds were made on core_clk. The first, the
-builder's settings, is record 006. The second built the own tree on the
+builder's settings, is that record. The second built the own tree on the
 placement of that time, where the channel filter lay at the east end and the
 front decimator 1,800 um from mod_clk. The third built it on the placement by
-data flow of record 011. The figures of the second and third attempts below
-are from the tree stage, with estimated wires, latest arrival of the rising
-edge at ss with the 5% late derate.
+data flow (run record Floorplan by data flow). The figures of the second and
+third attempts below are from the tree stage, with estimated wires, latest
+arrival of the rising edge at ss with the 5% late derate.
 
 .. table:: Tree trials at the clock tree stage (ss, estimated wires, ns)
 
    ======  ========================================================  =====================  =====================
    Trial   Tree                                                      core_clk min/mean/max  mod_clk min/mean/max
    ======  ========================================================  =====================  =====================
-   2a      quarters to 36, placement of record 006                   3.28 / 4.40 / 5.30     2.56 / 4.00 / 5.15
+   2a      quarters to 36, earlier placement                         3.28 / 4.40 / 5.30     2.56 / 4.00 / 5.15
    2b      the same, halves above 3,000 sinks                        3.58 / 4.62 / 5.48     2.99 / 3.75 / 4.61
    3a      quarters to 36, placement by data flow                    3.55 / 4.11 / 4.80     1.66 / 2.47 / 3.44
    3b      repeaters every 400 um, leaves of 250 um                  4.09 / 4.82 / 6.31     1.66 / 2.48 / 3.70
@@ -62,7 +63,7 @@ Results after routing
 .. table:: Clock trees after routing (ss, extracted, latest sink and skew, ns)
 
    ========  =======================  =======================  =======================  ===============
-   Clock     Record 006 (builder)     Run full5 (own tree)     Run full13, release1     Limit
+   Clock     Builder, earlier record  Run full5 (own tree)     Run full13, release1     Limit
    ========  =======================  =======================  =======================  ===============
    core_clk  5.155, skew 0.342        4.455, skew 0.889        4.890, skew 1.211        4.0 / 0.6
    mod_clk   3.764, skew 0.097        3.063, skew 0.661        3.066, skew 0.859        3.0 / 0.5

@@ -1,16 +1,17 @@
 ECO stage on the routed layout
 ==============================
 
-Record 006 left the shift balance as it was struck on estimated wires (the
-three trees' shift means 0.39 ns apart after routing), and record 009 left two
-pins at 0.772 ns of slew against 0.75 ns behind the scan_in[2] port buffer.
-Both are now closed by a scripted stage on the routed database (9_eco), in two
-sessions so that the case analysis of one mode does not reach the other:
-eco_shift.tcl strikes the shift balance again and repairs shift hold,
-eco.tcl repairs slew and load, functional hold and setup, places the new and
-changed cells alone and routes their nets again. Both extract the routed wires
-with the kit's Calibre-derived rules, as sign-off does: maximum RC for setup,
-slew and load, minimum RC for hold.
+The run record Clock trees against the insertion limits left the shift balance
+as it was struck on estimated wires (the three trees' shift means 0.39 ns
+apart after routing), and the run record Whole sign-off on the final layout
+left two pins at 0.772 ns of slew against 0.75 ns behind the scan_in[2] port
+buffer. Both are now closed by a scripted stage on the routed database
+(9_eco), in two sessions so that the case analysis of one mode does not reach
+the other: eco_shift.tcl strikes the shift balance again and repairs shift
+hold, eco.tcl repairs slew and load, functional hold and setup, places the new
+and changed cells alone and routes their nets again. Both extract the routed
+wires with the kit's Calibre-derived rules, as sign-off does: maximum RC for
+setup, slew and load, minimum RC for hold.
 
 Causes found on the way
 -----------------------
