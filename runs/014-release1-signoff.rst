@@ -72,4 +72,6 @@ All 16 seeds of the output FIFO crossing simulation and all three of its
 first-write run passed. The clock report failed on core_clk and mod_clk at ss
 and on core_clk's skew at tt, the item that stands in the pending list, so
 ``make signoff`` ends with a failure. The hand-over report of this run is the
-one in ``runs/``, and the hand-off views were written from this layout.
+one in ``runs/``. The hand-off views were then written from this layout and
+all 15 files read back (``PASS hand-off readback, 15 files in build/handoff``).
+The whole ``make signoff`` took 73 minutes on 8 threads.

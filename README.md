@@ -40,7 +40,7 @@ run that followed also gave SIGNOFF PASS (29 checks, the recorded figures
 among them). Every other own check of run release1 passed: the clock switch,
 four-state reset and reset-path checks, the output FIFO crossing simulations,
 scan shift and scan capture through every chain, the hold and hand-over
-reports and the utilization report.
+reports and the utilization report, and all 15 hand-off files read back.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
