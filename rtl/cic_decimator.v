@@ -1,5 +1,7 @@
 module cic_decimator (
     input  wire        clk,
+    input  wire        free_clk,
+    input  wire        clk_enable,
     input  wire        rst_n,
     input  wire        test_enable,
     input  wire        in_valid,
@@ -49,11 +51,13 @@ module cic_decimator (
     assign out_valid = result_valid;
 
     // comb history changes only at the output rate, and the gate opens in reset
+    // it sits on the free clock with the enable of clk folded in, so that each gated register passes
+    // a single gate and the clock tree balances gated and free registers alike
     wire comb_clk;
 
     clock_gate u_comb_clock_gate (
-        .clk         (clk),
-        .enable      (comb_load | comb_step | ~rst_n),
+        .clk         (free_clk),
+        .enable      (clk_enable & (comb_load | comb_step | ~rst_n)),
         .test_enable (test_enable),
         .gated_clk   (comb_clk)
     );

@@ -28,19 +28,24 @@ module front_decimator (
 
     // cic, stopped in umts, with its gate open during reset so that simulations without a
     // reset edge still clear it
+    wire        cic_enable;
     wire        cic_clk;
     wire        cic_valid;
     wire [23:0] cic_data;
 
+    assign cic_enable = gsm_mode | ~rst_n;
+
     clock_gate u_cic_clock_gate (
         .clk         (clk),
-        .enable      (gsm_mode | ~rst_n),
+        .enable      (cic_enable),
         .test_enable (test_enable),
         .gated_clk   (cic_clk)
     );
 
     cic_decimator u_cic_decimator (
         .clk         (cic_clk),
+        .free_clk    (clk),
+        .clk_enable  (cic_enable),
         .rst_n       (rst_n),
         .test_enable (test_enable),
         .in_valid    (sample_valid),
