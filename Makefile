@@ -49,6 +49,7 @@ include tools/flow.mk
 -include tools/handover.mk
 -include tools/scan_capture.mk
 -include tools/crossing.mk
+-include tools/cic_gate.mk
 -include flow/pictures.mk
 
 flow: place-detail timing pictures
