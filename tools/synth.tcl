@@ -24,7 +24,7 @@ set_keep_registers
 
 # instantiated cells
 # The clock switches, the clock gates and the reset bypass stay as the wrappers place them.
-set_dont_touch [get_cells -hierarchical {u_cell u_clock_or u_bypass}]
+set_dont_touch [get_cells -hierarchical {u_cell u_clock_nor u_clock_out u_bypass}]
 
 read_sdc -read_dir /opt/signoff [dict get $modes func]
 
