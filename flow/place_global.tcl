@@ -43,6 +43,48 @@ foreach macro [$block getInsts] {
     }
 }
 
+# repeaters of the placer
+# Timing-driven placement adds repeaters while the regions stand. They belong to no region and
+# landed in the gaps between the regions, several hundred um from their nets, whose wires then
+# overflowed the mouth between the odd and output FIFO RAMs. Each is moved to the median of the
+# pins it connects, four times over so that chains straighten, and legalized with the rest.
+proc pin_median {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [$other getAvgXY] found x y
+            if {$found} { lappend xs $x; lappend ys $y }
+        }
+        foreach term [$net getBTerms] {
+            lassign [$term getFirstPinLocation] found x y
+            if {$found} { lappend xs $x; lappend ys $y }
+        }
+    }
+    if {[llength $xs] < 2} { return {} }
+    set middle [expr {[llength $xs] / 2}]
+    list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+}
+
+set repeaters {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+    if {[regexp {__(buf|inv|bufinv)_\d+$} [[$inst getMaster] getName]]} { lappend repeaters $inst }
+}
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst $repeaters {
+        set point [pin_median $inst]
+        if {$point eq ""} continue
+        set master [$inst getMaster]
+        $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+            [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    }
+}
+puts "repeaters: [llength $repeaters] moved to their pins"
+
 # The regions have placed the units. Legalization and the repairs that follow would push the clock
 # and repair buffers that they add out of any region, so the regions end here.
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }

@@ -2,9 +2,9 @@
 # Every unit is held in a region along the data flow, west to east: the modulator domain beside
 # its pins, the channel filter next to it, each finger at the port-0 edge of its delay RAM, the
 # combiner and the stream arbiter between the partial-sum RAMs, the output FIFO's write side at
-# port 0 of the FIFO RAM, the configuration FIFO above it and the fabric ports at the east edge.
+# port 0 of the FIFO RAM and the fabric ports at the east edge.
 # The configuration decoder, whose registers set every finger and the filter, lies between the
-# fingers.
+# fingers, with the configuration FIFO east of it.
 # The regions are inclusive, so the few cells of the top level and the repair buffers go where
 # the placer wants them.
 
@@ -68,10 +68,18 @@ set combiner_left [expr {[tcl::mathfunc::max {*}$finger_rights] + $macro_halo}]
 # The decoder's registers set every finger and the filter, so it stands between the fingers.
 dict set regions decoder [list [expr {$west_macro}] [expr {$band_bottom + $finger_region_depth + $macro_halo}] \
     [expr {[tcl::mathfunc::max {*}$finger_rights]}] [expr {$band_top - $finger_region_depth - $macro_halo}]]
-dict set regions combiner [list $combiner_left $band_bottom [expr {$fifo_left - $macro_halo}] \
-    [expr {$band_top - $finger_region_depth}]]
+
+# Synthesis merges the read multiplexer of the configuration FIFO into the decoder, so the
+# decoder takes all 264 entry bits and the FIFO's 33 bits of write data come from the fabric
+# ports. The FIFO therefore stands beside the decoder, at the west end of the combiner band.
+# Placed east of the SRAMs, its entry bits crossed finger 1 and overflowed global routing there.
+# Farther west, inside the decoder region, the fab_clk tree outgrew its insertion delay limit.
+set decoder_box [dict get $regions decoder]
+dict set regions configuration [list $combiner_left [lindex $decoder_box 1] \
+    [expr {$combiner_left + $configuration_region_width}] [lindex $decoder_box 3]]
+dict set regions combiner [list [expr {$combiner_left + $configuration_region_width + $macro_halo}] $band_bottom \
+    [expr {$fifo_left - $macro_halo}] [expr {$band_top - $finger_region_depth}]]
 dict set regions output [list $fifo_left $band_bottom $fifo_right [expr {$fifo_bottom - $macro_halo}]]
-dict set regions configuration [list $fifo_left [expr {$fifo_top + $macro_halo}] $fifo_right $band_top]
 dict set regions fabric [list [expr {$fifo_right + $macro_halo}] $band_bottom $core_right $band_top]
 
 # members
@@ -82,9 +90,8 @@ set members {
     combiner      {u_combiner.* u_chip_timer.* u_stream_arbiter.*}
     decoder       {u_config_decoder.*}
     output        {u_output_fifo.*}
-    configuration {u_config_fifo.* u_config_fifo_rd_reset_sync.*}
-    fabric        {u_config_fifo_wr_reset_sync.* u_axis_input.* u_axis_output.* u_fab_reset_sync.*
-                   u_reply_waiting_sync.*}
+    configuration {u_config_fifo.* u_config_fifo_rd_reset_sync.* u_config_fifo_wr_reset_sync.*}
+    fabric        {u_axis_input.* u_axis_output.* u_fab_reset_sync.* u_reply_waiting_sync.*}
 }
 foreach name [dict keys $regions] {
     if {[regexp {^finger(\d+)$} $name -> index]} { dict set members $name [list "g_finger\\\[$index\\\].*"] }
@@ -100,6 +107,7 @@ dict for {name box} $regions {
     dict set groups $name [odb::dbGroup_create $region $name]
 }
 set counts {}
+set matched {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
     set name [plain_name $inst]
@@ -108,9 +116,15 @@ foreach inst [$block getInsts] {
             if {[string match $pattern $name]} {
                 [dict get $groups $region] addInst $inst
                 dict incr counts $region
+                dict set matched $pattern 1
                 break
             }
         }
+    }
+}
+dict for {region patterns} $members {
+    foreach pattern $patterns {
+        if {![dict exists $matched $pattern]} { error "regions: no cell matches $pattern of region $region" }
     }
 }
 dict for {name box} $regions {
