@@ -34,7 +34,7 @@ proc clock_network {root} {
 
 proc root_net {switch} {
     global block
-    [[$block findInst $switch.u_clock_or] findITerm X] getNet
+    [[$block findInst $switch.u_clock_out] findITerm Y] getNet
 }
 
 # mean arrival of scan_clk at the sinks of one tree

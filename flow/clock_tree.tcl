@@ -14,7 +14,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # clock switches at their pins
 # Global placement pulls each switch toward the middle of its tree. Moved to the pin, the switch
-# starts the tree at the edge, so the tree builder buffers the way in as part of the trunk.
+# starts the tree at the edge, and its clock inverter drives the first stretch of the trunk.
 set inset [expr {round($switch_inset * $dbu)}]
 foreach {clock switch} $clock_roots {
     set box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
@@ -29,7 +29,7 @@ foreach {clock switch} $clock_roots {
 detailed_placement
 
 # switch cells
-# The tree builder would pull the switch back toward its loads, copy its OR gate and size it down,
+# The tree builder would pull the switch back toward its loads, copy its cells and size them down,
 # so the switch cells are sized once here and then held.
 foreach {clock switch} $clock_roots {
     foreach {cell master} $switch_cells {
@@ -41,14 +41,13 @@ foreach {clock switch} $clock_roots {
 estimate_parasitics -placement
 
 # trees
-# The trees of core_clk and mod_clk come from the project's own script, which places every buffer,
+# The trees of core_clk and mod_clk come from the project's own script, which places every cell,
 # and are then held against the repairs. fab_clk's few hundred sinks at the east edge have no
-# clock gates, and the tree builder balances them more closely.
+# clock gates, and the tree builder balances them closely.
 source flow/clock_distribution.tcl
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set built_buffers {}
-set gate_count 0
 set pad_delays {}
 set builder_nets {}
 foreach {clock switch} $clock_roots {
@@ -68,7 +67,10 @@ foreach {clock switch} $clock_roots {
 set_propagated_clock [all_clocks]
 detailed_placement
 foreach {clock switch} $clock_roots {
-    if {$clock in $own_tree_clocks} { balance_clock $clock $switch }
+    if {$clock in $own_tree_clocks} {
+        estimate_parasitics -placement
+        balance_clock $clock $switch 1
+    }
 }
 foreach inst $built_buffers { set_dont_touch [get_cells [$inst getName]] }
 foreach {clock switch} $clock_roots {

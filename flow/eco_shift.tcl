@@ -14,10 +14,41 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # cells as routed, for the second session of the stage to tell what changed
 set channel [open $out/routed_cells.txt w]
+set routed_masters {}
 foreach inst [$block getInsts] {
     puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 close $channel
+
+# clock balance on the routed wires
+# The trees were balanced on estimated wires, which read every stage of the H-trees 10 to 20%
+# faster than the extracted ones. The cells of the own trees go back to their full sizes and are
+# balanced again on the extracted wires, and the resized cells are legalized with the trims below.
+source flow/clock_distribution.tcl
+extract_for_timing $rc_rules_slow $out/clock.spef
+set resized_cells {}
+foreach {clock switch} $clock_roots {
+    if {$clock ni $own_tree_clocks} continue
+    lassign [clock_network [root_net $switch]] nets sinks
+    set tree_cells {}
+    foreach net [dict keys $nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {__clk(inv|buf|dlybuf)} [[$inst getMaster] getName]]} continue
+        lappend tree_cells $inst
+        unset_dont_touch [get_cells [$inst getName]]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $clock_strongest $master]} { replace_cell [get_cells [$inst getName]] [dict get $clock_strongest $master] }
+    }
+    balance_clock $clock $switch 0
+    foreach inst $tree_cells {
+        set_dont_touch [get_cells [$inst getName]]
+        if {[[$inst getMaster] getName] ne [lindex [dict get $routed_masters [$inst getName]] 0]} { lappend resized_cells $inst }
+    }
+}
+puts "clock balance after routing: [llength $resized_cells] cells of a size other than routed"
 
 # shift balance
 # The balance of the clock tree stage was struck on estimated wires, and routing moves the long
@@ -58,14 +89,15 @@ foreach {clock switch} $clock_roots {
     puts [format "shift balance after routing: %s takes %s, %.3f ns left" $switch [expr {[llength $added] ? $added : "no cell"}] $gap]
 }
 
-# The trims are legalized beside their switches while every other cell stays where it was routed,
-# and are then held, since the later repairs would otherwise move them away from the switch.
+# The trims are legalized beside their switches, and the resized tree cells where they stand, while
+# every other cell stays where it was routed. The trims are then held, since the later repairs would
+# otherwise move them away from the switch.
 remove_fillers
 set trims {}
 foreach inst [$block getInsts] {
     if {[string match scan_clock_trim* [$inst getName]]} {
         lappend trims $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_cells} {
         $inst setPlacementStatus LOCKED
     }
 }

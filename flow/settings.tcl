@@ -66,6 +66,7 @@ set place_density 0.35
 set modulator_region_width 200.0
 set modulator_region_height 700.0
 set finger_region_depth 260.0
+set configuration_region_width 200.0
 
 # clock trees
 set clock_roots {core_clk u_core_clock_switch mod_clk u_mod_clock_switch fab_clk u_fab_clock_switch}
@@ -73,25 +74,55 @@ set switch_inset 12.0
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_16}
 set switch_cells {u_func_gate.u_cell sky130_fd_sc_hd__sdlclkp_4 u_scan_gate.u_cell sky130_fd_sc_hd__sdlclkp_4
-                  u_clock_or sky130_fd_sc_hd__or2_4}
+                  u_clock_nor sky130_fd_sc_hd__nor2_8 u_clock_out sky130_fd_sc_hd__clkinv_16}
 set clock_trunk_layers met3-met4
 set own_tree_clocks {core_clk mod_clk}
-# A leaf buffer drives up to 36 sinks, so core_clk's 9,000 sinks take four levels of quarters.
-set leaf_sinks 36
-# a leaf net spans at most this width plus height, in um
+# A leaf buffer drives up to 24 sinks within 150 um (width plus height), which keeps the edge at
+# every register clock pin within 150 ps at tt.
+set leaf_sinks 24
 set leaf_span 150.0
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set trunk_reach 1200.0
-set gate_pull_ratio 16
-# a node drives at most about 0.3 pF of wire before its long branches get repeaters, at the
-# estimate's clock wire capacitance (met3, pF/um)
-set node_load_limit 0.3
-set wire_capacitance 2.15e-4
-set branch_reach 900.0
-# Leaf nets more than the skew aim ahead of the latest sink are padded, the longer delay cell first.
-set skew_aim 0.4
-set pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
+# a free leaf's driver, close to the gate's delay into one leaf buffer
+set matched_driver sky130_fd_sc_hd__clkbuf_2
+# The trunk and the H-tree are clock inverters, which drive long wires at about half the delay of
+# clkbuf_16. The switch's own clock inverter drives the first stretch of the trunk.
+set clock_node_cell sky130_fd_sc_hd__clkinv_16
+# the first cell of a branch that leaves the switch beside the trunk
+set branch_first_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_reach 1100.0
+# the H-tree splits its box until a tap's box is no wider or taller than this, in um
+set tap_span 300.0
+# core_clk's few sinks east of this line, in um, take an H-tree of their own on a branch
+set far_x 1700.0
+# Early branches take weaker cells of the same kind, each step below, while the output edge of a
+# tree cell stays within the slew given at ss. The matched drivers start fast and slow down to the
+# gates' delay.
+set clock_weaker {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+}
+set clock_node_slew 0.35
+# the full size of each kind, which the ECO stage restores before it balances again
+set clock_strongest {
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2
+}
+# Nets still more than the skew aim ahead of the latest sink are padded, the longer delay first.
+set skew_aim 0.2
+set pad_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}
 # insertion delay and skew at ss over every sink, registers and SRAM clock pins alike
 set clock_limits {core_clk {4.0 0.6} mod_clk {3.0 0.5} fab_clk {3.5 0.6}}
 set scan_clock_buffer sky130_fd_sc_hd__clkbuf_8
