@@ -55,7 +55,7 @@ $(ROUTE_DIR)/inputs.sha256: $(ROUTE_GLOBAL_DIR)/$(DESIGN).odb FORCE
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
 	@scripts/stage_inputs.sh $@ "$(LAYPNR_VERSION) THREADS=$(THREADS)" $< $(VIEW_FILES) $(CONSTRAINTS) \
-		$(FLOW_SETTINGS) flow/eco_shift.tcl flow/eco.tcl flow/clock_nets.tcl
+		$(FLOW_SETTINGS) flow/eco_shift.tcl flow/eco.tcl flow/clock_nets.tcl flow/clock_distribution.tcl
 
 # synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -162,11 +162,11 @@ timing: $(foreach mode,func shift,$(PLACE_DETAIL_DIR)/timing_$(mode).txt)
 # equivalence of the placed netlist with the RTL
 # eqcheck refuses inputs in its working folder and paths through links, so it runs in the real
 # folder with its inputs one level below. The scan outputs leave both designs, and scan_en is held
-# low, which is the functional mode.
+# low, which is the functional mode. An exit 0 with any compare point left unproven fails too.
 equivalence: $(EQUIVALENCE_DIR)/verdict.txt
 
 $(EQUIVALENCE_DIR)/verdict.txt: $(PLACE_GLOBAL_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v $(RTL_FILES) \
-		tools/equivalence_job.tcl scripts/drop_ports.tcl
+		tools/equivalence_job.tcl tools/equivalence_points.tcl scripts/drop_ports.tcl
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs
 	$(GATESYN) ref --top $(DESIGN) $(if $(NUM_FINGERS),-G NUM_FINGERS=$(NUM_FINGERS)) --lib $(KIT_LIBERTY) \
@@ -176,7 +176,9 @@ $(EQUIVALENCE_DIR)/verdict.txt: $(PLACE_GLOBAL_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(D
 	tclsh scripts/drop_ports.tcl $< $(EQUIVALENCE_DIR)/inputs/netlist.v $(DESIGN) scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
 	tclsh tools/equivalence_job.tcl $(EQUIVALENCE_DIR) $(DESIGN) $(THREADS) $(KIT_LIBERTY) $(filter %.lib,$(VIEW_FILES))
-	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
-		status=$$?; grep 'Verdict' eqcheck.out; \
-		if [ $$status -eq 0 ]; then echo "equivalent" > verdict.txt; \
-		else echo "failed: eqcheck exit $$status, see $(EQUIVALENCE_DIR)/eqcheck.out"; exit 1; fi
+	(cd $$(realpath $(EQUIVALENCE_DIR)) && exec $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
+		status=$$?; grep 'Verdict' $(EQUIVALENCE_DIR)/eqcheck.out; \
+		tclsh tools/equivalence_points.tcl $(EQUIVALENCE_DIR)/report.json $$status > $(EQUIVALENCE_DIR)/points.txt 2>&1; \
+		counted=$$?; cat $(EQUIVALENCE_DIR)/points.txt; \
+		if [ $$status -eq 0 ] && [ $$counted -eq 0 ]; then cp $(EQUIVALENCE_DIR)/points.txt $@; \
+		else echo "failed: eqcheck exit $$status, see $(EQUIVALENCE_DIR)/points.txt and eqcheck.out"; exit 1; fi
