@@ -8,10 +8,20 @@ read_db $out/$design.odb
 set ::clock_tree_built 1
 read_sdc [dict get $modes $mode]
 source $platform/setRC.tcl
+# The routed stages are extracted with the slow rules of the ECO stage, as the report is at ss.
 switch $stage {
-    7_route_global { estimate_parasitics -global_routing }
-    8_route - 9_eco { extract_for_timing $platform/rcx_patterns.rules $out/clocks_$mode.spef }
-    default { estimate_parasitics -placement }
+    7_route_global {
+        estimate_parasitics -global_routing
+        set parasitics "global route estimate"
+    }
+    8_route - 9_eco {
+        extract_for_timing $rc_rules_slow $out/clocks_$mode.spef
+        set parasitics "extracted with [file tail $rc_rules_slow]"
+    }
+    default {
+        estimate_parasitics -placement
+        set parasitics "placement estimate"
+    }
 }
 set block [ord::get_db_block]
 
@@ -19,7 +29,7 @@ set block [ord::get_db_block]
 proc sink_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
 set report [open $out/clocks_$mode.txt w]
-puts $report "mode $mode, stage $stage, corner ss_100C_1v60, late arrival of the rising edge at each sink"
+puts $report "mode $mode, stage $stage, corner ss_100C_1v60, parasitics $parasitics, late arrival of the rising edge at each sink"
 puts $report [format "%-9s %-9s %6s %8s %8s %8s %8s %6s %17s %10s %10s" clock tree sinks min mean max skew levels "macros min/max" limit verdict]
 set deepest {}
 foreach {functional switch} $clock_roots {

@@ -1,4 +1,4 @@
-set lefs [lassign $argv report session_dir layout_build routed_netlist placed_netlist commit spef_source share_limit]
+set lefs [lassign $argv report session_dir layout_build routed_netlist placed_netlist commit spef_source rules_dir share_limit]
 source scripts/handover_units.tcl
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set modes {func shift}
@@ -507,6 +507,29 @@ foreach corner $corners {
     }
 }
 
+# RC rules of each corner, from the record that its extraction left beside the SPEF
+set rules_rows {}
+foreach corner $corners {
+    if {$rules_dir eq ""} {
+        lappend rules_rows [list "RC rules at $corner" "not known, the SPEF was given"]
+        continue
+    }
+    set record $rules_dir/unzha_rake_$corner.rules
+    set rules ""
+    if {[file readable $record]} {
+        set channel [open $record r]
+        set rules [string trim [read $channel]]
+        close $channel
+    }
+    if {$rules eq ""} {
+        problem "no record of the RC rules at $corner ($record)"
+        set rules "not recorded"
+    } else {
+        set rules [literal $rules]
+    }
+    lappend rules_rows [list "RC rules at $corner" $rules]
+}
+
 if {[string trim $commit] eq ""} { problem "no commit given for the layout" }
 
 # report
@@ -535,6 +558,7 @@ puts $out [table "Inputs of this report" {Item Value} [list \
     [list "routed netlist" [literal $routed_netlist]] \
     [list "netlist before the clock trees" [literal $placed_netlist]] \
     [list "parasitics" $spef_source] \
+    {*}$rules_rows \
     [list "constraints" "[literal constraints/func.sdc] and [literal constraints/shift.sdc]"] \
     [list "cell timing" "sky130_fd_sc_hd at each corner, SRAM macros typical"] \
     [list "session reports" "[join [lmap file $session_files { literal [file tail $file] }] {, }] in [literal $session_dir]"]]]
