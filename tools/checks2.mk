@@ -98,20 +98,45 @@ report-hold: $(ROUTED_NETLIST) $(LAYOUT_SPEF) $(SCAN_CHAINS) scripts/clock_domai
 	head -n 12 $(CHECK_DIR)/hold_report.txt; grep -e '^share' $(CHECK_DIR)/hold_report.txt; \
 	$(call layout_verdict,$(CHECK_DIR)/hold_report.txt,hold report on $(ROUTED_NETLIST),HOLD REPORT PASS)
 
+# parasitics of the routed DEF at one corner, with the RC rules of the ECO stage
+CORNER_SPEF_SOURCE = $(if $(ROUTED_SPEF),read from $(ROUTED_SPEF) at every corner,extracted by OpenROAD from $(ROUTED_DEF) at each corner)
+corner_spef = $(or $(ROUTED_SPEF),$(CHECK_DIR)/parasitics/unzha_rake_$(1).spef)
+CORNER_SPEFS = $(sort $(foreach corner,$(LAYOUT_CORNERS),$(call corner_spef,$(corner))))
+
+$(CHECK_DIR)/parasitics/unzha_rake_%.spef: $(ROUTED_DEF) scripts/handover_parasitics.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $(@:.spef=.rules)
+	@FLOW_BUILD=$(LAYOUT_BUILD) EXTRACT_CORNER=$* EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$@ EXTRACT_VIEWS=$(LAYOUT_VIEWS) \
+		timeout $(LAYOUT_TIMEOUT) openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit scripts/handover_parasitics.tcl \
+		> $(@D)/extract_$*.log 2>&1 && grep -q '^EXTRACT DONE' $(@D)/extract_$*.log \
+		|| { rm -f $@ $(@:.spef=.rules); tail -n 20 $(@D)/extract_$*.log; echo "FAIL extraction at $*, see $(@D)/extract_$*.log"; exit 1; }
+
+# The rules of each corner are read from the record that its extraction left, and a missing record
+# fails the report.
+define corner_rules
+	for corner in $(LAYOUT_CORNERS); do \
+		if [ -n "$(ROUTED_SPEF)" ]; then rules="not known, the SPEF was given"; \
+		else rules=$$(cat $(CHECK_DIR)/parasitics/unzha_rake_$$corner.rules 2>/dev/null); fi; \
+		if [ -z "$$rules" ]; then rules="FAIL no record of the RC rules"; status=1; fi; \
+		printf 'RC rules at %-13s %s\n' $$corner "$$rules"; \
+	done
+endef
+
 # insertion delay and skew of the functional trees at every corner
-report-clocks: $(ROUTED_NETLIST) $(LAYOUT_SPEF) scripts/clock_report.tcl
+report-clocks: $(ROUTED_NETLIST) $(CORNER_SPEFS) scripts/clock_report.tcl
 	@rm -rf $(CHECK_DIR)/clocks
 	@mkdir -p $(CHECK_DIR)/clocks
 	@start=$$(date +%s.%N); \
-	export CHECK_VIEWS=$(LAYOUT_VIEWS) CHECK_NETLIST=$(ROUTED_NETLIST) CHECK_SPEF=$(LAYOUT_SPEF) \
-		CHECK_SDC=$(FUNC_SDC) CHECK_CLOCK_LIMITS="$(CLOCK_LIMITS)"; \
+	export CHECK_VIEWS=$(LAYOUT_VIEWS) CHECK_NETLIST=$(ROUTED_NETLIST) CHECK_SDC=$(FUNC_SDC) \
+		CHECK_CLOCK_LIMITS="$(CLOCK_LIMITS)"; \
 	for corner in $(LAYOUT_CORNERS); do echo $$corner; done \
 		| xargs -P $(LAYOUT_THREADS) -L 1 sh -c 'CHECK_CORNER=$$0 CHECK_LIBERTY=$(LAYOUT_LIBERTY)$$0.lib \
-			CHECK_OUT=$(CHECK_DIR)/clocks/$$0.txt $(LAYOUT_STA) scripts/clock_report.tcl \
+			CHECK_SPEF=$(call corner_spef,$$0) CHECK_OUT=$(CHECK_DIR)/clocks/$$0.txt $(LAYOUT_STA) scripts/clock_report.tcl \
 			> $(CHECK_DIR)/clocks/$$0.log 2>&1 || { echo "FAIL clock session $$0, see $(CHECK_DIR)/clocks/$$0.log"; exit 1; }'; \
 	status=$$?; \
 	report=$(CHECK_DIR)/clock_report.txt; \
-	{ echo "Clock trees of $(ROUTED_NETLIST), functional mode, parasitics $(LAYOUT_SPEF_SOURCE)"; \
+	{ echo "Clock trees of $(ROUTED_NETLIST), functional mode, parasitics $(CORNER_SPEF_SOURCE)"; \
+	  $(corner_rules); \
 	  echo "late arrival of the rising edge at each sink, derated, in ns"; echo; \
 	  printf '%-13s %-9s %6s %6s %8s %8s %8s %8s %10s %7s\n' corner clock sinks srams earliest mean latest skew limit verdict; \
 	  for corner in $(LAYOUT_CORNERS); do cat $(CHECK_DIR)/clocks/$$corner.txt 2>/dev/null || echo "FAIL no result for $$corner"; done; \
