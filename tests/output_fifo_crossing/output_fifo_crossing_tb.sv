@@ -460,6 +460,36 @@ module output_fifo_crossing_tb;
         fab_history = checking;
     end
 
+    // wr_free around resets
+
+    // The core side stays in its clear for two core cycles after its reset synchronizer releases,
+    // and wr_free must read 0 from the start of a core reset until that clear has ended.
+    localparam int CORE_CLEAR_CYCLES = 2;
+
+    int  core_release_cycles = 0;
+    real fab_fall_last = -1.0e9;
+
+    always @(negedge fab_rst_n)
+        fab_fall_last = $realtime;
+
+    always @(posedge core_clk) begin
+        if (!writer_rst_n)
+            core_release_cycles = 0;
+        else if (core_release_cycles <= CORE_CLEAR_CYCLES)
+            core_release_cycles++;
+
+        if (checking && wr_free > FIFO_WORDS)
+            report_error($sformatf("wr_free is %0d, more than the FIFO holds", wr_free));
+        if (checking && core_release_cycles <= CORE_CLEAR_CYCLES && wr_free !== 10'd0)
+            report_error($sformatf("wr_free is %0d before the core clear has ended, %s", wr_free,
+                                   (core_release_cycles == 0) ? "in a core reset"
+                                   : $sformatf("%0d core cycles after the release", core_release_cycles)));
+        if (checking && (!fab_rst_n || !fab_rst_n_sync) && $realtime - fab_fall_last > CLEAR_REACH_CYCLES * core_period
+            && wr_free !== 10'd0)
+            report_error($sformatf("wr_free is %0d %0.3f ns after fab_rst_n fell, with the fab side still in reset",
+                                   wr_free, $realtime - fab_fall_last));
+    end
+
     // resets aimed at packets and publications
     int core_resets = 0;
     int core_resets_in_packet = 0;
@@ -469,6 +499,7 @@ module output_fifo_crossing_tb;
     int fab_resets_in_publication = 0;
     int fab_resets_in_read = 0;
     int short_resets = 0;
+    int core_resets_with_room = 0;
 
     function automatic bit publishing();
         return (u_output_fifo.request !== u_output_fifo.acknowledge_core);
@@ -486,6 +517,10 @@ module output_fifo_crossing_tb;
             1, 2: width = period * ($urandom_range(2, 12) + ($urandom % 1000) / 1000.0);
             default: width = period * ($urandom_range(12, 80) + ($urandom % 1000) / 1000.0);
         endcase
+        pulse(fab, width);
+    endtask
+
+    task automatic pulse(input bit fab, input real width);
         if (fab) begin
             fab_resets++;
             if (writing >= 0)
@@ -499,6 +534,8 @@ module output_fifo_crossing_tb;
             fab_rst_n = 1'b1;
         end else begin
             core_resets++;
+            if (wr_free > 0)
+                core_resets_with_room++;
             if (writing >= 0)
                 core_resets_in_packet++;
             if (publishing())
@@ -544,6 +581,180 @@ module output_fifo_crossing_tb;
         end
     endtask
 
+    // directed scenarios
+
+    localparam real PHASE_TOLERANCE = 0.1;
+    localparam int PHASE_SEARCH_CYCLES = 20000;
+
+    string scenario = "";
+    real   core_step = 0.0;
+    real   fab_step = 0.0;
+    real   last_core_edge = -1.0;
+    real   last_fab_edge = -1.0;
+    int    placed_resets = 0;
+
+    // periods as the clocks run, in whole picoseconds
+    always @(posedge core_clk) begin
+        if (last_core_edge >= 0.0)
+            core_step = $realtime - last_core_edge;
+        last_core_edge = $realtime;
+    end
+
+    always @(posedge fab_clk) begin
+        if (last_fab_edge >= 0.0)
+            fab_step = $realtime - last_fab_edge;
+        last_fab_edge = $realtime;
+    end
+
+    task automatic write_packets(input int count);
+        int target;
+        target = packets.size() + count;
+        start_chance = 100;
+        traffic_on = 1'b1;
+        wait (packets.size() >= target);
+        traffic_on = 1'b0;
+        wait (writing < 0);
+    endtask
+
+    // until the FIFO and the port have been empty for DRAIN_QUIET_CYCLES
+    task automatic drain();
+        int quiet;
+        int drained;
+        quiet = 0;
+        drained = 0;
+        while (quiet < DRAIN_QUIET_CYCLES && drained < DRAIN_CYCLES) begin
+            @(posedge fab_clk);
+            drained++;
+            if (wr_free === FIFO_WORDS && m_axis_tvalid === 1'b0)
+                quiet++;
+            else
+                quiet = 0;
+        end
+    endtask
+
+    // Returns at a time core_gap before a core edge and fab_gap before a fab edge, within
+    // PHASE_TOLERANCE, which the drift between the clocks brings round.
+    task automatic place_fall(input real core_gap, input real fab_gap);
+        for (int cycle = 0; cycle < PHASE_SEARCH_CYCLES; cycle++) begin
+            real fall_time;
+            real next_fab;
+            @(posedge core_clk);
+            fall_time = $realtime + core_step - core_gap;
+            next_fab = last_fab_edge + fab_step;
+            while (next_fab <= fall_time)
+                next_fab += fab_step;
+            if (next_fab - fall_time > fab_gap - PHASE_TOLERANCE && next_fab - fall_time < fab_gap + PHASE_TOLERANCE) begin
+                #(fall_time - $realtime);
+                placed_resets++;
+                return;
+            end
+        end
+        $fatal(1, "found no time %0.3f ns before a core edge and %0.3f ns before a fab edge", core_gap, fab_gap);
+    endtask
+
+    // one packet through, so that request is high, published is not 0 and the read pointer has
+    // moved, then a fab reset pulse that ends before the next edge of either clock, and the
+    // clear behind it
+    task automatic short_fab_reset(input real core_gap, input real fab_gap);
+        int sent;
+        sent = delivered;
+        write_packets(1);
+        drain();
+        if (delivered != sent + 1)
+            report_error("the packet before a placed fab reset did not leave");
+        place_fall(core_gap, fab_gap);
+        pulse(1'b1, 0.2);
+        drain();
+    endtask
+
+    // A fab reset that falls 0.2 ns after a core edge and up to 2 ns before a fab edge has the
+    // core clear published and request about 35 ns later. With fab_clk at 12 ns, the fastest
+    // that the random runs draw, the first fab edge after the fab side's clear still sees
+    // request_fab high from before the reset, and it must not take published within the
+    // crossing bound of that change.
+    task automatic scenario_fab_fast();
+        real fab_gaps [7] = '{0.4, 1.2, 2.0, 3.0, 5.0, 8.0, 11.0};
+        foreach (fab_gaps[step])
+            short_fab_reset(core_step - 0.2, fab_gaps[step]);
+        write_packets(3);
+    endtask
+
+    // With fab_clk at 40 ns the core side ends its part of a short fab reset's clear before the
+    // fab side has begun its own. It must still show no room, and the read pointer it holds is
+    // not yet cleared, so room counted from it would exceed 512.
+    task automatic scenario_fab_slow();
+        real core_gaps [4] = '{0.3, 3.0, 6.0, 11.5};
+        real fab_gaps [4] = '{35.0, 39.5, 20.0, 2.0};
+        foreach (core_gaps[step])
+            short_fab_reset(core_gaps[step], fab_gaps[step]);
+
+        // a long one, and one that cuts a packet being read under back-pressure
+        write_packets(1);
+        drain();
+        place_fall(0.3, 30.0);
+        pulse(1'b1, 3.5 * fab_period);
+        ready_chance = 10;
+        write_packets(2);
+        wait (reading >= 0);
+        pulse(1'b1, 0.2);
+        ready_chance = 100;
+        write_packets(3);
+    endtask
+
+    task automatic scenario_core_resets();
+        real widths [5];
+        widths = '{0.2, 5.0, 0.6 * core_period, 3.0 * core_period, 20.0 * core_period};
+
+        // with room in the FIFO and no packet open
+        foreach (widths[step]) begin
+            write_packets(1);
+            drain();
+            place_fall((0.1 + 0.2 * step) * core_step, (0.5 + 0.1 * step) * fab_step);
+            pulse(1'b0, widths[step]);
+        end
+
+        // in a packet, which is dropped
+        fork
+            write_packets(1);
+            begin
+                wait (writing >= 0);
+                repeat (4) @(posedge core_clk);
+                #(0.3 * core_step);
+                pulse(1'b0, 0.2);
+            end
+        join
+        drain();
+
+        // committed packets held by back-pressure, which are kept and sent
+        ready_chance = 0;
+        write_packets(2);
+        #(0.4 * core_step);
+        pulse(1'b0, 2.0 * core_period);
+        ready_chance = 100;
+        drain();
+
+        // overlapping with a fab reset, in either order
+        ready_chance = 0;
+        write_packets(1);
+        fork
+            pulse(1'b0, 10.0 * core_period);
+            begin
+                #(3.0 * core_period);
+                pulse(1'b1, 12.0 * core_period);
+            end
+        join
+        ready_chance = 100;
+        write_packets(1);
+        fork
+            pulse(1'b1, 10.0 * fab_period);
+            begin
+                #(2.0 * fab_period);
+                pulse(1'b0, 10.0 * fab_period);
+            end
+        join
+        write_packets(3);
+    endtask
+
     // a release sets the writer eager, so it starts at the first cycle that wr_free allows
     always @(posedge fab_rst_n)
         eager = 1'b1;
@@ -558,6 +769,20 @@ module output_fifo_crossing_tb;
         core_period = 11.837 + drawn * 1.0;
         drawn = ($urandom % 10000) / 10000.0;
         fab_period = 12.0 + drawn * 28.0;
+        if ($value$plusargs("scenario=%s", scenario))
+            ;
+        if (scenario == "fab_fast") begin
+            core_period = 11.837;
+            fab_period = 12.0;
+        end else if (scenario == "fab_slow") begin
+            core_period = 11.837;
+            fab_period = 40.0;
+        end else if (scenario == "core_resets") begin
+            core_period = 11.837;
+            fab_period = 20.0;
+        end else if (scenario != "") begin
+            $fatal(1, "no scenario %s", scenario);
+        end
         if ($value$plusargs("core_period_ns=%f", core_period))
             ;
         if ($value$plusargs("fab_period_ns=%f", fab_period))
@@ -577,6 +802,8 @@ module output_fifo_crossing_tb;
                  core_period, fab_period, skew_ns);
         $display("the writer decides in the first core cycle after a reset ends, its first word follows %0d cycles later",
                  write_latency);
+        if (scenario != "")
+            $display("scenario %s", scenario);
 
         repeat (SETTLE_CYCLES) @(posedge fab_clk);
         repeat (3) @(posedge core_clk);
@@ -586,32 +813,28 @@ module output_fifo_crossing_tb;
         fab_rst_n = 1'b1;
         repeat (SETTLE_CYCLES) @(posedge fab_clk);
         checking = 1'b1;
-        traffic_on = 1'b1;
 
-        fork
-            traffic_phases();
-            reset_source(1'b0);
-            reset_source(1'b1);
-            #(run_us * 1000.0) traffic_on = 1'b0;
-        join
+        if (scenario == "") begin
+            traffic_on = 1'b1;
+            fork
+                traffic_phases();
+                reset_source(1'b0);
+                reset_source(1'b1);
+                #(run_us * 1000.0) traffic_on = 1'b0;
+            join
+        end else begin
+            ready_chance = 100;
+            if (scenario == "fab_fast")
+                scenario_fab_fast();
+            else if (scenario == "fab_slow")
+                scenario_fab_slow();
+            else
+                scenario_core_resets();
+        end
 
-        // drain
         ready_chance = 100;
         wait (writing < 0);
-        begin
-            int quiet;
-            int drained;
-            quiet = 0;
-            drained = 0;
-            while (quiet < DRAIN_QUIET_CYCLES && drained < DRAIN_CYCLES) begin
-                @(posedge fab_clk);
-                drained++;
-                if (wr_free === FIFO_WORDS && m_axis_tvalid === 1'b0)
-                    quiet++;
-                else
-                    quiet = 0;
-            end
-        end
+        drain();
         if (wr_free !== FIFO_WORDS)
             report_error($sformatf("wr_free is %0d after draining, expected %0d", wr_free, FIFO_WORDS));
         if (m_axis_tvalid !== 1'b0 || reading >= 0)
@@ -641,19 +864,31 @@ module output_fifo_crossing_tb;
                                    u_output_fifo.u_fab_clear_sync.edge_count));
 
         // coverage of the run
-        if (delivered < 100)
-            report_error($sformatf("only %0d packets left", delivered));
-        if (core_resets_in_packet == 0 || core_resets_in_publication == 0)
-            report_error("no core reset in a packet or in a publication");
-        if (fab_resets_in_packet == 0 || fab_resets_in_publication == 0 || fab_resets_in_read == 0)
-            report_error("no fab reset in a packet written, in a publication or in a packet read");
-        if (full_events == 0)
-            report_error("the FIFO never filled");
-        if (u_output_fifo.u_request_sync.early_count == 0 || u_output_fifo.u_request_sync.late_count == 0
-            || u_output_fifo.u_acknowledge_sync.early_count == 0 || u_output_fifo.u_acknowledge_sync.late_count == 0
-            || u_output_fifo.u_read_pointer_sync.early_count == 0
-            || u_output_fifo.u_read_pointer_sync.late_count == 0)
-            report_error("a synchronizer never took a change early and late");
+        if (scenario == "") begin
+            if (delivered < 100)
+                report_error($sformatf("only %0d packets left", delivered));
+            if (core_resets_in_packet == 0 || core_resets_in_publication == 0)
+                report_error("no core reset in a packet or in a publication");
+            if (fab_resets_in_packet == 0 || fab_resets_in_publication == 0 || fab_resets_in_read == 0)
+                report_error("no fab reset in a packet written, in a publication or in a packet read");
+            if (full_events == 0)
+                report_error("the FIFO never filled");
+            if (u_output_fifo.u_request_sync.early_count == 0 || u_output_fifo.u_request_sync.late_count == 0
+                || u_output_fifo.u_acknowledge_sync.early_count == 0 || u_output_fifo.u_acknowledge_sync.late_count == 0
+                || u_output_fifo.u_read_pointer_sync.early_count == 0
+                || u_output_fifo.u_read_pointer_sync.late_count == 0)
+                report_error("a synchronizer never took a change early and late");
+        end else begin
+            $display("%0d resets placed at a chosen phase, %0d core resets with room in wr_free", placed_resets,
+                     core_resets_with_room);
+            if (scenario == "fab_fast" && (placed_resets != 7 || fab_resets != 7 || delivered < 10))
+                report_error("fab_fast did not place its 7 fab resets or send its 10 packets");
+            if (scenario == "fab_slow" && (placed_resets != 5 || fab_resets != 6 || delivered < 7))
+                report_error("fab_slow did not place its 6 fab resets or send its 7 packets");
+            if (scenario == "core_resets" && (placed_resets != 5 || core_resets != 9 || core_resets_with_room < 5
+                                              || fab_resets != 2))
+                report_error("core_resets did not place its 9 core resets, 5 with room, and 2 fab resets");
+        end
 
         if (error_count == 0)
             $display("OUTPUT FIFO CROSSING PASS");
