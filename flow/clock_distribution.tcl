@@ -281,7 +281,8 @@ proc build_distribution {inputs input_net start first_cell trunk_name tree_name}
 # The taps and leaves carry different loads, and the H-tree's nodes move where cells or macros stand
 # in the way, so the branches that reach their sinks early are slowed. Going down from the root, a
 # tree cell whose sinks all arrive ahead of the tree's latest sink takes the next weaker size of its
-# kind, as long as its latest sink stays within the tree's latest and its output edge stays sharp.
+# kind, as long as its latest sink stays within the tree's latest and its output edge stays sharp:
+# within the node slew on the tree's own nets, and within the leaf slew on nets that reach sinks.
 # A net still early by more than the skew aim after that gets pad cells before its driver.
 proc pin_arrival {pin} {
     set arrival [get_property [get_pins $pin] arrival_max_rise]
@@ -334,19 +335,23 @@ proc subtree_span {net} {
 }
 
 proc slow_net {net latest} {
-    global clock_weaker clock_node_slew resized
+    global clock_weaker clock_node_slew clock_leaf_slew resized
     set driver [$net getFirstOutput]
+    set below [child_nets $net]
     if {$driver ne "NULL"} {
         set inst [$driver getInst]
         set name [$inst getName]
         set output [pin_name $driver]
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        set limit [expr {$loads > [llength $below] ? $clock_leaf_slew : $clock_node_slew}]
         lassign [subtree_span $net] low high
         while {$latest - $high > 0.02 && [dict exists $clock_weaker [[$inst getMaster] getName]]} {
             set master [[$inst getMaster] getName]
             replace_cell [get_cells $name] [dict get $clock_weaker $master]
             lassign [subtree_span $net] trial_low trial_high
             set slew [get_property [get_pins $output] slew_max_rise]
-            if {$trial_high > $latest || $slew > $clock_node_slew} {
+            if {$trial_high > $latest || $slew > $limit} {
                 replace_cell [get_cells $name] $master
                 break
             }
@@ -354,7 +359,7 @@ proc slow_net {net latest} {
             incr resized
         }
     }
-    foreach child [child_nets $net] { slow_net $child $latest }
+    foreach child $below { slow_net $child $latest }
 }
 
 # delay of one pad cell before a tree pin, measured on a trial cell that is then taken out

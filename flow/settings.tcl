@@ -109,6 +109,8 @@ set clock_weaker {
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1
 }
 set clock_node_slew 0.35
+# A register clock pin's edge at tt is about 0.63 of that at ss, and must stay within 150 ps.
+set clock_leaf_slew 0.19
 # the full size of each kind, which the ECO stage restores before it balances again
 set clock_strongest {
     sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
