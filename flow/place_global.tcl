@@ -18,6 +18,42 @@ source flow/scan_stitch.tcl
 # placement with the chains
 global_placement -density $place_density -timing_driven -routability_driven -skip_initial_place
 
+# dense patch of the filter
+# Six of the nine stream windows of the FIR read the late half of its delay line, so the placement
+# packs a patch of the filter with about half again its usual pins, and the met2 columns over it
+# overflowed in global routing. Where a 69 um bin of the filter's column holds more than 1.2 times
+# the median pin count, its FIR cells and repeaters get a free site on each side, and a second
+# pass spreads them. That pass is not timing-driven, because it would buffer the design once more.
+set bin [expr {round(69.0 * $dbu)}]
+lassign [dict get $regions filter] filter_left - filter_right -
+set bin_pins {}
+set bin_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {[$inst getGroup] eq "NULL"} {
+        if {$x < $filter_left * $dbu || $x > $filter_right * $dbu} continue
+    } elseif {![string match {u_channel_filter.u_fir_filter.*} [$inst getName]]} continue
+    set key [expr {$x / $bin}],[expr {$y / $bin}]
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { incr pins }
+    }
+    dict incr bin_pins $key $pins
+    dict lappend bin_cells $key $inst
+}
+set sorted_pins [lsort -integer [dict values $bin_pins]]
+set median [lindex $sorted_pins [expr {[llength $sorted_pins] / 2}]]
+set limit [expr {1.2 * $median}]
+set padded {}
+dict for {key pins} $bin_pins {
+    if {$pins > $limit} { lappend padded {*}[dict get $bin_cells $key] }
+}
+if {![llength $padded]} { error "place_global: no bin of the filter above $limit pins" }
+set_placement_padding -instances $padded -left 1 -right 1
+puts [format "dense patch: %d cells padded in bins over %.0f pins (median %d)" [llength $padded] $limit $median]
+global_placement -density $place_density -routability_driven -incremental
+
 # read registers
 # At this density the registers that take a macro's read data drift up to 140 um from their pins.
 # Each is put just outside the halo, opposite its pin, and legalized with the rest.

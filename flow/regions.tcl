@@ -52,7 +52,6 @@ set modulator_right [expr {$core_left + $modulator_region_width}]
 dict set regions modulator [list $core_left [expr {$mod_clk_y - $modulator_region_height / 2.0}] \
     $modulator_right [expr {$mod_clk_y + $modulator_region_height / 2.0}]]
 dict set regions filter [list $modulator_right $core_bottom [expr {$west_macro - $macro_halo}] $core_top]
-
 set finger_rights {}
 foreach inst [$block getInsts] {
     if {![regexp {^g_finger\[(\d+)\]\..*u_delay_ram} [plain_name $inst] -> index]} continue
@@ -69,11 +68,11 @@ set combiner_left [expr {[tcl::mathfunc::max {*}$finger_rights] + $macro_halo}]
 dict set regions decoder [list [expr {$west_macro}] [expr {$band_bottom + $finger_region_depth + $macro_halo}] \
     [expr {[tcl::mathfunc::max {*}$finger_rights]}] [expr {$band_top - $finger_region_depth - $macro_halo}]]
 
-# Synthesis merges the read multiplexer of the configuration FIFO into the decoder, so the
-# decoder takes all 264 entry bits and the FIFO's 33 bits of write data come from the fabric
-# ports. The FIFO therefore stands beside the decoder, at the west end of the combiner band.
-# Placed east of the SRAMs, its entry bits crossed finger 1 and overflowed global routing there.
-# Farther west, inside the decoder region, the fab_clk tree outgrew its insertion delay limit.
+# Synthesis merges the read multiplexer of the configuration FIFO into the decoder, and the FIFO's
+# 33 bits of write data come from the fabric ports. The FIFO therefore stands beside the decoder,
+# at the west end of the combiner band. Placed east of the SRAMs, its entry bits crossed finger 1
+# and overflowed global routing there. Farther west, inside the decoder region, the fab_clk tree
+# outgrew its insertion delay limit.
 set decoder_box [dict get $regions decoder]
 dict set regions configuration [list $combiner_left [lindex $decoder_box 1] \
     [expr {$combiner_left + $configuration_region_width}] [lindex $decoder_box 3]]
@@ -97,6 +96,35 @@ foreach name [dict keys $regions] {
     if {[regexp {^finger(\d+)$} $name -> index]} { dict set members $name [list "g_finger\\\[$index\\\].*"] }
 }
 
+# read multiplexer of the configuration FIFO
+# The two levels of gates behind the 264 entry registers are the FIFO's read multiplexer, which
+# synthesis put into the decoder. Held there, all 264 entry bits crossed the boundary between the
+# two regions and overflowed global routing along it. They go to the configuration region, so that
+# only the 33 bits of read data cross.
+set read_mux {}
+set front {}
+foreach inst [$block getInsts] {
+    if {[string match {u_config_fifo.u_async_fifo.entry*} [plain_name $inst]]} { lappend front $inst }
+}
+if {[llength $front] != 264} { error "regions: [llength $front] entry registers of the configuration FIFO, not 264" }
+for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach inst $front {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set gate [$load getInst]
+                if {![$load isInputSignal] || ![string match u_config_decoder.* [plain_name $gate]]} continue
+                if {[regexp {__s?e?df|__dl} [[$gate getMaster] getName]] || [dict exists $read_mux $gate]} continue
+                dict set read_mux $gate 1
+                lappend next $gate
+            }
+        }
+    }
+    set front $next
+}
+puts "read multiplexer: [dict size $read_mux] cells of the decoder to the configuration region"
+
 set groups {}
 dict for {name box} $regions {
     lassign $box left bottom right top
@@ -111,6 +139,11 @@ set matched {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
     set name [plain_name $inst]
+    if {[dict exists $read_mux $inst]} {
+        [dict get $groups configuration] addInst $inst
+        dict incr counts configuration
+        continue
+    }
     dict for {region patterns} $members {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
