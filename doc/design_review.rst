@@ -6,7 +6,8 @@ design work. The readers worked concrete cases through it and recomputed its
 budgets. A second reading of the plan added cases S1 to S6, building the
 reference model found S7, and the crossing simulation of the output FIFO
 found S8. The floorplan by data flow and the own clock trees changed the
-fixes of R7 and R12. Each row gives the failing case, its severity, the fix
+fixes of R7 and R12. A reading of the clock plan and its stage budget, with
+the cells' Liberty tables and the plan's geometry, found C1 to C8. Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Runs named here
 are cases of the top-level testbench (tests/cases/) unless stated otherwise.
 
@@ -35,15 +36,12 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
    R6    Rotated to R270 the output RAM's met4 supply pins cannot    serious   Every macro R0 or MX, the output RAM between the two        floorplan check in CI (orientations);
          reach the grid. In R0 at the east edge, dout1 is 150 to               partial-sum RAMs, read registers within about 100 um of     sign-off electrical on the dout nets
          540 um from its registers against 27.6 fF.                            the pins.
-   R7    An east-west core_clk trunk on met4 crosses every supply    serious   The core_clk and mod_clk trees are built by the flow's own  insertion and skew report at every corner
-         strap, and six buffer levels plus the gate exceed 4.0 ns              script from the placement: a trunk on met3 and met4 to the  (report-clocks: over at ss, pending)
-         at ss.                                                                middle of the sinks, quarters of equal sink count down to
-                                                                               compact leaves, each clock gate where its branch matches
-                                                                               the others. core_clk still needs about ten levels over
-                                                                               some 3,000 um and stays over 4.0 ns at ss after three
-                                                                               attempts (run records Clock trees against the insertion
-                                                                               limits, and Clock trees built by the project's own
-                                                                               script).
+   R7    An east-west core_clk trunk on met4 crosses every supply    serious   The core_clk and mod_clk trees are built by the flow's own  clock report at every corner
+         strap, and six buffer levels plus the gate exceed 4.0 ns              script: the switch's clock inverter, a trunk of clock       (report-clocks), sign-off clocks (run
+         at ss.                                                                inverters on met3 and met4 to the centre of the sinks, an   record Clock trees by stage budget)
+                                                                               H-tree that halves the box down to taps, one gate or
+                                                                               matched driver and one leaf buffer, from a stage budget
+                                                                               (Clocks in the specification).
    R8    With m_axis_tready low the FIFO fills and a status reply    moderate  Space for one reply is kept, symbol and sample packets are  backpressure
          is dropped.                                                           dropped first, s_axis_tready is low while a reply waits.
    R9    A symbol index counted within a slot or frame (odd          moderate  k is taken from the finger's symbol in its frame and the    frame_offset (index wrap), finger_start
@@ -91,6 +89,29 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
          it has not begun, so a writer that starts in the first                ended (run record Output FIFO: first write after a short
          cycle after the pin rises loses its first word and the                core reset).
          packet is committed without its header.
+   C1    A leaf weakened to clkbuf_8 on 0.10 pF passes the 0.35 ns   serious   Cells that drive sinks keep their output slew within 0.19   sign-off clocks (clock-pin slew at tt)
+         slew rule at ss, but gives 0.181 ns at tt against the 150             ns at ss (about 0.12 ns at tt), and only the tree's own
+         ps clock-pin limit.                                                   nets take the 0.35 ns rule. A sign-off run before the fix
+                                                                               had 3,235 pins over at tt.
+   C2    The skew budget leaves out the 5% derate: late against      moderate  The skew limit is the spread of the late, derated rising    clock report (its definition in its
+         early arrivals of a balanced 3.44 ns tree differ by 0.34              edge over all sinks, as the clock report measures it, so    header)
+         ns.                                                                   the derate scales every sink alike and adds no spread.
+   C3    The configuration FIFO's write side stands 1.4 mm west of   moderate  fab_clk's tree from the tree builder reaches both           clock report (fab_clk within 3.5 / 0.6 at
+         the fab_clk pin, so five clkbuf_16 levels no longer reach             clusters, and its insertion is measured rather than         every corner)
+         it and its insertion nears 3.5 ns.                                    derived from levels.
+   C4    scan_en or test_mode changing while core_clk runs gives a   moderate  No change, as in S4: the tester holds every clock low       check-clock-switch; integration notes
+         runt at the root.                                                     while scan_en changes, which the integration notes state.
+   C5    The far-east branch has no stage list, and four trunk       moderate  The branch's trunk takes as many inverters as keep the      clock report; sign-off equivalence and
+         inverters with four H-tree levels would give its gates an             polarity through its H-tree (the script adds one where      gate simulation
+         inverted clock.                                                       needed), and its stages are given with the budget.
+   C6    The budget column summed to 3.97 ns, not 3.93, and two      minor     The table is recomputed from the latest sink of the         run record Clock trees by stage budget
+         measured stages exceeded their lines.                                 release layout, each stage within its line.
+   C7    The H-tree loads in the table disagreed with the plan's     minor     The loads are the extracted ones of each level.             run record Clock trees by stage budget
+         geometry (0.24 pF at the root from 810 um of wire).
+   C8    Shift insertion per tree and the scan_clk branches were     minor     The shift balance (delay cells on the scan_clk branches of  hand-over report (shift tree means); sign-
+         not given.                                                            the shallower trees) is kept and struck again after         off slack in shift
+                                                                               routing, and the hand-over report gives each tree's shift
+                                                                               insertion.
    ====  ==========================================================  ========  ==========================================================  ==========================================
 
 The readers' own estimates, which are not measurements, found these sound:

@@ -427,6 +427,10 @@ Global placement holds every unit in a region of its own, laid out along the
 data flow. The regions are inclusive, so the top-level glue and the repair
 buffers may enter them, and they are released once global placement ends, so
 that legalization and the later repairs are free to place the buffers they add.
+Synthesis merges the configuration FIFO's read multiplexer into the decoder, so
+the FIFO stands beside the decoder and its 264 entry bits do not cross a
+finger. The repeaters that timing-driven placement adds join no region, and
+are moved to the median of their pins before legalization.
 
 .. table:: Placement regions
 
@@ -439,10 +443,11 @@ that legalization and the later repairs are free to place the buffers they add.
                                                                               full core height
    finger0 to 2    each finger                                                260 um deep at the port-0 edge of its delay RAM
    decoder         config_decoder                                             between the north and south fingers
-   combiner        combiner, chip_timer, stream_arbiter                       between the fingers and the output FIFO RAM,
-                                                                              north of the odd RAM
+   configuration   config_fifo and both its reset synchronizers               200 um wide at the west end of the combiner
+                                                                              band, beside the decoder at its height
+   combiner        combiner, chip_timer, stream_arbiter                       from the configuration region to the output
+                                                                              FIFO RAM, north of the odd RAM
    output          output_fifo                                                below the output FIFO RAM, at its port 0
-   configuration   config_fifo and its core-side reset synchronizer           above the output FIFO RAM
    fabric          axis_input, axis_output, the fab_clk synchronizers         east of the output FIFO RAM, at the east edge
    ==============  =========================================================  ==================================================
 
@@ -467,18 +472,88 @@ Clocks
 ------
 
 Each functional clock enters through its clock switch and then drives its
-own tree. core_clk enters at the southwest corner while its loads lie across
-the die, so its tree is the deepest. Its tree is built by the flow's own
-script: a trunk of clock buffers from the switch to the middle of the sinks,
-then nodes that split the sinks into four parts of equal count, down to leaf
-buffers of at most 36 sinks. A clock gate counts with the sinks behind it and
-hangs from the node where its branch has the size of the others, followed by a
-buffer, so that gated and free sinks pass the same number of levels. Long
-branches get repeaters, and branches that reach their sinks early are padded
-with delay cells. mod_clk's tree in the modulator region is built by the same
-script. fab_clk, whose few hundred sinks at the east end have no clock gates,
-takes its tree from the tree builder. The SRAM clock pins are sinks of the
-same trees as the registers around them.
+own tree. The limits are met at ss_100C_1v60 with the 5% late derate: the
+latest rising edge at any register, latch or SRAM clock pin at most 4.0 ns
+after the pin for core_clk, 3.0 ns for mod_clk and 3.5 ns for fab_clk, and the
+spread between the earliest and latest sink at most 0.6, 0.5 and 0.6 ns.
+
+core_clk enters at the southwest corner while its 9,022 sinks lie across the
+die. Its tree is built by the flow's own script so that every sink passes the
+same stages. The switch's clock inverter drives a trunk of clock inverters
+(double width and spacing on met3 and met4) to the centre of the box around
+the sinks. From there an H-tree of clkinv_16 halves the box across its longer
+side at every level, so its branch points follow from the geometry and each
+level drives two equal branches. The smallest boxes, about 190 by 200 um, each
+hold a tap. A tap drives, for each leaf of up to 24 sinks within 150 um
+(width plus height), either the clock gate of those sinks or, for free sinks,
+a matched driver, and behind it one leaf buffer (clkbuf_16). A clock gate
+whose registers span several leaves is copied once for each further leaf with
+the same enable and test pins, and every gated register passes exactly one
+gate, so the CIC's comb history is gated from the free mod_clk by the CIC
+enable and its own enable together. The few sinks east of x = 1,700 um (the
+output FIFO's write side and the even RAM's port) take an H-tree of their own
+on a branch from the switch, which moves the main box's centre about 370 um
+toward the pin. The SRAM clock pins are sinks of the leaves around them.
+
+The stage budget below is the latest sink's path at ss, derated. The upper
+H-tree levels drive about 0.2 pF of wire and inputs each, which is where
+clkinv_16 gives the least delay per um. Two stages more (a first trunk buffer after an OR gate
+in the switch, or a leaf level behind every gate) would put core_clk over its
+limit, and a tree whose gates drive their registers directly has slower gates
+and twice the tap loads.
+
+.. table:: core_clk stage budget at ss_100C_1v60, derated
+
+   ==============================================  ====================  =========  ===========  ================
+   Stage                                           Cell                  Load (pF)  Budget (ns)  Latest sink (ns)
+   ==============================================  ====================  =========  ===========  ================
+   switch: functional clock gate                   sdlclkp_4             0.018      0.40         0.391
+   switch: NOR of the two gated clocks             nor2_8                0.042      0.15         0.122
+   switch: clock inverter, first 840 um of trunk   clkinv_16             0.205      0.25         0.201
+   trunk inverter, 840 um                          clkinv_16             0.201      0.33         0.299
+   H-tree root                                     clkinv_16             0.229      0.33         0.318
+   H-tree level 1                                  clkinv_16             0.192      0.33         0.293
+   H-tree level 2                                  clkinv_16 (clkinv_4)  0.075      0.30         0.299
+   H-tree level 3                                  clkinv_16             0.153      0.27         0.258
+   H-tree level 4                                  clkinv_16             0.101      0.22         0.190
+   H-tree level 5                                  clkinv_16             0.107      0.22         0.169
+   tap                                             clkinv_16 (clkinv_8)  0.210      0.35         0.335
+   clock gate or matched driver                    sdlclkp_4 or          0.010      0.45         0.555
+                                                   clkbuf_2
+                                                   (clkdlybuf4s15_1)
+   leaf buffer, up to 24 sinks                     clkbuf_16             0.077      0.40         0.345
+   total, with the 5% late derate                                                   4.00         3.774
+   ==============================================  ====================  =========  ===========  ================
+
+The last column is the path of the latest sink west of the far branch in run
+release2 (finger 1's despread code register), from the flow's extraction with
+the kit's maximum rules. A cell in parentheses is the weaker size that the
+balance gave it. On that path the balance slowed the matched driver 0.105 ns
+past its line, into the 0.083 ns that levels 4 and 5 and the leaf left under
+theirs. The far branch has the switch's clock inverter, a clkbuf_16 beside it,
+three trunk inverters over 2,500 um, an H-tree of three levels and the same
+gate or driver and leaf (even RAM clock pin, 3.793 ns). The project's clock
+report, whose extraction reads 0.1 to 0.15 ns earlier, puts core_clk's latest
+sink at 3.656 ns.
+
+The spread comes from the taps' and leaves' loads (up to 0.2 ns each), the
+gate against the matched driver (0.1 ns) and H-tree nodes that stand aside
+from macros (0.1 ns). These are taken out by slowing the early branches: going
+down from the root, a tree cell whose sinks all arrive ahead of the tree's
+latest takes the next weaker size of its kind while its latest sink stays
+within the tree's latest and its output slew within 0.35 ns, or 0.19 ns where it drives
+register or SRAM clock pins, which keeps them within 150 ps at tt. This is
+done on estimated wires when the tree is built, and again from full size on
+the extracted wires at the start of the ECO stage. Skew is the spread of the
+late, derated arrivals over a tree's sinks, so the derate adds no spread.
+
+mod_clk's tree in the modulator region is built by the same script: the
+switch, one trunk inverter, an H-tree of three levels over the 180 by 670 um
+box and the same gate or matched driver and leaf (0.64, 0.10, 0.58, 0.39 and
+0.32 ns on its latest sink, 2.03 ns, in run release2). fab_clk's 485 sinks, at
+the east end and in the configuration FIFO's write side beside the decoder,
+have no clock gates, and take their tree from the tree builder, whose
+insertion is measured rather than derived from its levels.
 
 In shift all three trees run from scan_clk with different insertion delays,
 so every FIFO pointer and data path, synchronizer and chain join between
@@ -498,7 +573,8 @@ bypassed so that the pins control the resets directly. What a reset of each
 domain alone does is given in the interface specification.
 
 Each clock root has a clock switch of two clock gates, one on the functional
-clock and one on scan_clk, whose outputs are ORed. The functional gate is
+clock and one on scan_clk, whose outputs are ORed by a NOR gate and a clock
+inverter. The functional gate is
 enabled when test_mode and scan_en are not both high, and the scan gate when
 they are. Each gate latches its enable while its own clock is low, so no
 pulse is cut short. scan_en is used without retiming, so one capture pulse on
