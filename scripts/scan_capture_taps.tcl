@@ -111,15 +111,16 @@ proc walk_back {net} {
             set net [pin $instance A]
         } elseif {[regexp {__sdlclkp_\d+$} $cell]} {
             return [list gate $instance $inversions]
-        } elseif {[regexp {__or2_\d+$} $cell]} {
-            return [list switch $instance $inversions]
+        } elseif {[regexp {__nor2_\d+$} $cell]} {
+            return [list switch $instance [expr {$inversions + 1}]]
         } else {
             fail "clock net $net is driven by $cell $instance"
         }
     }
 }
 
-# A switch ORs a gated functional clock with a gated scan_clk. Its domain is the functional port.
+# A switch joins a gated functional clock and a gated scan_clk in a NOR gate, whose inversion the
+# clock inverter after it undoes. Its domain is the functional port.
 set switch_ports {}
 proc switch_port {switch} {
     global switch_ports
