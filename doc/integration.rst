@@ -9,8 +9,8 @@ ports and their timing are specified in the unzha_rake interface, and the
 hold slack of every crossing and chain join in the hand-over report (Hand-over
 timing of unzha_rake).
 
-The figures come from the layout of run release1 (commit 9efce94), whose ECO
-stage gives 58,745 cells, 8,610 of them hold buffers, and 689,384 um2 of cell
+The figures come from the layout of run release2 (commit f6c307f), whose ECO
+stage gives 58,137 cells, 8,219 of them hold buffers, and 662,433 um2 of cell
 area. Each table names the report it was read from.
 
 Pins
@@ -21,7 +21,7 @@ edges, each at the die boundary. A met2 pin is 0.14 um by about 0.49 um and a
 met3 pin 0.80 um by 0.30 um. Positions are pin centres from the southwest die
 corner.
 
-.. table:: Signal pins (routed DEF of run release1)
+.. table:: Signal pins (routed DEF of run release2)
 
    ============================================================================================  =====  =====  ================================
    Pins                                                                                          Edge   Layer  Centre (um)
@@ -49,7 +49,7 @@ straps over the core and horizontal met5 straps every 27.2 um across the whole
 die, over the macros too. Each met5 strap ends in a supply pin at the west and
 at the east edge, and every one of these pins is a feed point of the grid.
 
-.. table:: Supply pins (routed DEF of run release1)
+.. table:: Supply pins (routed DEF of run release2)
 
    ====  =====  =====  ===============  ===========  =======================================
    Net   Layer  Edges  Pins per edge    Size (um)    Centres (um)
@@ -72,56 +72,54 @@ gate of each of the three switches through a buffered branch and then runs
 down the same trees. The chip sees the block's clocks at the pins, so its own
 trees must reach each pin early by the block's insertion delay.
 
-.. table:: Clock entry points (routed DEF of run release1)
+.. table:: Clock entry points (routed DEF of run release2)
 
-   ========  ============================  ========================================
+   ========  ============================  ==============================================
    Clock     Pin                           First cell
-   ========  ============================  ========================================
-   core_clk  south edge, x = 39.79 um      clock switch at (40.0, 24.5) um
-   mod_clk   west edge, y = 820.42 um      clock switch at (22.5, 818.7) um
-   fab_clk   east edge, y = 820.42 um      clock switch at (2569.6, 821.4) um
+   ========  ============================  ==============================================
+   core_clk  south edge, x = 39.79 um      clock switch, its clock inverter at (43.2, 24.5) um
+   mod_clk   west edge, y = 820.42 um      clock switch, its clock inverter at (26.7, 818.7) um
+   fab_clk   east edge, y = 820.42 um      clock switch, its clock inverter at (2569.6, 816.0) um
    scan_clk  south edge, x = 1075.71 um    a branch to each of the three switches
-   ========  ============================  ========================================
+   ========  ============================  ==============================================
 
 The insertion delay below is the late arrival of the rising edge at every
 sink, from the pin, with the 5% late derate of the constraints. The sinks are
 the register, latch and SRAM clock pins of each tree. ``make report-clocks`` on
-run release1 read it with parasitics extracted by OpenROAD with the
-platform's rules.
+run release2 read it with parasitics extracted by OpenROAD with the kit's
+Calibre-derived rules (maximum at ss, nominal at tt, minimum at ff).
 
-.. table:: Functional clock trees (make report-clocks on run release1)
+.. table:: Functional clock trees (make report-clocks on run release2)
 
-   ========  =====  ============  ===================================  =========  =================
-   Clock     Sinks  Corner        Insertion earliest / mean / latest   Skew (ns)  Limit at ss (ns)
-                                  (ns)
-   ========  =====  ============  ===================================  =========  =================
-   core_clk  9,022  ss_100C_1v60  3.565 / 4.208 / 4.738                1.173      4.0 / 0.6
-   core_clk  9,022  tt_025C_1v80  2.003 / 2.373 / 2.678                0.675      n/a
-   core_clk  9,022  ff_n40C_1v95  1.372 / 1.629 / 1.839                0.467      n/a
-   mod_clk   1,123  ss_100C_1v60  2.167 / 2.549 / 3.016                0.849      3.0 / 0.5
-   mod_clk   1,123  tt_025C_1v80  1.194 / 1.395 / 1.642                0.448      n/a
-   mod_clk   1,123  ff_n40C_1v95  0.806 / 0.941 / 1.105                0.299      n/a
-   fab_clk   483    ss_100C_1v60  2.438 / 2.541 / 2.566                0.128      3.5 / 0.6
-   fab_clk   483    tt_025C_1v80  1.368 / 1.434 / 1.451                0.084      n/a
-   fab_clk   483    ff_n40C_1v95  0.933 / 0.983 / 0.996                0.063      n/a
-   ========  =====  ============  ===================================  =========  =================
+   ========  =====  ============  =======================================  =========  ==========
+   Clock     Sinks  Corner        Insertion earliest / mean / latest (ns)  Skew (ns)  Limit (ns)
+   ========  =====  ============  =======================================  =========  ==========
+   core_clk  9,022  ss_100C_1v60  3.314 / 3.470 / 3.656                    0.342      4.0 / 0.6
+   core_clk  9,022  tt_025C_1v80  1.828 / 1.924 / 2.049                    0.221      4.0 / 0.6
+   core_clk  9,022  ff_n40C_1v95  1.220 / 1.302 / 1.392                    0.172      4.0 / 0.6
+   mod_clk   1,123  ss_100C_1v60  1.854 / 1.954 / 2.021                    0.167      3.0 / 0.5
+   mod_clk   1,123  tt_025C_1v80  1.028 / 1.078 / 1.113                    0.085      3.0 / 0.5
+   mod_clk   1,123  ff_n40C_1v95  0.695 / 0.731 / 0.755                    0.060      3.0 / 0.5
+   fab_clk   485    ss_100C_1v60  2.553 / 2.664 / 2.694                    0.141      3.5 / 0.6
+   fab_clk   485    tt_025C_1v80  1.415 / 1.481 / 1.498                    0.083      3.5 / 0.6
+   fab_clk   485    ff_n40C_1v95  0.948 / 0.996 / 1.008                    0.060      3.5 / 0.6
+   ========  =====  ============  =======================================  =========  ==========
 
-core_clk and mod_clk are over the specification's insertion and skew limits
-at ss_100C_1v60, which stands open in the pending list, and fab_clk is within
-them. Six of the core_clk sinks and one of the fab_clk sinks are SRAM clock
-pins, whose load comes from the typical SRAM view at every corner. A chip
-that balances its own trees to the block should take the mean arrival, since
-the block's registers at its ports are clocked near it.
+Every tree is within the specification's insertion and skew limits at each
+corner. Six of the core_clk sinks and one of the fab_clk sinks are SRAM clock
+pins, whose load comes from the typical SRAM view at every corner. A chip that
+balances its own trees to the block should take the mean arrival, since the
+block's registers at its ports are clocked near it.
 
-.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on run release1)
+.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on run release2)
 
    ============  ========  ========  ========  ============================
    Corner        core_clk  mod_clk   fab_clk   Between the earliest and
                  (ns)      (ns)      (ns)      latest sink (ns)
    ============  ========  ========  ========  ============================
-   ss_100C_1v60  5.714     5.921     5.753     1.316
-   tt_025C_1v80  3.223     3.292     3.250     0.687
-   ff_n40C_1v95  2.208     2.227     2.222     0.467
+   ss_100C_1v60  6.011     5.887     5.857     0.451
+   tt_025C_1v80  3.317     3.243     3.233     0.276
+   ff_n40C_1v95  2.201     2.135     2.151     0.192
    ============  ========  ========  ========  ============================
 
 The scan_in and scan_out budgets of the shift constraints count from the mean
@@ -199,7 +197,7 @@ functional clock pin gives exactly one capture (unzha_rake block
 specification, section Resets and test). The constraints time the shift and
 the functional mode only, so capture has no timed mode of its own.
 
-.. table:: Scan chains (chain list and routed DEF of run release1)
+.. table:: Scan chains (chain list and routed DEF of run release2)
 
    =====  ===============  ================  =====  ==============  ==============================
    Chain  scan_in x (um)   scan_out x (um)   Flops  Lockup latches  Trees in shift order
@@ -209,8 +207,8 @@ the functional mode only, so capture has no timed mode of its own.
    2      814.89           825.01            1,328  0               core_clk
    3      1143.33          1152.99           1,327  0               core_clk
    4      1471.31          1480.97           1,327  0               core_clk
-   5      1799.29          1809.41           1,328  0               core_clk
-   6      2127.27          2137.39           1,327  0               core_clk
+   5      1799.29          1809.41           1,328  1               fab_clk, core_clk
+   6      2127.27          2137.39           1,327  1               fab_clk, core_clk
    7      2455.25          2465.37           1,328  1               fab_clk, core_clk
    =====  ===============  ================  =====  ==============  ==============================
 
@@ -226,16 +224,16 @@ therefore shared between its own grid, up to those pins, and the block's 3%.
 The SRAM macros have no power model, so the analysis takes 5 mW for each of
 the six.
 
-.. table:: Static drop (whole sign-off run release1)
+.. table:: Static drop (whole sign-off run release2)
 
-   =======================================  ====================================
+   =======================================  ========================================
    Figure                                   Value
-   =======================================  ====================================
+   =======================================  ========================================
    limit on each rail (specification)       3%, 54 mV
    SRAM power taken for the analysis        5 mW each, 30 mW for six (estimate)
-   block power on the simulated workload    95.5 mW (estimate)
-   static drop measured, VDD and VSS        0.28%, 5.0 mV each (estimate)
-   =======================================  ====================================
+   block power on the simulated workload    92.4 mW (estimate)
+   static drop measured, VDD and VSS        0.28%, 4.97 and 4.92 mV (estimate)
+   =======================================  ========================================
 
 The worst drop lies at the delay RAM of finger 1, near the middle of the north
 row, farthest from the supply pins at the west and east edges.

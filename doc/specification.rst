@@ -531,7 +531,7 @@ the kit's maximum rules. A cell in parentheses is the weaker size that the
 balance gave it. On that path the balance slowed the matched driver 0.105 ns
 past its line, into the 0.083 ns that levels 4 and 5 and the leaf left under
 theirs. The far branch has the switch's clock inverter, a clkbuf_16 beside it,
-three trunk inverters over 2,500 um, an H-tree of three levels and the same
+three trunk inverters over 2,500 um, an H-tree of a root and two levels and the same
 gate or driver and leaf (even RAM clock pin, 3.793 ns). The project's clock
 report, whose extraction reads 0.1 to 0.15 ns earlier, puts core_clk's latest
 sink at 3.656 ns.
@@ -548,7 +548,7 @@ the extracted wires at the start of the ECO stage. Skew is the spread of the
 late, derated arrivals over a tree's sinks, so the derate adds no spread.
 
 mod_clk's tree in the modulator region is built by the same script: the
-switch, one trunk inverter, an H-tree of three levels over the 180 by 670 um
+switch, one trunk inverter, an H-tree of a root and two levels over the 180 by 670 um
 box and the same gate or matched driver and leaf (0.64, 0.10, 0.58, 0.39 and
 0.32 ns on its latest sink, 2.03 ns, in run release2). fab_clk's 485 sinks, at
 the east end and in the configuration FIFO's write side beside the decoder,

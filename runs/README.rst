@@ -10,22 +10,29 @@ table give the cause and fix of each run that decided something.
 
 .. table:: Layout runs
 
-   ======  ========  =======  ===========  ========  ========  ========  ========  ============  ===============
-   Run     Commit    Fingers  Stage        WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC           Cell area (um2)
-   ======  ========  =======  ===========  ========  ========  ========  ========  ============  ===============
-   P1      86d38e8   4        placement    +0.965    0         n/a       n/a       n/a           not recorded
-   full1   f883883   3        routed       +0.795    0         +0.022    0         29 (KLayout)  623,612
-   full4   30ff2b5   3        routed       +0.762    0         +0.088    0         0             645,424
-   B1      72398ba   3        routed       +0.817    0         +0.112    21        0 (router)    645,424
-   full5   6d298fa+  3        ECO          +0.136    0         +0.108    82        0             656,443
-   full7   775531c+  3        ECO          +0.091    0         +0.020    697       0 (router)    654,374
-   full8   b624510+  3        ECO          +0.421    0         +0.136    112       0 (router)    662,075
-   full10  b624510+  3        ECO          +0.334    0         +0.121    89        0 (router)    670,674
-   full12  577106c+  3        ECO          +0.651    0         +0.083    119       0 (router)    675,381
-   full13  9efce94   3        ECO          +0.380    0         +0.138    193       0 (router)    689,384
-   ======  ========  =======  ===========  ========  ========  ========  ========  ============  ===============
+   ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
+   Run       Commit    Fingers  Stage      WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC           Cell area (um2)
+   ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
+   P1        86d38e8   4        placement  +0.965    0         n/a       n/a       n/a           not recorded
+   full1     f883883   3        routed     +0.795    0         +0.022    0         29 (KLayout)  623,612
+   full4     30ff2b5   3        routed     +0.762    0         +0.088    0         0             645,424
+   B1        72398ba   3        routed     +0.817    0         +0.112    21        0 (router)    645,424
+   full5     6d298fa+  3        ECO        +0.136    0         +0.108    82        0             656,443
+   full7     775531c+  3        ECO        +0.091    0         +0.020    697       0 (router)    654,374
+   full8     b624510+  3        ECO        +0.421    0         +0.136    112       0 (router)    662,075
+   full10    b624510+  3        ECO        +0.334    0         +0.121    89        0 (router)    670,674
+   full12    577106c+  3        ECO        +0.651    0         +0.083    119       0 (router)    675,381
+   full13    9efce94   3        ECO        +0.380    0         +0.138    193       0 (router)    689,384
+   tree1     1bcda6a+  3        ECO        n/r       n/r       n/r       n/r       n/r           663,550
+   tree2     1bcda6a+  3        ECO        +0.105    n/r       n/r       n/r       n/r           665,262
+   tree3     e4d7df7+  3        ECO        +0.403    0         +0.237    23        0             658,405
+   tree4     9c546d6+  3        ECO        +0.736    0         +0.206    3         0 (router)    668,004
+   release2  f6c307f   3        ECO        +0.352    0         +0.198    1         0             662,433
+   ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
-Runs from full5 on end with the ECO stage. A commit marked + was run from a
+Runs from full5 on end with the ECO stage. n/r marks a figure that was not
+recorded before the build folder was overwritten by the next run (tree1 and
+tree2, whose clock figures are in their record). A commit marked + was run from a
 working tree whose flow changes were committed just after it. Overflow is in
 tracks at the end of global routing, and DRC counts sign-off's KLayout markers
 where the whole sign-off ran, else the router's own markers. Figures from B1 on
@@ -50,5 +57,7 @@ rules; the figures of the whole sign-off run are in its record.
    011-floorplan-by-data-flow.rst        placement regions for every unit, west to east
    012-own-clock-trees.rst               the own clock trees and the three attempts on insertion
    013-eco-stage.rst                     shift balance, slew and hold on the routed layout
+   014-release1-signoff.rst              the whole sign-off of release 1.0 (run release1)
+   015-clock-trees-by-stage-budget.rst   clock trees by geometry from a stage budget, release 1.1
    handover.rst                          hold on every crossing and chain join, for hand-over
    ====================================  =======================================================
