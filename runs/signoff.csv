@@ -1,15 +1,15 @@
 name,figure,value
 unzha_rake,bench_core_cycles_per_chip,21.999
-unzha_rake,cell_area_um2,689384
+unzha_rake,cell_area_um2,662433
 unzha_rake,core_area_um2,4.21441e+06
 unzha_rake,die_area_um2,4.30427e+06
-unzha_rake,excepted_endpoints,14508
+unzha_rake,excepted_endpoints,14938
 unzha_rake,exceptions,22
-unzha_rake,hold_slack_ns,0.128223
+unzha_rake,hold_slack_ns,0.109555
 unzha_rake,max_delays_ns,35
 unzha_rake,period_ns,11.837
-unzha_rake,power_mw,95.4983
-unzha_rake,setup_slack_ns,0.359635
-unzha_rake,synth_cells,37861
-unzha_rake,timed_endpoints,57470
-unzha_rake,wire_length_um,3.69327e+06
+unzha_rake,power_mw,92.4401
+unzha_rake,setup_slack_ns,0.336261
+unzha_rake,synth_cells,37928
+unzha_rake,timed_endpoints,58311
+unzha_rake,wire_length_um,3.06974e+06

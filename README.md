@@ -27,51 +27,63 @@ and `tools/`. The runs and their records are in `runs/`.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run release1 (`make
-signoff` on a clean checkout of commit 9efce94, 8 threads) gave **SIGNOFF
-PASS**: 28 checks passed, and lock, frozen, rebuilt, levels, faults and record
-had nothing to judge there (the checkout had no locked copy beside it, the
-block has no ECO patch, partition or planted fault, and the run wrote
-`runs/signoff.csv`). The project's own clock report on the same layout finds
-core_clk and mod_clk over the specification's insertion and skew limits at
-ss, which three different attempts missed (run record "Clock trees built by
-the project's own script"). That item stands in `signoff/pending`. The release
-run that followed also gave SIGNOFF PASS (29 checks, the recorded figures
-among them). Every other own check of run release1 passed: the clock switch,
-four-state reset and reset-path checks, the output FIFO crossing simulations,
-scan shift and scan capture through every chain, the hold and hand-over
-reports and the utilization report, and all 15 hand-off files read back.
+Release 1.1 is commit f6c307f, built and judged by run release2: one `make
+signoff` on a clean checkout beside the locked limits, with an empty build
+folder and 8 threads (83 minutes). Its sign-off run gave **SIGNOFF PASS**
+(29 checks; frozen, rebuilt, levels and faults had nothing to judge, and
+the run wrote `runs/signoff.csv`) and its release run **SIGNOFF PASS** (30
+checks, the recorded figures among them). Every own check of the RTL and of the routed layout passed, the project's clock report
+among them, and the hand-off views were written and read back. The block
+therefore meets every target of the specification in both modes and at every
+corner that the sign-off command and the own checks read. No item is
+empty.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.360 ns (func), all 45 slack items pass | release1 |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.128 ns worst | release1 |
-| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.505 / +0.212 / +0.104 ns (shift, ss / tt / ff), joins +1.038 / +0.491 / +0.293 ns | hand-over report, release1 |
-| hold buffers | under 8% of cell area | 6.95% | hand-over report, release1 |
-| core_clk insertion / skew at ss | 4.0 / 0.6 ns | **4.738 / 1.173 ns (open)** | report-clocks, release1 |
-| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | **3.016 / 0.849 ns (open)** | report-clocks, release1 |
-| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.566 / 0.128 ns | report-clocks, release1 |
-| static IR drop, 5 mW per SRAM | 3% per rail | 0.28% (5.0 mV), an estimate | release1 |
-| outline | 1.6:1, at most 4,310,000 um2 | 2,624.3 by 1,640.2 um, 4,304,270 um2 | release1 |
-| utilization at the floorplan | 45% | 44.7% (51.3% after the ECO stage) | release1 |
-| throughput | <= 22 core cycles per chip | 21.999 | release1 (bench workload) |
-| cells | about 38,000 (limit 76,000) | 37,861 at synthesis, three fingers | release1 |
-| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass; register clock pins at most 133 ps at tt | release1 |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass | release1 |
-| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 17 of 17 runs, lines 97.1%, branches 97.2%, mutants 86.7% / 70% | release1 |
-| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,327 or 1,328 flops; every capture of each domain alone and all three together matches |  release1 |
+| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.336 ns (func; release 1.0 +0.360 ns), all 45 slack items pass | release2 |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.110 ns worst (release 1.0 +0.128 ns) | release2 |
+| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.934 / +0.497 / +0.273 ns (shift, ss / tt / ff), joins +0.940 / +0.445 / +0.267 ns | hand-over report, release2 |
+| hold buffers | under 8% of cell area | 6.00% (8,219 cells) | release2 |
+| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.656 / 0.342 ns | report-clocks, release2 |
+| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.021 / 0.167 ns | report-clocks, release2 |
+| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.694 / 0.141 ns | report-clocks, release2 |
+| static IR drop, 5 mW per SRAM | 3% per rail | 0.28% (5.0 mV), an estimate | release2 |
+| outline | 1.6:1, at most 4,310,000 um2 | 2,624.3 by 1,640.2 um, 4,304,270 um2 | release2 |
+| utilization at the floorplan | 45% | 44.7% (50.6% after the ECO stage) | release2 |
+| throughput | <= 22 core cycles per chip | 21.999 | release2 (bench workload) |
+| cells | about 38,000 (limit 76,000) | 37,928 at synthesis, three fingers | release2 |
+| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass; register clock pins within 150 ps at tt | release2 |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass | release2 |
+| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 17 of 17 runs, lines 97.1%, branches 97.2%, mutants 86.7% / 70% | release2 |
+| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,327 or 1,328 flops with 4 lockup latches; every capture of each domain alone and all three together matches | release2 |
 
-## Release 1.0
+The equivalence check of the sign-off command passes, but not as a whole
+proof: 369 of its 32,246 compare points (products of the finger weighting)
+rest on 20,000 random cycles rather than a proof. The project's own
+equivalence step proves every one of its 788 compare points on the placed netlist, those products included.
+Global routing ends with 1 track of overflow on 1 edge against the derated
+capacity (release 1.0: 193 tracks on 183 edges), and the router leaves no
+marker; zero was not reached on the released layout.
 
-Release 1.0 is commit 9efce94, built and judged by run release1 (record
-"Whole sign-off of release 1.0" in `runs/`). Its sign-off and release runs gave
-SIGNOFF PASS, and `runs/signoff.csv` holds the recorded figures of that run.
-The block is not signed off against the whole specification: core_clk reaches
-its latest sink at 4.738 ns with 1.173 ns of skew and mod_clk at 3.016 ns with
-0.849 ns, against 4.0 / 0.6 ns and 3.0 / 0.5 ns at ss, after three attempts
-whose cause is recorded (the farthest core_clk sinks lie about 3,000 um from
-the pin and take about ten buffer stages at the slow corner). The release goes
-ahead from this layout with that item open.
+## Releases
+
+Release 1.1 is commit f6c307f (run release2, record "Clock trees by stage
+budget" in `runs/`), with SIGNOFF PASS and every own check passing. Its clock
+trees are built from a stage budget: the switch's clock inverter drives a trunk
+of clock inverters to an H-tree whose branch points follow from the geometry
+of the sinks' box, and every sink passes one clock gate or matched driver and
+one leaf buffer after its tap. The clock switch's output stage (a NOR gate and
+a clock inverter) and the CIC decimator's comb gate changed in the RTL for it,
+each with its test and proof. The function and the outline are those of
+release 1.0, the hold buffers fell from 6.95% to 6.00% of the cell area, and
+setup and hold slack at sign-off are 24 and 18 ps lower than release 1.0's,
+still positive.
+
+Release 1.0 is commit 9efce94, judged by run release1 (record "Whole sign-off
+of release 1.0"). Its sign-off and release runs gave SIGNOFF PASS, but
+core_clk reached its latest sink at 4.738 ns with 1.173 ns of skew and mod_clk
+at 3.016 ns with 0.849 ns, against 4.0 / 0.6 ns and 3.0 / 0.5 ns at ss, and
+that item stood open. It remains buildable from its commit.
 
 ## Hand-off
 
@@ -96,7 +108,7 @@ hand-over report in `runs/`.
 | `constraints/` | `func.sdc` and `shift.sdc`, by clock and interface |
 | `flow/` | the layout stages (OpenROAD Tcl), their settings and the pictures |
 | `scripts/` | the project's own checks and reports: floorplan and scan, reset paths, clocks, hold, hand-off readback |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `tools/` | everything that names the team's synthesis, layout, equivalence and simulation tools |
 | `runs/` | the table of layout runs, a record of each run that decided something, the hand-over report and `signoff.csv` |
 | `doc/` | specification, interface, design review, integration notes, pictures |
@@ -117,7 +129,7 @@ macros under `$PDK_ROOT`.
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis to the merged GDS through the ECO stage, with timing and clock reports of each stage |
 | `make signoff` | the layout, the recorded sign-off run, the release run, the own checks of the routed layout and the hand-off views |
-| `make checks`, `make layout-checks` | the own checks: clock switch, four-state reset, reset paths, scan capture and output FIFO crossing simulations; scan shift and capture, hold and hand-over reports, clocks and utilization on the routed layout |
+| `make checks`, `make layout-checks` | the own checks: clock switch, four-state reset, reset paths, scan capture and output FIFO crossing simulations with their reset cases and mutants; scan shift and capture, hold and hand-over reports, clocks and utilization on the routed layout |
 | `make handoff` | the hand-off views, each read back once |
 
 `build/` holds every result and is never committed; a fresh checkout
