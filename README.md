@@ -35,8 +35,8 @@ the run wrote `runs/signoff.csv`) and its release run **SIGNOFF PASS** (30
 checks, the recorded figures among them). Every own check of the RTL and of the routed layout passed, the project's clock report
 among them, and the hand-off views were written and read back. The block
 therefore meets every target of the specification in both modes and at every
-corner that the sign-off command and the own checks read. No item is
-empty.
+corner that the sign-off command and the own checks read, and no item is
+pending.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
