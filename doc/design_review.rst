@@ -105,7 +105,9 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
          inverters with four H-tree levels would give its gates an             polarity through its H-tree (the script adds one where      gate simulation
          inverted clock.                                                       needed), and its stages are given with the budget.
    C6    The budget column summed to 3.97 ns, not 3.93, and two      minor     The table is recomputed from the latest sink of the         run record Clock trees by stage budget
-         measured stages exceeded their lines.                                 release layout, each stage within its line.
+         measured stages exceeded their lines.                                 release layout and sums to 4.00 ns. Each stage lies within
+                                                                               its line but the matched driver, which the balance slowed
+                                                                               by 0.105 ns into what later stages left.
    C7    The H-tree loads in the table disagreed with the plan's     minor     The loads are the extracted ones of each level.             run record Clock trees by stage budget
          geometry (0.24 pF at the root from 810 um of wire).
    C8    Shift insertion per tree and the scan_clk branches were     minor     The shift balance (delay cells on the scan_clk branches of  hand-over report (shift tree means); sign-
