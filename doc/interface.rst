@@ -97,7 +97,8 @@ falls before its handshake unless fab_rst_n is low.
    Bits   Field     Meaning
    =====  ========  =====================================================
    31:28  type      1 symbols, 2 GSM samples, 3 status reply
-   27:24            0
+   27:24  reads     status reply: reads of the counts before this reply's
+                    since the core reset, modulo 16, else 0
    23:16  length    L: 15, 16 or 5
    15:8   sequence  symbols and samples: count of packets of that type
                     formed since the core reset, dropped ones included
@@ -124,10 +125,58 @@ change to GSM.
          of the latest chip
    3     mean power E >> 8 of the last complete block of 256 FIR outputs
    4     bits 31:16 dropped packets, bits 15:0 malformed configuration
-         packets, both counted since the core reset and wrapping
+         packets, both counted since the previous reply read them, or since
+         the core reset, and held at 0xFFFF
    5     bits 31:28 NUM_FINGERS, bits 2i+1:2i state of finger i (0 off,
          1 waiting, 2 running)
    ====  =====================================================================
+
+Status counters
+---------------
+
+The two counts of word 4 are read in the cycle in which word 4 is formed,
+which is when the reply's word 3 is taken for the output FIFO. This is after
+the STATUS request has been decoded and once the reply has room in the output
+FIFO. Both counters restart from the events of that cycle, so each reply
+carries the events since the previous reply's read, or since the core reset.
+A counter that reaches 0xFFFF holds there until it is read.
+
+Every event is counted once, in the reply whose read follows it. A malformed
+packet that ends on s_axis before the STATUS request is counted in that reply,
+because the decoder takes packets in order and counts each one two cycles
+after its last word. A malformed packet after the request is counted in the
+next reply, since the decoder takes no configuration word while a reply
+waits. A symbol or sample packet that is dropped before the reply is written
+into the output FIFO is counted in it, and one dropped after it in the next
+reply. No drop is decided while a reply is being written, and no malformed
+packet is decoded then, so no event falls in the cycle of the read. An event
+in that cycle would be counted in the next reply.
+
+Drops are the symbol and sample packets that find too little room when they
+are formed. While fab_rst_n is low, and until the output FIFO's clear has
+passed, the FIFO offers no room, so packets formed then are dropped and
+counted. A packet that the core is writing when fab_rst_n falls is dropped
+without being counted, as is the tail of a configuration packet that a core
+reset cut (it is not a malformed packet).
+
+Header bits 27:24 of a status reply give the number of reads made before the
+reply's own, since the core reset, modulo 16. The count steps at every read,
+so consecutive replies differ by one. A reply that is lost after its read
+takes its counts with it, and leaves a gap in this count. It can be lost only
+while it is written into the output FIFO, waits in it or is sent, through
+fab_rst_n, or between its read and its commit through core_rst_n. A reply is
+received only when its word with m_axis_tlast arrives. Firmware compares
+each received reply's count with that of the last received reply: a gap of n
+means that n replies read their counts and were lost, so the counts of those
+intervals are unknown. A request that is lost before its read (in the
+configuration FIFO at a fab reset, or swallowed by a malformed packet) leaves
+no gap, and its interval is carried by the next reply. With fewer than 16
+requests outstanding, every gap is exact. A core reset returns both counters
+and the read count to 0.
+
+Release 1.1 counts both since the core reset, wraps at 16 bits and sends 0 in
+header bits 27:24. Release 1.2 makes the change above as an ECO on release
+1.1's layout.
 
 Output FIFO and back-pressure
 -----------------------------
@@ -154,12 +203,14 @@ the logic behind it is in reset.
    Reset       Effect
    ==========  =================================================================
    core_rst_n  Every core register returns to its reset value, the
-               configuration included. Both partial-sum RAMs are cleared.
-               The sample and configuration FIFOs are emptied. In the output
-               FIFO the packet being written is dropped and committed packets
-               are kept and sent. s_axis_tready is low during the reset, and
-               the rest of a configuration packet cut by it is accepted and
-               dropped up to its tlast.
+               configuration, the status counters and the read count
+               included. Both partial-sum RAMs are cleared. The sample and
+               configuration FIFOs are emptied. In the output FIFO the packet
+               being written is dropped and committed packets are kept and
+               sent. A reply cut between its read and its commit is dropped
+               with the counts that the reset clears anyway. s_axis_tready is
+               low during the reset, and the rest of a configuration packet
+               cut by it is accepted and dropped up to its tlast, uncounted.
    mod_rst_n   The front decimator returns to its reset value and the sample
                FIFO is emptied. The core keeps its state and waits for
                samples. A GSM/UMTS change is made with mod_rst_n low.
@@ -167,7 +218,10 @@ the logic behind it is in reset.
                s_axis_tready are low, and the output FIFO is emptied. The
                packet that the core is writing is dropped. The configuration
                FIFO is emptied and a packet partly decoded is dropped with no
-               effect.
+               effect. A status reply that has read its counts and is then
+               dropped or emptied loses them and leaves a gap in the read
+               count, and the next reply counts from that read. A request
+               that is decoded and waiting reads its counts after the reset.
    ==========  =================================================================
 
 Where requests meet
@@ -194,4 +248,11 @@ Where requests meet
    a FRAME_OFFSET write while fingers    moves their timing with the reference, so it is written with
    run                                   every finger off
    a MODE change of GSM during traffic   made with mod_rst_n low, as is any change of mod_clk
+   a drop or a malformed packet against  counted once, in the reply whose read follows it. Neither
+   the read of the status counters       can fall in the cycle of the read, and an event of that
+                                         cycle would go to the next reply
+   two status replies back to back       the second counts the events between the two reads
+   a status reply lost after its read    its counts are lost, and the next received reply's read
+                                         count shows the gap
+   a counter at 0xFFFF                   holds until read, then restarts from 0
    ====================================  ===============================================================

@@ -588,3 +588,91 @@ from the later-clocked domain to the earlier one, or through a lockup latch.
 No chain ends on a synchronizer's first stage. Clock gates take scan_en on
 their test enable. The scan ports stand in the RTL, with scan_out tied low
 until insertion.
+
+Status counter ECO
+------------------
+
+Release 1.2 changes the two counters of status reply word 4 and adds the read
+count to the reply's header (interface specification, Status counters), as an
+ECO on release 1.1's routed database. Release 1.1's RTL and scripts stay as
+they are, so that the flow still rebuilds its database exactly. The change is
+a patch in eco/ that is applied to a copy of the RTL, the model and the bench.
+
+The patch changes the next state of 36 registers and adds 4.
+
+.. table:: Registers that the patch changes or adds
+
+   ==================================  =====  ====================================================
+   Register                            Bits   Next state
+   ==================================  =====  ====================================================
+   u_config_decoder.error_count        16     at the read error_seen alone, else the count plus
+                                              error_seen, held at 0xFFFF
+   u_stream_arbiter.dropped            16     at the read the drop of that cycle alone, else the
+                                              count plus the drop, held at 0xFFFF
+   u_config_decoder.reply_data         4      bits 27:24 take the read count with the header
+   u_config_decoder.read_sequence      4      added: steps at every read, 0 at the core reset
+   ==================================  =====  ====================================================
+
+The read is one signal, count_read, formed in the decoder where reply_valid,
+status_ready and word index 3 meet, and sent to the stream arbiter. The
+arbiter's drop decision becomes one term, taken from its state, the room
+checks and the GSM buffer flag, in place of the two increments inside its
+state machine. Both counters are clocked by the free core_clk, with no clock
+gate. Every other register keeps its function.
+
+The ECO stage starts from release 1.1's routed database, the one its GDS comes
+from, as make rebuilds it. It compares the synthesis of the patched RTL with
+release 1.1's synthesis to confirm the changed registers, takes their
+next-state cones from the patched synthesis, and copies them into the
+database. Each new cone starts at register outputs, ports and macro pins that
+the database already holds, so that nothing is shared with the old logic. Hold
+and repair buffers on the registers' D nets stay, and the new cone drives
+their inputs. Cells of the old cones that are left with no load are removed.
+The changed registers, their scan connections and the clock tree are not
+touched, and the stage runs no clock balancing.
+
+The 4 added registers are scan flops of the kind that the scan swap gives
+their neighbours. Each takes its clock from the core_clk leaf net of a
+neighbouring decoder register, so it adds a sink to that leaf and no clock
+cell. They are inserted into the scan chain of that register, next to it, and
+the ECO writes the chains again. The scan shift and capture simulations run on
+the ECO's netlist with those chains.
+
+Each new cell is placed at the centre of the pins it connects to, and the
+detailed placer moves it to free sites nearby while every cell of the start
+database is locked. Fillers are taken out and put back around the change, and
+are not counted as cells added, removed or moved. Only the nets of new and
+removed cells, the registers' D nets and the nets that gain or lose a load are
+routed again, incrementally. Slew, load and timing are repaired on those nets
+alone, by new buffers and by sizing new cells, so no start cell is resized.
+
+.. table:: ECO plan and goals
+
+   ==================================  =============  ===================================================
+   Figure                              Goal           Basis
+   ==================================  =============  ===================================================
+   cells added                         at most 220    about 150 cells in the cones of the changed and
+                                                      added registers in the patched synthesis, the 4
+                                                      registers, and repair buffers
+   cells removed                       at most 100    87 cells in release 1.1's cones of the counters,
+                                                      less those that other logic shares
+   cells moved                         0              every start cell is locked
+   cells resized                       0              repair sizes new cells only
+   nets rerouted                       at most 450    one output net for each added cell, the nets of
+                                                      removed cells, and the leaves' nets that gain or
+                                                      lose a load
+   setup, hold                         not negative   sign-off of the ECO's configuration, every mode
+                                                      and corner
+   ==================================  =============  ===================================================
+
+The cone sizes were counted on the synthesis of the patched RTL and on release
+1.1's synthesis (run release2) by tracing each register's D input back to
+register outputs, ports and macro pins. The drop counter cannot be brought to
+0xFFFF in the chip bench (one symbol packet every 352 core cycles gives 23
+million cycles), so its saturation is tested in a unit bench of the decoder
+and the arbiter.
+
+The ECO has its own sign-off configuration with the same limits. Its [frozen]
+table holds ports, pins, pin order, outline, clock tree and placement against
+release 1.1's routed database, and lists the removed cells and the added
+registers with their reason.
