@@ -397,9 +397,11 @@ foreach from_tree $trees {
             set finish [get_full_name [$end pin]]
             set end_cell [get_full_name [[$end pin] instance]]
             set named 0
+            # a crossing into named registers times their data pins alone, so a scan pin stays unnamed
+            set data_pin [expr {[get_property [$end pin] lib_pin_name] ni {CLK GATE_N SCD SCE}}]
             if {[dict exists $named_pairs $start_cell]} {
                 dict for {to_pattern name} [dict get $named_pairs $start_cell] {
-                    if {$to_pattern eq $to_tree || [string match $to_pattern $end_cell]} { set named 1 }
+                    if {$to_pattern eq $to_tree || ($data_pin && [string match $to_pattern $end_cell])} { set named 1 }
                 }
             }
             if {[dict exists $join_pairs $start_cell $end_cell]} { set named 1 }
