@@ -28,8 +28,6 @@ LAYOUT_KIT := $(PDK_ROOT)/sky130A/libs.ref
 LAYOUT_LIBERTY := $(LAYOUT_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(sort $(wildcard $(LAYOUT_VIEWS)/*.lef))
-LAYOUT_SPEF = $(or $(ROUTED_SPEF),$(CHECK_DIR)/parasitics/unzha_rake.spef)
-LAYOUT_SPEF_SOURCE = $(if $(ROUTED_SPEF),read from $(ROUTED_SPEF),extracted by OpenROAD from $(ROUTED_DEF) with the platform's rcx_patterns.rules)
 LAYOUT_STA := timeout $(LAYOUT_TIMEOUT) sta -no_init -no_splash -exit
 SCAN_FILES := \
 	$(LAYOUT_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
@@ -49,7 +47,7 @@ define layout_verdict
 	fi
 endef
 
-.PHONY: layout-checks check-scan-shift report-hold report-clocks report-utilization
+.PHONY: layout-checks check-scan-shift hold-paths report-hold report-clocks report-utilization
 
 layout-checks: check-scan-shift report-hold report-clocks report-utilization
 
@@ -66,37 +64,6 @@ check-scan-shift: $(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_taps.tcl tests/s
 	status=$$?; \
 	grep -e '^chain' -e '^[0-9]* chains' $(CHECK_DIR)/scan_shift/scan_shift.log; \
 	$(call layout_verdict,$(CHECK_DIR)/scan_shift/scan_shift.log,scan shift of $(SCAN_CHAINS) on $(ROUTED_NETLIST),SCAN SHIFT PASS)
-
-# parasitics of the routed DEF
-$(CHECK_DIR)/parasitics/unzha_rake.spef: $(ROUTED_DEF) scripts/extract_spef.tcl
-	@mkdir -p $(@D)
-	@rm -f $@
-	@EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$@ EXTRACT_VIEWS=$(LAYOUT_VIEWS) timeout $(LAYOUT_TIMEOUT) \
-		openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit scripts/extract_spef.tcl \
-		> $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; echo "FAIL extraction, see $(@D)/extract.log"; exit 1; }
-
-# hold at every corner in both modes, at most LAYOUT_THREADS sessions at once
-report-hold: $(ROUTED_NETLIST) $(LAYOUT_SPEF) $(SCAN_CHAINS) scripts/clock_domains.tcl scripts/hold_paths.tcl \
-		scripts/hold_report.tcl
-	@rm -rf $(CHECK_DIR)/hold
-	@mkdir -p $(CHECK_DIR)/hold
-	@start=$$(date +%s.%N); \
-	export CHECK_VIEWS=$(LAYOUT_VIEWS) CHECK_NETLIST=$(ROUTED_NETLIST) CHECK_SPEF=$(LAYOUT_SPEF) \
-		CHECK_CHAINS=$(SCAN_CHAINS) CHECK_DOMAINS=$(CHECK_DIR)/hold/clock_domains.txt CHECK_FUNC_SDC=$(FUNC_SDC); \
-	CHECK_LIBERTY=$(LAYOUT_LIBERTY)tt_025C_1v80.lib $(LAYOUT_STA) scripts/clock_domains.tcl \
-		> $(CHECK_DIR)/hold/clock_domains.log 2>&1 \
-	&& for corner in $(LAYOUT_CORNERS); do for mode in func shift; do echo $$corner $$mode; done; done \
-		| xargs -P $(LAYOUT_THREADS) -L 1 sh -c 'CHECK_CORNER=$$0 CHECK_MODE=$$1 CHECK_LIBERTY=$(LAYOUT_LIBERTY)$$0.lib \
-			CHECK_SDC=$$(if [ $$1 = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) \
-			CHECK_OUT=$(CHECK_DIR)/hold/$$0_$$1.txt $(LAYOUT_STA) scripts/hold_paths.tcl \
-			> $(CHECK_DIR)/hold/$$0_$$1.log 2>&1 || { echo "FAIL hold session $$0 $$1, see $(CHECK_DIR)/hold/$$0_$$1.log"; exit 1; }'; \
-	sessions=$$?; \
-	tclsh scripts/hold_report.tcl $(CHECK_DIR)/hold_report.txt $(CHECK_DIR)/hold "$(LAYOUT_SPEF_SOURCE)" \
-		$(ROUTED_NETLIST) $(PLACED_NETLIST) $(HOLD_SHARE_LIMIT) $(LAYOUT_LEFS) > $(CHECK_DIR)/hold/report.log 2>&1; \
-	status=$$?; \
-	if [ $$sessions -ne 0 ]; then status=$$sessions; fi; \
-	head -n 12 $(CHECK_DIR)/hold_report.txt; grep -e '^share' $(CHECK_DIR)/hold_report.txt; \
-	$(call layout_verdict,$(CHECK_DIR)/hold_report.txt,hold report on $(ROUTED_NETLIST),HOLD REPORT PASS)
 
 # parasitics of the routed DEF at one corner, with the RC rules of the ECO stage
 CORNER_SPEF_SOURCE = $(if $(ROUTED_SPEF),read from $(ROUTED_SPEF) at every corner,extracted by OpenROAD from $(ROUTED_DEF) at each corner)
@@ -121,6 +88,36 @@ define corner_rules
 		printf 'RC rules at %-13s %s\n' $$corner "$$rules"; \
 	done
 endef
+
+# hold paths at every corner in both modes, at most LAYOUT_THREADS sessions at once
+# The hold report and the hand-over report both read these sessions, so they group the paths alike.
+# Both reports are removed first, so that a failed session leaves neither behind.
+HOLD_SESSIONS = $(CHECK_DIR)/hold
+
+hold-paths: $(ROUTED_NETLIST) $(CORNER_SPEFS) $(SCAN_CHAINS) $(FUNC_SDC) $(SHIFT_SDC) scripts/clock_domains.tcl \
+		scripts/handover_units.tcl scripts/handover_paths.tcl
+	@rm -rf $(HOLD_SESSIONS) $(CHECK_DIR)/hold_report.txt $(HANDOVER_REPORT)
+	@mkdir -p $(HOLD_SESSIONS)
+	@export CHECK_VIEWS=$(LAYOUT_VIEWS) CHECK_NETLIST=$(ROUTED_NETLIST) \
+		CHECK_CHAINS=$(SCAN_CHAINS) CHECK_DOMAINS=$(HOLD_SESSIONS)/clock_domains.txt CHECK_FUNC_SDC=$(FUNC_SDC); \
+	CHECK_LIBERTY=$(LAYOUT_LIBERTY)tt_025C_1v80.lib $(LAYOUT_STA) scripts/clock_domains.tcl \
+		> $(HOLD_SESSIONS)/clock_domains.log 2>&1 \
+		|| { echo "FAIL clock pins by tree, see $(HOLD_SESSIONS)/clock_domains.log"; exit 1; }; \
+	for corner in $(LAYOUT_CORNERS); do for mode in func shift; do echo $$corner $$mode; done; done \
+		| xargs -P $(LAYOUT_THREADS) -L 1 sh -c 'CHECK_CORNER=$$0 CHECK_MODE=$$1 CHECK_LIBERTY=$(LAYOUT_LIBERTY)$$0.lib \
+			CHECK_SDC=$$(if [ $$1 = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) CHECK_SPEF=$(call corner_spef,$$0) \
+			CHECK_OUT=$(HOLD_SESSIONS)/$$0_$$1.txt $(LAYOUT_STA) scripts/handover_paths.tcl \
+			> $(HOLD_SESSIONS)/$$0_$$1.log 2>&1 || { echo "FAIL hold session $$0 $$1, see $(HOLD_SESSIONS)/$$0_$$1.log"; exit 1; }'
+
+# hold report of the hand-off, from the sessions above
+report-hold: hold-paths $(ROUTED_NETLIST) $(PLACED_NETLIST) scripts/handover_units.tcl scripts/hold_report.tcl
+	@start=$$(date +%s.%N); \
+	tclsh scripts/hold_report.tcl $(CHECK_DIR)/hold_report.txt $(HOLD_SESSIONS) "$(CORNER_SPEF_SOURCE)" \
+		"$(if $(ROUTED_SPEF),,$(CHECK_DIR)/parasitics)" $(ROUTED_NETLIST) $(PLACED_NETLIST) $(HOLD_SHARE_LIMIT) $(LAYOUT_LEFS) \
+		> $(HOLD_SESSIONS)/report.log 2>&1; \
+	status=$$?; \
+	sed -n '/^RC rules/p; /^corner/,/^$$/p; /^share/p' $(CHECK_DIR)/hold_report.txt; \
+	$(call layout_verdict,$(CHECK_DIR)/hold_report.txt,hold report on $(ROUTED_NETLIST),HOLD REPORT PASS)
 
 # insertion delay and skew of the functional trees at every corner
 report-clocks: $(ROUTED_NETLIST) $(CORNER_SPEFS) scripts/clock_report.tcl
