@@ -114,3 +114,76 @@ check-cic-gate-mutants: $(CIC_GATE_DIR)/sources/reference/cic_decimator.v \
 	done; \
 	echo "$$missed of $(words $(CIC_GATE_MUTANTS)) mutants missed"; \
 	test $$missed -eq 0
+
+# The CIC gate's hold in UMTS, by simulation of the front decimator alone. Two copies switch to
+# GSM at different cycles with the reset released and must then give the same outputs. The run
+# reads only the working RTL, so it stands among the checks.
+CIC_GATE_ENABLE_SEED ?= 1
+CIC_GATE_ENABLE_TIMEOUT ?= 300
+CIC_GATE_ENABLE_BENCH := tests/cic_gate/cic_gate_enable_tb.sv
+CIC_GATE_ENABLE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CIC_GATE_ENABLE_MUTANTS := enable_open enable_shut
+
+.PHONY: check-cic-gate-enable check-cic-gate-enable-mutants
+
+checks: check-cic-gate-enable check-cic-gate-enable-mutants
+
+# the CIC gate always open, and always shut
+$(CIC_GATE_DIR)/sources/enable_open/cic_decimator.v: $(CIC_GATE_UNITS)
+	mkdir -p $(@D)
+	cp $(CIC_GATE_UNITS) $(@D)
+	sed -i "s/\.enable\( *\)(cic_enable)/.enable\1(1'b1)/" $(@D)/front_decimator.v
+	! cmp -s $(@D)/front_decimator.v rtl/front_decimator.v
+
+$(CIC_GATE_DIR)/sources/enable_shut/cic_decimator.v: $(CIC_GATE_UNITS)
+	mkdir -p $(@D)
+	cp $(CIC_GATE_UNITS) $(@D)
+	sed -i "s/\.enable\( *\)(cic_enable)/.enable\1(1'b0)/" $(@D)/front_decimator.v
+	! cmp -s $(@D)/front_decimator.v rtl/front_decimator.v
+
+# One run of the bench on the sources in $(1), leaving the simulator's exit in status.
+define cic_gate_enable_run
+	folder=$(CIC_GATE_DIR)/enable/$(1); \
+	rm -rf $$folder && mkdir -p $$folder || exit 1; \
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(CIC_GATE_ENABLE_CELLS) \
+		$(CIC_GATE_DIR)/sources/$(1)/front_decimator.v $(CIC_GATE_DIR)/sources/$(1)/cic_decimator.v \
+		$(CIC_GATE_SHARED) $(CIC_GATE_ENABLE_BENCH) > $$folder/files.f; \
+	timeout $(CIC_GATE_ENABLE_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) \
+		--build-threads $(CHECK_THREADS) -f $$folder/files.f --top cic_gate_enable_tb \
+		--seed $(CIC_GATE_ENABLE_SEED) --cache $(CIC_GATE_DIR)/enable/cache > $$folder/sim.log 2>&1; \
+	status=$$?; \
+	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	grep '^switches at' $$folder/sim.log
+endef
+
+# only exit 0 with the pass line passes
+check-cic-gate-enable: $(CIC_GATE_DIR)/sources/current/cic_decimator.v $(CIC_GATE_ENABLE_BENCH)
+	@start=$$(date +%s.%N); \
+	$(call cic_gate_enable_run,current); \
+	if [ $$status -eq 0 ] && grep -q '^CIC GATE ENABLE PASS' $$folder/sim.log; then \
+		echo "PASS CIC gate hold in UMTS, $$seconds s"; \
+	else \
+		grep -m 4 -e '^ERROR' -e 'rror:' $$folder/sim.log | cut -c 1-240; \
+		if [ $$status -eq 124 ]; then echo "timed out after $(CIC_GATE_ENABLE_TIMEOUT) s"; fi; \
+		echo "FAIL CIC gate hold in UMTS, exit $$status after $$seconds s, see $$folder/sim.log"; false; \
+	fi
+
+# A mutant is caught only when the bench ends with exit 1 and its own fail line, so a crash, a
+# time-out or a compile error counts as a miss.
+check-cic-gate-enable-mutants: $(CIC_GATE_ENABLE_BENCH) \
+		$(foreach mutant,$(CIC_GATE_ENABLE_MUTANTS),$(CIC_GATE_DIR)/sources/$(mutant)/cic_decimator.v)
+	@missed=0; \
+	for mutant in $(CIC_GATE_ENABLE_MUTANTS); do \
+		start=$$(date +%s.%N); \
+		$(call cic_gate_enable_run,$$mutant); \
+		if [ $$status -eq 1 ] && grep -q '^CIC GATE ENABLE FAIL' $$folder/sim.log; then \
+			grep -m 2 '^ERROR' $$folder/sim.log | cut -c 1-240; \
+			echo "CAUGHT $$mutant, $$seconds s"; \
+		else \
+			echo "MISSED $$mutant, exit $$status after $$seconds s, see $$folder/sim.log"; \
+			missed=$$((missed + 1)); \
+		fi; \
+	done; \
+	echo "$$missed of $(words $(CIC_GATE_ENABLE_MUTANTS)) mutants missed"; \
+	test $$missed -eq 0
