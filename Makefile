@@ -8,6 +8,14 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 export DESIGN NUM_FINGERS THREADS RTL_FILES FLOW_BUILD
 
+# Status counter ECO: release 1.1's RTL, model and bench stay as they are, and the patches in eco/
+# are applied in order to a copy, which builds, simulates and synthesizes on its own.
+ECO_BUILD ?= build/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_COPIED := rtl model tb tests
+ECO_RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
+
 # run-time views of the SRAM macros
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -51,6 +59,10 @@ include tools/flow.mk
 -include tools/crossing.mk
 -include tools/cic_gate.mk
 -include flow/pictures.mk
+-include tools/eco.mk
+-include tools/eco_layout.mk
+-include tools/eco_sim.mk
+-include tools/eco_checks.mk
 
 flow: place-detail timing pictures
 
@@ -103,6 +115,7 @@ ci:
 	$(MAKE) --no-print-directory signoff-bench
 	$(MAKE) --no-print-directory sim-all
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory eco-ci
 
 # the flow through global placement, then the checks on what it placed
 ci-flow: place-global constraints-check equivalence early-signoff floorplan-check pictures
@@ -220,9 +233,10 @@ doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/readme_picture.log 2>&1
 
-# The whole sign-off of the routed layout: the sign-off run, which records its figures in
-# runs/signoff.csv, the release run, the project's own checks and the hand-off views. Every part
-# runs even when an earlier one fails, and the target fails at the end if any part did.
+# The whole sign-off: release 1.1's layout and its sign-off runs, then the status counter ECO on
+# that layout, its sign-off runs (recorded, then release), the own checks on the ECO's layout and
+# the hand-off views from the ECO's database. Every part runs even when an earlier one fails, and
+# the target fails at the end if any part did.
 SIGNOFF_OUT := build/signoff
 
 signoff: layout
@@ -236,8 +250,31 @@ signoff: layout
 		grep -e '^PASS' -e '^FAIL' -e '^SIGNOFF' $(SIGNOFF_OUT)/$$run.log \
 			|| { echo "failed: no verdict in $(SIGNOFF_OUT)/$$run.log"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory -k checks layout-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory release-identity || status=1; \
+	$(MAKE) --no-print-directory eco-source eco-synth eco-layout || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-bench-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	exit $$status
+
+# the rebuilt release 1.1 layout against the routed DEF of run release2, which the ECO starts from
+release-identity: $(FINAL_DIR)/$(DESIGN).def
+	@sha256sum --quiet -c eco/release-1.1.sha256 \
+		&& echo "PASS release 1.1 rebuilt exactly: $(FINAL_DIR)/$(DESIGN).def equals run release2's" \
+		|| { echo "FAIL $(FINAL_DIR)/$(DESIGN).def differs from run release2's"; exit 1; }
+
+.PHONY: eco-source release-identity
+
+eco-source: $(ECO_SOURCE)/patched.txt
+
+$(ECO_SOURCE)/patched.txt: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch > $(ECO_SOURCE)/$$(basename $$patch).log 2>&1 \
+			|| { cat $(ECO_SOURCE)/$$(basename $$patch).log; echo "failed: $$patch does not apply"; exit 1; }; \
+	done
+	cat $(ECO_SOURCE)/*.patch.log > $@
 
 FORCE:

@@ -114,6 +114,41 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
          not given.                                                            the shallower trees) is kept and struck again after         off slack in shift
                                                                                routing, and the hand-over report gives each tree's shift
                                                                                insertion.
+   E1    A STATUS request lost before its read (in the               serious   Header bits 27:24 carry the count of reads since the core   status_counters (replies lost while
+         configuration FIFO at a fab reset, or swallowed by a                  reset, modulo 16. A gap between received replies counts     written and while waiting, the read
+         malformed packet) and a reply lost after its read both                the replies lost after their read; a request lost before    count's gap); malformed (a swallowed
+         show only as a missing tag, so firmware cannot tell                   its read leaves none.                                       request leaves no gap); check-status-
+         whether counts were lost.                                                                                                         counters (header of every reply)
+   E2    The plan's table set a counter to 0 at the read, so an      moderate  At the read each counter takes the event of that cycle      check-status-counters (traffic, seeds 1 to
+         event in the read cycle would be lost from both replies,              alone, so such an event counts in the next reply. The unit  6); check-status-counters-mutants (clear a
+         and nothing checked that no event meets the read.                     bench asserts on random traffic that no event falls in a    cycle late and the full flags from the
+                                                                               read cycle.                                                 count, shown equivalent)
+   E3    A reply cut on m_axis by a fab reset has sent its header,   moderate  A reply is received only with its tlast word, and the next  not simulated: no case cuts a reply on
+         so its tag arrives although its counts are lost.                      reply's read count shows the gap.                           m_axis
+   E4    Drops around a fab reset were not defined: the packet       moderate  Packets formed while the output FIFO offers no room are     resets (drops there are masked, so the
+         being written when it falls, and packets formed while the             dropped and counted; the packet being written when          split is not checked exactly)
+         output side is in reset.                                              fab_rst_n falls is dropped uncounted.
+   E5    Whether the tail of a configuration packet cut by a core    moderate  It is not counted (interface, Resets).                      resets, status_counters (core reset
+         reset counts as malformed was not stated.                                                                                         between read and commit)
+   E6    If the counters stood behind a clock gate enabled by their  moderate  Both counters are on the free core_clk with no clock gate   ECO equivalence with the patched RTL;
+         increment, a clear at a read with no event would not be               (specification, Status counter ECO).                        status_counters (replies back to back, the
+         clocked.                                                                                                                          second counts 0)
+   E7    The Clocks section balances the tree at the start of the    moderate  The status counter ECO runs no clock balancing; that stage  ECO sign-off, frozen (clock tree)
+         ECO stage, which would fail the ECO's [frozen] clock tree.            is release 1.1's last flow stage.
+   E8    Repairing the changed nets could resize a locked start      moderate  Repair buffers and sizes new cells only, and a goal holds   ECO sign-off, frozen and goals
+         cell, which then overlaps its neighbours.                             resized cells at 0.
+   E9    The goal figures named no source, the net count was not     moderate  Cone sizes are counted on both syntheses, the net goal is   ECO sign-off goals; run record Status
+         derived, and timing had no goal.                                      derived from them, and setup and hold are held to sign-     counter ECO
+                                                                               off.
+   E10   The drop counter cannot reach 0xFFFF in the chip bench (23  moderate  A unit bench of the decoder and the arbiter saturates both  check-status-counters (saturation);
+         million core cycles).                                                 counters.                                                   mutants that wrap or saturate at 0x7FFF
+   E11   Nothing checked that make rebuilds release 1.1's database   moderate  make signoff compares the rebuilt routed DEF with the       make signoff (release-identity)
+         exactly, which the ECO's [frozen] table compares against.             digest of run release2's.
+   E12   The Resets table returned every core register to reset      minor     The output FIFO's write side is named as the exception.     resets; four-state reset simulation
+         while the output FIFO keeps its committed packets.
+   E13   The read was placed when word 4 is formed, which could      minor     The read is the cycle in which word 3 is taken; fillers     check-status-counters; ECO sign-off frozen
+         last several cycles, and fillers were not said to be left             are not counted.
+         out of the ECO's cell counts.
    ====  ==========================================================  ========  ==========================================================  ==========================================
 
 The readers' own estimates, which are not measurements, found these sound:

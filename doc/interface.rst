@@ -202,9 +202,9 @@ the logic behind it is in reset.
    ==========  =================================================================
    Reset       Effect
    ==========  =================================================================
-   core_rst_n  Every core register returns to its reset value, the
-               configuration, the status counters and the read count
-               included. Both partial-sum RAMs are cleared. The sample and
+   core_rst_n  Every core register but the output FIFO's write side returns
+               to its reset value, the configuration, the status counters and
+               the read count included. Both partial-sum RAMs are cleared. The sample and
                configuration FIFOs are emptied. In the output FIFO the packet
                being written is dropped and committed packets are kept and
                sent. A reply cut between its read and its commit is dropped
