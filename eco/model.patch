@@ -1,7 +1,7 @@
 diff -ruN a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -72,19 +72,36 @@
+@@ -72,19 +72,50 @@
     rest of a packet cut by a reset             Dropped without a count of malformed packets.
     FRAME_OFFSET of 38,400 or more              Malformed, as an argument out of range.
     F and r before the first chip               Not given, the status field is masked.
@@ -39,10 +39,24 @@ diff -ruN a/model/README.rst b/model/README.rst
 +that they meet the reply while it is written, and after its read and before
 +its commit.
 +
++Two more fab resets in that case are timed from events on the ports. One
++falls just after the header of a reply has left on m_axis, so that the reply
++is cut before its last word. The other falls one fab_clk edge after a STATUS
++request is taken on s_axis, while the request is still in the configuration
++FIFO. The model does not decode that request, so it reads no counts and
++leaves no gap in the read count. A second stream then carries a fab reset
++during traffic, placed from the design's packet timing: it falls in the
++middle of a symbol packet's write and rises shortly before a packet is
++decided while the output FIFO's clear has not yet passed. The drops of that
++reset are given to reply 8 and left out of the comparison with the readings,
++which have no fab reset during traffic. The bench checks from the symbol
++sequence numbers that one packet more than the count is missing, which is
++the packet whose write the reset cut.
++
  Limits
  ------
  
-@@ -100,3 +117,7 @@
+@@ -100,3 +131,7 @@
  A run with a finger that starts at a later frame, or that changes its delay,
  needs a whole frame of 38,400 chips, so finger_start and delay_change are
  about 630,000 samples long and take most of the testbench's time.
@@ -64,16 +78,17 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  # case builder
  
  class Placeholder:
-@@ -129,6 +133,8 @@
+@@ -129,6 +133,9 @@
          self.expectations = []
          self.loss_windows = []
          self.masked_drops = set()
 +        self.given_drops = {}
++        self.reset_drops = {}
 +        self.exact_counts = False
          self.requires = []
          self.symbol_waits = []
          self.rolling = []
-@@ -139,7 +145,7 @@
+@@ -139,7 +146,7 @@
          return self.epochs[-1]
  
      def path(self, filename):
@@ -82,7 +97,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  
      def line(self, text):
          if self.running:
-@@ -159,7 +165,7 @@
+@@ -159,7 +166,7 @@
              done = (count - 1) // 24
              return index, max(0, done - 1), done + (2 if settle_chips > 2 else 1)
          done = (count - 1) // 4
@@ -91,7 +106,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  
      def action(self, settle_chips, kind, *data):
          stream, low, high = self.where(settle_chips)
-@@ -173,10 +179,17 @@
+@@ -173,11 +180,27 @@
              self.line(f"config {data:08x} {last}")
              self.action(6, "word", data, last)
  
@@ -99,21 +114,32 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 -        placeholder = Placeholder()
 -        self.line(placeholder)
 -        self.statuses.append((len(self.epochs) - 1, tag, placeholder))
+-        self.config(status_packet(tag))
 +    def config_repeat(self, count, data, last):
 +        self.line(f"config_repeat {count} {data:08x} {last}")
 +        for _ in range(count):
 +            self.action(6, "word", data, last)
 +
-+    def status(self, tag, lost=False):
-+        # a lost reply reads its counts but has no expectation, so its tag must never arrive
-+        if not lost:
++    def status(self, tag, lost=None):
++        # A reply lost after its read ("unsent" or "cut" on m_axis) takes its counts with it. A
++        # request lost before its read ("unread") never reaches the decoder, so the model skips it.
++        if lost is None:
 +            placeholder = Placeholder()
 +            self.line(placeholder)
 +            self.statuses.append((len(self.epochs) - 1, tag, placeholder))
-         self.config(status_packet(tag))
++        else:
++            self.line(f"expect_lost {tag:04x} {'unsent' if lost == 'unread' else lost}")
++        if lost == "unread":
++            self.line(f"config {status_packet(tag)[0][0]:08x} 1")
++        else:
++            self.config(status_packet(tag))
++
++    def wait_reply_header(self, tag):
++        self.line(f"wait_reply_header {tag:04x}")
  
      def ready(self, mode):
-@@ -282,7 +295,10 @@
+         self.line(f"ready {mode}")
+@@ -282,7 +305,10 @@
          result.cut = None
          if cut is not None:
              stream, low = cut
@@ -125,35 +151,36 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
          results.append(result)
      return results
  
-@@ -335,7 +351,7 @@
+@@ -335,7 +361,7 @@
      return (((1 << width) - 1) & ~((1 << differing) - 1)) << low
  
  
 -def status_expectation(runs, epoch, tag, masked_drops):
-+def status_expectation(runs, epoch, tag, masked_drops, given_drops):
++def status_expectation(runs, epoch, tag, masked_drops, given_drops, reset_drops):
      words = []
      for results in runs:
          status = results[epoch].statuses[tag]
-@@ -357,6 +373,9 @@
+@@ -357,6 +383,9 @@
      masks[3] = field_mask([word[3] for word in words], 31, 16) | field_mask([word[3] for word in words], 15, 0)
      if tag in masked_drops:
          masks[3] &= 0x0000FFFF
 +    if tag in given_drops:
-+        value[3] = (given_drop_count(runs, epoch, tag, given_drops) << 16) | (value[3] & 0xFFFF)
++        value[3] = (given_drop_count(runs, epoch, tag, given_drops, reset_drops) << 16) | (value[3] & 0xFFFF)
 +        masks[3] |= 0xFFFF0000
      for index in (0, 4):
          if len({word[index] for word in words}) != 1:
              masks[index] = 0
-@@ -364,6 +383,18 @@
+@@ -364,6 +393,19 @@
      return value, masks
  
  
-+def given_drop_count(runs, epoch, tag, given_drops):
++def given_drop_count(runs, epoch, tag, given_drops, reset_drops):
 +    # The readings cannot place a drop against a read during traffic, so a directed case gives the
 +    # counts from the design's packet timing. The drops up to each read, from the first given reply
-+    # on, must be a number that the readings allow.
++    # on, must be a number that the readings allow. The model has no fab reset during traffic, so
++    # the drops given for one are left out of that comparison.
 +    tags = list(given_drops)[:list(given_drops).index(tag) + 1]
-+    given = sum(given_drops[item] for item in tags)
++    given = sum(given_drops[item] - reset_drops.get(item, 0) for item in tags)
 +    sums = [sum(results[epoch].statuses[item]["drops"] for item in tags) for results in runs]
 +    if not min(sums) <= given <= max(sums):
 +        raise RuntimeError(f"{given} drops up to status {tag:04x} outside the readings {sorted(set(sums))}")
@@ -163,12 +190,12 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  def hex_lines(words_list):
      lines = [f"// generated by {GENERATOR}"]
      for words in words_list:
-@@ -544,9 +575,14 @@
+@@ -544,9 +586,14 @@
  
      # status expectations
      for epoch, tag, placeholder in case.statuses:
 -        value, masks = status_expectation(runs, epoch, tag, case.masked_drops)
-+        value, masks = status_expectation(runs, epoch, tag, case.masked_drops, case.given_drops)
++        value, masks = status_expectation(runs, epoch, tag, case.masked_drops, case.given_drops, case.reset_drops)
 +        reads = {results[epoch].statuses[tag]["reads"] for results in runs}
 +        if len(reads) != 1:
 +            raise RuntimeError(f"{case.name}: read count of status {tag:04x} differs between readings")
@@ -180,7 +207,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
          if masks[1] != 0xFFFFFFFF or masks[2] != 0xFFFFFFFF or masks[3] != 0xFFFFFFFF:
              report["undetermined"].append(f"status {tag:04x} masks {masks[1]:08x} {masks[2]:08x} {masks[3]:08x}")
  
-@@ -987,8 +1023,130 @@
+@@ -987,8 +1034,171 @@
      return case
  
  
@@ -196,6 +223,15 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +# reply while it is written, and the core reset after the read and before the commit.
 +CUT_BY_FAB_NS = 74
 +CUT_BY_CORE_NS = 120
++# Fab reset in the second stream, timed from the design's packet timing. It falls 180 ns into
++# the write of a symbol packet, which is lost without a count, and rises 70 ns before the third
++# packet after that is decided, while the output FIFO's clear has 70 ns left to pass. That packet
++# and the two formed while fab_rst_n is low are the drops counted in reply 8.
++TAIL_CHIPS = 240
++FAB_RESET_SAMPLE = 1174
++FAB_RESET_NS = 12250
++RESET_DROPS = 3
++REPLY_8_SAMPLE = 2800
 +
 +
 +def status_counters():
@@ -221,7 +257,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    # a reply lost while it is written, and one lost while it waits in the output FIFO
 +    case.config(unknown_packet())
 +    case.config(unknown_packet())
-+    case.status(0x10, lost=True)
++    case.status(0x10, lost="unsent")
 +    case.wait_ns(CUT_BY_FAB_NS)
 +    case.reset("fab", 400)
 +    case.config(unknown_packet())
@@ -230,12 +266,27 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    case.ready("off")
 +    case.config(unknown_packet())
 +    case.config(unknown_packet())
-+    case.status(0x12, lost=True)
++    case.status(0x12, lost="unsent")
 +    case.wait_ns(3000)
 +    case.reset("fab", 400)
 +    case.ready("on")
 +    case.config(unknown_packet())
 +    case.status(0x13)
++
++    # a reply cut on m_axis after its header, then a request still in the configuration FIFO
++    case.config(unknown_packet())
++    case.config(unknown_packet())
++    case.status(0x30, lost="cut")
++    case.wait_reply_header(0x30)
++    case.reset("fab", 400)
++    case.config(unknown_packet())
++    case.status(0x31)
++    case.config(unknown_packet())
++    case.wait_ns(1000)
++    case.status(0x32, lost="unread")
++    case.reset("fab", 400)
++    case.config(unknown_packet())
++    case.status(0x33)
 +
 +    # enough replies for the read count to pass 15
 +    case.status(0x14)
@@ -247,7 +298,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    case.wait_ns(2000)
 +    case.config(unknown_packet())
 +    case.config(unknown_packet())
-+    case.status(0x20, lost=True)
++    case.status(0x20, lost="unsent")
 +    case.wait_ns(CUT_BY_CORE_NS)
 +    case.reset("core", 400)
 +    case.wait_ns(1000)
@@ -259,7 +310,8 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    packet_words = model.NUM_CODES + 1
 +    written = (model.FIFO_WORDS - model.REPLY_WORDS - packet_words) // packet_words + 1
 +    chips = NEAR_DROP_SAMPLE // model.SYMBOL_CHIPS + 6 * model.SYMBOL_CHIPS + 8
-+    samples = downlink.received(stream_length(chips), standard_paths(fingers, 24), 2.0, 15.0)
++    paths = standard_paths(fingers, 24)
++    samples = downlink.received(stream_length(chips), paths, 2.0, 15.0)
 +    case.epoch.downlinks.append((downlink, FRAME_START))
 +    case.config(offset_packet(model.FRAME_CHIPS - FRAME_START))
 +    case.config(coefficient_packet(stimulus.umts_coefficients()))
@@ -286,7 +338,23 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    case.status(7)
 +    case.ready("on")
 +    case.wait_ns(40000)
-+    case.given_drops = {6: NEAR_DROP_PACKET - written, 7: LAST_PACKET + 1 - NEAR_DROP_PACKET}
++
++    # a fab reset during traffic, counted in reply 8
++    # its own downlink, since a second call would redraw the symbols of the first stream
++    tail_downlink = stimulus.Downlink(code, FRAME_START, 25)
++    tail = tail_downlink.received(len(samples) + stream_length(TAIL_CHIPS), paths, 2.0, 15.0)[len(samples):]
++    case.line("count_symbol_gaps")
++    case.start_mod(tail, gsm=False)
++    case.wait_samples(FAB_RESET_SAMPLE)
++    case.reset("fab", FAB_RESET_NS)
++    case.mark_loss(FAB_RESET_SAMPLE - 2 * model.SYMBOL_CHIPS ** 2, REPLY_8_SAMPLE)
++    case.wait_samples(REPLY_8_SAMPLE)
++    case.status(8)
++    case.wait_stream()
++    case.wait_ns(6000)
++    case.line(f"expect_symbol_gaps {RESET_DROPS + 1}")
++    case.given_drops = {6: NEAR_DROP_PACKET - written, 7: LAST_PACKET + 1 - NEAR_DROP_PACKET, 8: RESET_DROPS}
++    case.reset_drops = {8: RESET_DROPS}
 +    case.require("symbols")
 +    case.end()
 +    return case
