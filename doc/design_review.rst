@@ -115,20 +115,22 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
                                                                                routing, and the hand-over report gives each tree's shift
                                                                                insertion.
    E1    A STATUS request lost before its read (in the               serious   Header bits 27:24 carry the count of reads since the core   status_counters (replies lost while
-         configuration FIFO at a fab reset, or swallowed by a                  reset, modulo 16. A gap between received replies counts     written and while waiting, the read
-         malformed packet) and a reply lost after its read both                the replies lost after their read; a request lost before    count's gap); malformed (a swallowed
-         show only as a missing tag, so firmware cannot tell                   its read leaves none.                                       request leaves no gap); check-status-
-         whether counts were lost.                                                                                                         counters (header of every reply)
+         configuration FIFO at a fab reset, or swallowed by a                  reset, modulo 16. A gap between received replies counts     written, while waiting and while sent
+         malformed packet) and a reply lost after its read both                the replies lost after their read; a request lost before    leave a gap; a request lost in the
+         show only as a missing tag, so firmware cannot tell                   its read leaves none.                                       configuration FIFO leaves none); malformed
+         whether counts were lost.                                                                                                         (a swallowed request leaves none); check-
+                                                                                                                                           status-counters (every header)
    E2    The plan's table set a counter to 0 at the read, so an      moderate  At the read each counter takes the event of that cycle      check-status-counters (traffic, seeds 1 to
          event in the read cycle would be lost from both replies,              alone, so such an event counts in the next reply. The unit  6); check-status-counters-mutants (clear a
          and nothing checked that no event meets the read.                     bench asserts on random traffic that no event falls in a    cycle late and the full flags from the
                                                                                read cycle.                                                 count, shown equivalent)
-   E3    A reply cut on m_axis by a fab reset has sent its header,   moderate  A reply is received only with its tlast word, and the next  not simulated: no case cuts a reply on
-         so its tag arrives although its counts are lost.                      reply's read count shows the gap.                           m_axis
-   E4    Drops around a fab reset were not defined: the packet       moderate  Packets formed while the output FIFO offers no room are     resets (drops there are masked, so the
-         being written when it falls, and packets formed while the             dropped and counted; the packet being written when          split is not checked exactly)
-         output side is in reset.                                              fab_rst_n falls is dropped uncounted.
-   E5    Whether the tail of a configuration packet cut by a core    moderate  It is not counted (interface, Resets).                      resets, status_counters (core reset
+   E3    A reply cut on m_axis by a fab reset has sent its header,   moderate  A reply is received only with its tlast word, and the next  status_counters (a reply cut after its
+         so its tag arrives although its counts are lost.                      reply's read count shows the gap.                           header)
+   E4    Drops around a fab reset were not defined: the packet       moderate  Packets formed while the output FIFO offers no room are     status_counters (3 drops counted, 4
+         being written when it falls, and packets formed while the             dropped and counted; the packet being written when          sequence numbers missing); that the lost
+         output side is in reset.                                              fab_rst_n falls is dropped uncounted.                       packet was being written rests on the
+                                                                                                                                           case's timing
+   E5    Whether the tail of a configuration packet cut by a core    moderate  It is not counted (interface, Resets).                      resets; status_counters (core reset
          reset counts as malformed was not stated.                                                                                         between read and commit)
    E6    If the counters stood behind a clock gate enabled by their  moderate  Both counters are on the free core_clk with no clock gate   ECO equivalence with the patched RTL;
          increment, a clear at a read with no event would not be               (specification, Status counter ECO).                        status_counters (replies back to back, the
