@@ -126,6 +126,29 @@ The scan_in and scan_out budgets of the shift constraints count from the mean
 scan_clk arrival at the port flops, which the table above gives for each
 tree.
 
+Status polling
+--------------
+
+Release 1.2 changes what the fabric's firmware reads in a status reply
+(unzha_rake interface, sections Status reply words and Status counters).
+Word 4's two counts, dropped packets in bits 31:16 and malformed
+configuration packets in bits 15:0, now cover the interval since the previous
+reply's read, or since the core reset, and hold at 0xFFFF. Firmware adds them
+to its own totals and no longer keeps the last value or guesses at wraps. A
+count of 0xFFFF means 65,535 or more.
+
+Header bits 27:24 of each reply count the reads made before it since the core
+reset, modulo 16, where release 1.1 sent 0. Firmware keeps the value of the
+last reply it received whole, that is with its m_axis_tlast word. The next
+reply should carry that value plus one. A larger step of n + 1 means that n
+replies read their counts and were lost to a fab reset (or cut by one on
+m_axis), so the counts of those intervals are unknown. A request lost before
+its read, in the configuration FIFO at a fab reset or swallowed by a malformed
+packet, leaves no gap, and its interval is carried by the next reply. After a
+core reset the count starts again at 0, and the first reply's counts cover the
+time since the reset. Every step is exact while fewer than 16 requests are
+outstanding, and tags need not be distinct for this.
+
 Resets
 ------
 
