@@ -35,10 +35,11 @@ $(ECO_EQUIVALENCE)/verdict.txt: $(ECO_NETLIST) $(ECO_SOURCE)/patched.txt \
 		if [ $$status -eq 0 ] && [ $$counted -eq 0 ]; then cp $(ECO_EQUIVALENCE)/points.txt $@; \
 		else echo "failed: eqcheck exit $$status, see $(ECO_EQUIVALENCE)/points.txt and eqcheck.out"; exit 1; fi
 
-# The layout checks of the release, run on the ECO's layout. Scan chains, placed netlist, floorplan
-# and views are release 1.1's, which the ECO keeps.
+# The layout checks of the release, run on the ECO's layout with the chains that the ECO wrote. The
+# added registers make one chain four flops longer, so the chains may differ by five. Placed
+# netlist, floorplan and views are release 1.1's, which the ECO keeps.
 ECO_LAYOUT_ARGS := LAYOUT_BUILD=$(ECO_FLOW) CHECK_DIR=$(ECO_CHECKS) LAYOUT_VIEWS=$(VIEWS) \
-	SCAN_CHAINS=$(PLACE_GLOBAL_DIR)/scan_chains.txt PLACED_NETLIST=$(PLACE_DETAIL_DIR)/$(DESIGN).v \
+	SCAN_CHAINS=$(ECO_FLOW)/9_eco/scan_chains.txt SCAN_BALANCE=5 PLACED_NETLIST=$(PLACE_DETAIL_DIR)/$(DESIGN).v \
 	FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def STITCHED_NETLIST=$(PLACE_GLOBAL_DIR)/$(DESIGN).v
 
 eco-layout-checks: $(ECO_NETLIST)
@@ -71,7 +72,7 @@ eco-signoff: $(ECO_NETLIST)
 # hand-off views from the ECO's database
 eco-handoff: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory handoff HANDOFF_DEF=$(ECO_FLOW)/9_eco/$(DESIGN).def \
-		HANDOFF_GDS=$(ECO_FLOW)/10_gds/$(DESIGN).gds HANDOFF_CHAINS=$(PLACE_GLOBAL_DIR)/scan_chains.txt \
+		HANDOFF_GDS=$(ECO_FLOW)/10_gds/$(DESIGN).gds HANDOFF_CHAINS=$(ECO_FLOW)/9_eco/scan_chains.txt \
 		HANDOFF_HOLD_REPORT=$(ECO_CHECKS)/hold_report.txt
 
 # the patched bench beside the frozen one, for CI
