@@ -44,8 +44,22 @@ ECO_LAYOUT_ARGS := LAYOUT_BUILD=$(ECO_FLOW) CHECK_DIR=$(ECO_CHECKS) LAYOUT_VIEWS
 	SCAN_CHAINS=$(ECO_FLOW)/9_eco/scan_chains.txt SCAN_BALANCE=5 PLACED_NETLIST=$(PLACE_DETAIL_DIR)/$(DESIGN).v \
 	FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def STITCHED_NETLIST=$(PLACE_GLOBAL_DIR)/$(DESIGN).v
 
-eco-layout-checks: $(ECO_NETLIST)
+eco-layout-checks: $(ECO_NETLIST) $(ECO_FLOW)/9_eco/clocks_shift.txt $(ECO_FLOW)/6_cts/clock_shift.log
 	$(MAKE) --no-print-directory -k layout-checks $(ECO_LAYOUT_ARGS)
+
+# The hand-over report reads the shift balance of the tree stage and the flow's shift clock report of
+# the routed layout. The ECO keeps release 1.1's trees, so their stage record and log are its own,
+# and the clock report is made again on the ECO's database.
+$(ECO_FLOW)/6_cts/clock_shift.log: $(CTS_DIR)/clock_shift.log $(CTS_DIR)/inputs.sha256
+	mkdir -p $(@D)
+	cp $(CTS_DIR)/clock_shift.log $(CTS_DIR)/inputs.sha256 $(@D)/
+
+$(ECO_FLOW)/9_eco/clocks_shift.txt: $(ECO_NETLIST) flow/clock_report.tcl flow/clock_nets.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
+	rm -f $@
+	FLOW_BUILD=$(ECO_FLOW) STAGE=9_eco MODE=shift $(LAYPNR_RUN) flow/clock_report.tcl > $(ECO_FLOW)/9_eco/clock_report_shift.log 2>&1 \
+		|| { tail -n 30 $(ECO_FLOW)/9_eco/clock_report_shift.log; echo "failed: flow/clock_report.tcl, see $(ECO_FLOW)/9_eco/clock_report_shift.log"; exit 1; }
+	! grep -n '^\[WARNING STA-' $(ECO_FLOW)/9_eco/clock_report_shift.log | grep -v 'STA-1140' \
+		|| { echo "failed: timer warnings in $(ECO_FLOW)/9_eco/clock_report_shift.log"; exit 1; }
 
 # four-state reset on the patched RTL and on the ECO's netlist
 eco-reset-x: $(ECO_SOURCE)/patched.txt $(ECO_NETLIST)
