@@ -635,8 +635,9 @@ The 4 added registers are scan flops of the kind that the scan swap gives
 their neighbours. Each takes its clock from the core_clk leaf net of a
 neighbouring decoder register, so it adds a sink to that leaf and no clock
 cell. They are inserted into the scan chain of that register, next to it, and
-the ECO writes the chains again. The scan shift and capture simulations run on
-the ECO's netlist with those chains.
+the ECO writes the chains again. That chain becomes four flops longer than
+release 1.1's, so the chains differ in length by up to five flops. The scan
+shift and capture simulations run on the ECO's netlist with those chains.
 
 Each new cell is placed at the centre of the pins it connects to, and the
 detailed placer moves it to free sites nearby while every cell of the start
