@@ -17,6 +17,14 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set start_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set start_pins [$net getName] [net_pins $net] }
+}
+
 # new cones
 set leaves {}
 set cells {}
@@ -222,32 +230,40 @@ proc settle {rounds} {
     global added place new_nets
     for {set round 0} {$round < $rounds} {incr round} {
         foreach inst $added {
-            set xs {}
-            set ys {}
+            set sum_x 0.0
+            set sum_y 0.0
+            set sum_weight 0.0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
-                # a net of the layout pulls toward its driver alone, not toward its other loads
+                # A net of the layout pulls toward its driver alone. A new net pulls toward each of
+                # its other pins with the weight 1/(pins - 1), so that count_read and the like do not
+                # drag their many loads away from the registers they feed.
                 if {[dict exists $new_nets [$net getName]]} {
                     set others [$net getITerms]
+                    set weight [expr {1.0 / max(1, [llength $others] + [llength [$net getBTerms]] - 1)}]
                 } else {
                     set others [list [$net getFirstOutput]]
+                    set weight 1.0
                 }
                 foreach other $others {
                     if {$other eq "NULL" || [$other getInst] eq $inst} continue
                     set at [pin_place $other]
                     if {$at eq ""} continue
-                    lappend xs [lindex $at 0]
-                    lappend ys [lindex $at 1]
+                    set sum_x [expr {$sum_x + $weight * [lindex $at 0]}]
+                    set sum_y [expr {$sum_y + $weight * [lindex $at 1]}]
+                    set sum_weight [expr {$sum_weight + $weight}]
                 }
                 foreach bterm [$net getBTerms] {
                     lassign [$bterm getFirstPinLocation] found x y
-                    if {$found} { lappend xs $x; lappend ys $y }
+                    if {!$found} continue
+                    set sum_x [expr {$sum_x + $weight * $x}]
+                    set sum_y [expr {$sum_y + $weight * $y}]
+                    set sum_weight [expr {$sum_weight + $weight}]
                 }
             }
-            if {[llength $xs] == 0} continue
-            dict set place [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+            if {$sum_weight == 0} continue
+            dict set place [$inst getName] [list [expr {round($sum_x / $sum_weight)}] [expr {round($sum_y / $sum_weight)}]]
         }
     }
 }
@@ -273,6 +289,33 @@ proc copies {net} {
     return $found
 }
 
+# span of a net's placed pins, leaving one pin out
+proc net_box {net skip} {
+    set box {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $skip} continue
+        set at [pin_place $iterm]
+        if {$at eq ""} continue
+        lassign $at x y
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+    }
+    return $box
+}
+
+proc less {first second} {
+    foreach a $first b $second {
+        if {$a != $b} { return [expr {$a < $b}] }
+    }
+    return 0
+}
+
+# The copy taken is the one whose span grows least by the new load, and of those the shortest, so
+# that a load placed along a copy that crosses the die joins it.
 proc nearest_copies {} {
     global added place new_nets
     set moved 0
@@ -283,16 +326,17 @@ proc nearest_copies {} {
             if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $new_nets [$net getName]]} continue
             if {[$net isDoNotTouch]} continue
             set best $net
-            set best_distance inf
+            set best_cost ""
             foreach copy [copies $net] {
-                set driver [$copy getFirstOutput]
-                if {$driver eq "NULL"} continue
-                lassign [$driver getAvgXY] found dx dy
-                if {!$found} continue
-                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-                if {$distance < $best_distance} {
+                set box [net_box $copy $iterm]
+                if {$box eq ""} continue
+                lassign $box x0 y0 x1 y1
+                set span [expr {$x1 - $x0 + $y1 - $y0}]
+                set growth [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y) - $span}]
+                set cost [list $growth $span]
+                if {$best_cost eq "" || [less $cost $best_cost]} {
                     set best $copy
-                    set best_distance $distance
+                    set best_cost $cost
                 }
             }
             if {$best ne $net} {
@@ -307,8 +351,8 @@ proc nearest_copies {} {
     return $moved
 }
 
-# A register or port buffer far from its new loads drives them through a buffer of its own placed
-# beside it. The repairs do not buffer these nets, whose drivers they must leave as they are.
+# A register or port buffer farther than the wire length limit from a new load drives its new loads
+# through a buffer of its own placed beside it. The repairs can't resize these drivers.
 proc drive_far_loads {reach} {
     global block added place new_nets dbu prefix
     set nets {}
@@ -498,6 +542,7 @@ proc scan_hookup {} {
     puts "eco: [llength $new_flops] new registers on chain $found after $previous, before [$next getName]"
 }
 
+set eco_max_wire 300
 set place {}
 settle 30
 puts "eco: [nearest_copies] inputs taken from a nearer copy of their signal"
@@ -506,7 +551,7 @@ puts "eco: [clock_leaves] new registers moved to a clock leaf with room"
 set chains [read_chains $build/4_place_global/scan_chains.txt]
 scan_hookup
 set eco_drive_cell sky130_fd_sc_hd__buf_4
-set drivers [drive_far_loads 150.0]
+set drivers [drive_far_loads $eco_max_wire]
 lappend added {*}$drivers
 puts "eco: [llength $drivers] buffers beside drivers of far new loads"
 
@@ -583,9 +628,17 @@ proc legalize {cells} {
 }
 
 # Repairs may change only the new cells and the nets they touch, so every other cell and net is
-# held by dont_touch while they run, and given back its own mark after.
-proc repair {commands} {
-    global block changed_nets
+# held by dont_touch while they run, and given back its own mark after. A start net that only lost
+# loads is held too, since it needs no repair.
+proc reaches_new_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {![dict exists $::start_cells [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc repair {commands {nets all}} {
+    global block changed_nets start_pins
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch]} continue
@@ -595,7 +648,10 @@ proc repair {commands} {
         }
     }
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $changed_nets [$net getName]]} continue
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set started [dict exists $start_pins [$net getName]]
+        if {[dict exists $changed_nets [$net getName]] && [reaches_new_cell $net]
+                && ($nets eq "all" || ($nets eq "new") != $started)} continue
         $net setDoNotTouch 1
         lappend held $net
     }
@@ -611,11 +667,17 @@ proc repair {commands} {
     foreach object $held { $object setDoNotTouch 0 }
 }
 
+# A net that got back the pins it started with, as a leaf does when its new load moves to a
+# copy, keeps its wire.
 proc unroute_touched {} {
-    global block touched
+    global block touched changed_nets start_pins
     dict for {name flag} $touched {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
+        if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+            dict unset changed_nets $name
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
@@ -646,13 +708,13 @@ puts "eco: [llength $removed_fill] fill cells taken out"
 # repair on estimated wires
 # The new cells come at the sizes synthesis gave them and may sit far from the outputs they read.
 # The old wires of the changed nets are taken off first, since a routed net is not cut for length.
-set eco_max_wire 300
 unroute_touched
 estimate_parasitics -placement
-repair {
-    {repair_design -max_wire_length $eco_max_wire -slew_margin $slew_margin -cap_margin $cap_margin}
-    {repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin}
-}
+# The wire length limit applies to the wires the ECO makes. A release net that gains a load keeps
+# the length the release gave it, and is repaired for slew and capacitance only.
+repair { {repair_design -max_wire_length $eco_max_wire -slew_margin $slew_margin -cap_margin $cap_margin} } new
+repair { {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} } start
+repair { {repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin} }
 name_new_cells
 set placed_cells [new_cells]
 set buffers [lmap inst $placed_cells { expr {$inst in $added ? [continue] : $inst} }]
