@@ -439,8 +439,7 @@ proc clock_leaves {} {
 }
 
 # scan neighbours
-# Each new register takes reset and scan enable from the nearest register of the unit on its own
-# clock leaf. The new registers then go into the chain of the first one's neighbour, between that
+# Each new register takes scan enable from the nearest register of the unit on its own clock leaf. The new registers then go into the chain of the first one's neighbour, between that
 # neighbour and its successor, and the hold buffers of that link stay in front of the first.
 proc leaf_neighbour {inst} {
     global block clock_choices place
@@ -491,16 +490,41 @@ proc link_source {iterm} {
     return ""
 }
 
+# The decoder's registers have two resets, the core reset and the parser's, so a new register takes
+# its reset from the nearest changed register of the decoder, which the core reset clears as it does
+# the read count.
+proc reset_neighbour {inst} {
+    global block drives place
+    lassign [dict get $place [$inst getName]] x y
+    set best ""
+    foreach drive $drives {
+        set register [lindex $drive 0]
+        if {![string match {u_config_decoder.*} $register]} continue
+        set other [$block findInst [string map {[ \\[ ] \\]} $register]]
+        if {$other eq "NULL"} { error "eco: no register $register" }
+        lassign [pin_place [$other findITerm CLK]] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "eco: no changed decoder register for the reset of [$inst getName]" }
+    return $best
+}
+
 proc scan_hookup {} {
     global block new_flops chains scan_links scan_neighbour
     set scan_links {}
     foreach inst $new_flops {
         set neighbour [leaf_neighbour $inst]
+        set reset_source [reset_neighbour $inst]
         foreach pin {RESET_B SET_B SCE} {
             set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL"} continue
-            set net [[$neighbour findITerm $pin] getNet]
-            if {$net eq "NULL"} { error "eco: [$neighbour getName]/$pin is not connected" }
+            set source [expr {$pin eq "SCE" ? $neighbour : $reset_source}]
+            set net [[$source findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "eco: [$source getName]/$pin is not connected" }
             if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
             join_net $iterm $net
             touch $net
