@@ -227,8 +227,8 @@ handoff-check:
 		echo "FAIL hand-off readback, exit $$status after $$seconds s, see $(HANDOFF_DIR)/MANIFEST.txt"; false; \
 	fi
 
-# the README's picture of the routed layout
-doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
+# the README's picture of the released layout, the status counter ECO's
+doc/images/layout.png: $(ECO_FLOW)/9_eco/$(DESIGN).def flow/picture.tcl
 	mkdir -p doc/images
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/readme_picture.log 2>&1

@@ -9,9 +9,12 @@ ports and their timing are specified in the unzha_rake interface, and the
 hold slack of every crossing and chain join in the hand-over report (Hand-over
 timing of unzha_rake).
 
-The figures come from the layout of run release2 (commit f6c307f), whose ECO
-stage gives 58,137 cells, 8,219 of them hold buffers, and 662,433 um2 of cell
-area. Each table names the report it was read from.
+The figures come from the layout of release 1.2, the status counter ECO on
+release 1.1's routed database in run release3 (commit 8bbfb6b), with 58,264
+placed cells and 663,384 um2 of cell area. The ECO changed no pin, no clock cell
+and no supply, so the pins, the clock entry points and the supply grid are
+those of release 1.1 (run release2). Each table names the report it was read
+from.
 
 Pins
 ----
@@ -86,23 +89,23 @@ trees must reach each pin early by the block's insertion delay.
 The insertion delay below is the late arrival of the rising edge at every
 sink, from the pin, with the 5% late derate of the constraints. The sinks are
 the register, latch and SRAM clock pins of each tree. ``make report-clocks`` on
-run release2 read it with parasitics extracted by OpenROAD with the kit's
+the ECO's layout of run release3 read it with parasitics extracted by OpenROAD with the kit's
 Calibre-derived rules (maximum at ss, nominal at tt, minimum at ff).
 
-.. table:: Functional clock trees (make report-clocks on run release2)
+.. table:: Functional clock trees (make report-clocks on the ECO's layout, run release3)
 
    ========  =====  ============  =======================================  =========  ==========
    Clock     Sinks  Corner        Insertion earliest / mean / latest (ns)  Skew (ns)  Limit (ns)
    ========  =====  ============  =======================================  =========  ==========
-   core_clk  9,022  ss_100C_1v60  3.314 / 3.470 / 3.656                    0.342      4.0 / 0.6
-   core_clk  9,022  tt_025C_1v80  1.828 / 1.924 / 2.049                    0.221      4.0 / 0.6
-   core_clk  9,022  ff_n40C_1v95  1.220 / 1.302 / 1.392                    0.172      4.0 / 0.6
+   core_clk  9,026  ss_100C_1v60  3.313 / 3.470 / 3.655                    0.342      4.0 / 0.6
+   core_clk  9,026  tt_025C_1v80  1.834 / 1.924 / 2.049                    0.215      4.0 / 0.6
+   core_clk  9,026  ff_n40C_1v95  1.224 / 1.302 / 1.392                    0.168      4.0 / 0.6
    mod_clk   1,123  ss_100C_1v60  1.854 / 1.954 / 2.021                    0.167      3.0 / 0.5
    mod_clk   1,123  tt_025C_1v80  1.028 / 1.078 / 1.113                    0.085      3.0 / 0.5
    mod_clk   1,123  ff_n40C_1v95  0.695 / 0.731 / 0.755                    0.060      3.0 / 0.5
-   fab_clk   485    ss_100C_1v60  2.553 / 2.664 / 2.694                    0.141      3.5 / 0.6
-   fab_clk   485    tt_025C_1v80  1.415 / 1.481 / 1.498                    0.083      3.5 / 0.6
-   fab_clk   485    ff_n40C_1v95  0.948 / 0.996 / 1.008                    0.060      3.5 / 0.6
+   fab_clk   485    ss_100C_1v60  2.555 / 2.668 / 2.697                    0.142      3.5 / 0.6
+   fab_clk   485    tt_025C_1v80  1.417 / 1.483 / 1.500                    0.083      3.5 / 0.6
+   fab_clk   485    ff_n40C_1v95  0.949 / 0.997 / 1.010                    0.060      3.5 / 0.6
    ========  =====  ============  =======================================  =========  ==========
 
 Every tree is within the specification's insertion and skew limits at each
@@ -111,15 +114,15 @@ pins, whose load comes from the typical SRAM view at every corner. A chip that
 balances its own trees to the block should take the mean arrival, since the
 block's registers at its ports are clocked near it.
 
-.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on run release2)
+.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on the ECO's layout, run release3)
 
    ============  ========  ========  ========  ============================
    Corner        core_clk  mod_clk   fab_clk   Between the earliest and
                  (ns)      (ns)      (ns)      latest sink (ns)
    ============  ========  ========  ========  ============================
-   ss_100C_1v60  6.011     5.887     5.857     0.451
-   tt_025C_1v80  3.317     3.243     3.233     0.276
-   ff_n40C_1v95  2.201     2.135     2.151     0.192
+   ss_100C_1v60  6.012     5.887     5.860     0.449
+   tt_025C_1v80  3.317     3.243     3.235     0.275
+   ff_n40C_1v95  2.201     2.135     2.152     0.192
    ============  ========  ========  ========  ============================
 
 The scan_in and scan_out budgets of the shift constraints count from the mean
@@ -220,7 +223,7 @@ functional clock pin gives exactly one capture (unzha_rake block
 specification, section Resets and test). The constraints time the shift and
 the functional mode only, so capture has no timed mode of its own.
 
-.. table:: Scan chains (chain list and routed DEF of run release2)
+.. table:: Scan chains (chain list of the ECO and routed DEF, run release3)
 
    =====  ===============  ================  =====  ==============  ==============================
    Chain  scan_in x (um)   scan_out x (um)   Flops  Lockup latches  Trees in shift order
@@ -230,7 +233,7 @@ the functional mode only, so capture has no timed mode of its own.
    2      814.89           825.01            1,328  0               core_clk
    3      1143.33          1152.99           1,327  0               core_clk
    4      1471.31          1480.97           1,327  0               core_clk
-   5      1799.29          1809.41           1,328  1               fab_clk, core_clk
+   5      1799.29          1809.41           1,332  1               fab_clk, core_clk
    6      2127.27          2137.39           1,327  1               fab_clk, core_clk
    7      2455.25          2465.37           1,328  1               fab_clk, core_clk
    =====  ===============  ================  =====  ==============  ==============================
@@ -247,15 +250,15 @@ therefore shared between its own grid, up to those pins, and the block's 3%.
 The SRAM macros have no power model, so the analysis takes 5 mW for each of
 the six.
 
-.. table:: Static drop (whole sign-off run release2)
+.. table:: Static drop (sign-off of the ECO's layout, run release3)
 
    =======================================  ========================================
    Figure                                   Value
    =======================================  ========================================
    limit on each rail (specification)       3%, 54 mV
    SRAM power taken for the analysis        5 mW each, 30 mW for six (estimate)
-   block power on the simulated workload    92.4 mW (estimate)
-   static drop measured, VDD and VSS        0.28%, 4.97 and 4.92 mV (estimate)
+   block power on the simulated workload    92.5 mW (estimate)
+   static drop measured, worst rail         0.28%, 4.97 mV (estimate)
    =======================================  ========================================
 
 The worst drop lies at the delay RAM of finger 1, near the middle of the north

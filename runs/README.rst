@@ -28,9 +28,16 @@ table give the cause and fix of each run that decided something.
    tree3     e4d7df7+  3        ECO        +0.403    0         +0.237    23        0             658,405
    tree4     9c546d6+  3        ECO        +0.736    0         +0.206    3         0 (router)    668,004
    release2  f6c307f   3        ECO        +0.352    0         +0.198    1         0             662,433
+   ecoA      9810aab+  3        ECO 1.2    +0.336    0         +0.110    6         0 (router)    663,754
+   ecoB      c9d901d   3        ECO 1.2    +0.336    0         +0.110    2         0 (router)    663,760
+   ecoC      a0db65e   3        ECO 1.2    +0.336    0         +0.110    1         0 (router)    663,389
+   release3  8bbfb6b   3        ECO 1.2    +0.336    0         +0.110    1         0             663,384
    ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
-Runs from full5 on end with the ECO stage. n/r marks a figure that was not
+Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
+status counter ECO on release 1.1's routed database; their slack, overflow and
+area are sign-off's figures and the overflow that of the ECO's incremental
+global route. n/r marks a figure that was not
 recorded before the build folder was overwritten by the next run (tree1 and
 tree2, whose clock figures are in their record). A commit marked + was run from a
 working tree whose flow changes were committed just after it. Overflow is in
@@ -59,5 +66,6 @@ rules; the figures of the whole sign-off run are in its record.
    013-eco-stage.rst                     shift balance, slew and hold on the routed layout
    014-release1-signoff.rst              the whole sign-off of release 1.0 (run release1)
    015-clock-trees-by-stage-budget.rst   clock trees by geometry from a stage budget, release 1.1
+   016-status-counter-eco.rst            status counters per reply as an ECO on release 1.1, release 1.2
    handover.rst                          hold on every crossing and chain join, for hand-over
    ====================================  =======================================================
