@@ -27,57 +27,92 @@ and `tools/`. The runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.1 is commit f6c307f, built and judged by run release2: one `make
-signoff` on a clean checkout beside the locked limits, with an empty build
-folder and 8 threads (83 minutes). Its sign-off run gave **SIGNOFF PASS**
-(29 checks; frozen, rebuilt, levels and faults had nothing to judge, and
-the run wrote `runs/signoff.csv`) and its release run **SIGNOFF PASS** (30
-checks, the recorded figures among them). Every own check of the RTL and of the routed layout passed, the project's clock report
-among them, and the hand-off views were written and read back. The block
-therefore meets every target of the specification in both modes and at every
-corner that the sign-off command and the own checks read, and no item is
-pending.
+Release 1.2 is commit 8bbfb6b, built and judged by run release3 on a clean
+checkout beside the locked limits, with an empty build folder and 8 threads.
+`make signoff` at commit ce8308c rebuilt release 1.1's layout exactly (its
+routed DEF has the digest of run release2's), and release 1.1's sign-off run
+and release run gave **SIGNOFF PASS** (29 checks) and **SIGNOFF PASS** (30) again.
+Its ECO sign-off then found three of the four added registers on the wrong
+reset, which commit 8bbfb6b mends, and the ECO half of `make signoff` (the
+patched copy, its synthesis, the ECO, the ECO's sign-off runs, its checks and
+hand-off) was made again in the same checkout at that commit, where release
+1.1's stages had nothing to redo. The ECO's layout is judged with its own
+configuration (`signoff/unzha_rake_eco.toml`, the same locked limits):
+**SIGNOFF OPEN** for the recorded run and **@@ECOREL@@** for the release run.
+Both stand open on one item only, the ECO plan's goal for nets rerouted (458 against 450, below), which `signoff/pending` lists; every other of the 29 checks passed, so release 1.2 is not signed off in full. Every own check of the patched RTL and of the ECO's layout
+passed, and the hand-off views of the ECO's database were written and read
+back. The figures below are those of the ECO's layout in run release3.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.336 ns (func; release 1.0 +0.360 ns), all 45 slack items pass | release2 |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.110 ns worst (release 1.0 +0.128 ns) | release2 |
-| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.934 / +0.497 / +0.273 ns (shift, ss / tt / ff), joins +0.940 / +0.445 / +0.267 ns | hand-over report, release2 |
-| hold buffers | under 8% of cell area | 6.00% (8,219 cells) | release2 |
-| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.656 / 0.342 ns | report-clocks, release2 |
-| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.021 / 0.167 ns | report-clocks, release2 |
-| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.694 / 0.141 ns | report-clocks, release2 |
-| static IR drop, 5 mW per SRAM | 3% per rail | 0.28% (5.0 mV), an estimate | release2 |
-| outline | 1.6:1, at most 4,310,000 um2 | 2,624.3 by 1,640.2 um, 4,304,270 um2 | release2 |
-| utilization at the floorplan | 45% | 44.7% (50.6% after the ECO stage) | release2 |
-| throughput | <= 22 core cycles per chip | 21.999 | release2 (bench workload) |
-| cells | about 38,000 (limit 76,000) | 37,928 at synthesis, three fingers | release2 |
-| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass; register clock pins within 150 ps at tt | release2 |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass | release2 |
-| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 17 of 17 runs, lines 97.1%, branches 97.2%, mutants 86.7% / 70% | release2 |
-| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,327 or 1,328 flops with 4 lockup latches; every capture of each domain alone and all three together matches | release2 |
+| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.336 ns (func), all 45 slack items pass | release3, ECO |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.110 ns worst | release3, ECO |
+| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.927 / +0.500 / +0.275 ns (shift, ss / tt / ff), joins +0.940 / +0.445 / +0.267 ns | hand-over report, release3, ECO |
+| hold buffers | under 8% of cell area | 6.00% | hand-over report, release3, ECO |
+| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.655 / 0.342 ns | report-clocks, release3, ECO |
+| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.021 / 0.167 ns | report-clocks, release3, ECO |
+| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.697 / 0.142 ns | report-clocks, release3, ECO |
+| static IR drop, 5 mW per SRAM | 3% per rail | 0.28% (5.0 mV), an estimate | release3, ECO |
+| outline | 1.6:1, at most 4,310,000 um2 | 2,624.3 by 1,640.2 um, 4,304,272 um2 (release 1.1's) | release3, ECO |
+| utilization at the floorplan | 45% | 44.7% (50.6% after the ECO) | release3 |
+| throughput | <= 22 core cycles per chip | 21.999 | release3, ECO (bench workload) |
+| cells | about 38,000 (limit 76,000) | 37,656 at the patched synthesis | release3, ECO |
+| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass; register clock pins within 150 ps at tt | release3, ECO |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass | release3, ECO |
+| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 18 of 18 bench items (12 runs), lines 97.2%, branches 97.2%, mutants 86.7% / 70% | release3, ECO |
+| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,327 to 1,332 flops with 4 lockup latches; every capture matches | release3, ECO |
+| ECO: start cells moved, resized | 0, 0 (plan) | 0, 0 | release3, ECO frozen |
+| ECO: cells added, removed | at most 220, 100 (plan) | 210, 83 | release3, ECO frozen |
+| ECO: nets rerouted | at most 450 (plan) | **458, pending** | release3, ECO frozen |
 
-The equivalence check of the sign-off command passes, but not as a whole
-proof: 369 of its 32,246 compare points (products of the finger weighting)
-rest on 20,000 random cycles rather than a proof. The project's own
-equivalence step proves every one of its 788 compare points on the placed netlist, those products included.
-Global routing ends with 1 track of overflow on 1 edge against the derated
-capacity (release 1.0: 193 tracks on 183 edges), and the router leaves no
-marker; zero was not reached on the released layout.
+Open or weak:
+
+- The ECO plan allowed 450 rerouted nets and the ECO reroutes 458. The nets
+  of added and removed cells and of changed pins are within the plan; about 50
+  more are neighbours whose wires the first detailed route after the change
+  moved. Three versions of the stage gave 570, 566 and 458 (run record
+  Status counter ECO), and the item stands in `signoff/pending`.
+- The project's own equivalence step proves the patched synthesis equal to the
+  patched RTL (788 of 788 compare points), but not the ECO's routed netlist:
+  eqcheck found no relation between the registers of a routed netlist, whose
+  clock trees hold copies of the clock gates, and those of the RTL or of a
+  synthesis (Tools document). The routed netlist is compared with the patched
+  synthesis and with the patched RTL by the sign-off command's equiv and rtl
+  checks, which pass; the rtl check rests 367 of 32,258 compare points on random
+  cycles.
+- The ECO's cone comparison proves its cones with ABC's `cec`, an open tool,
+  because eqcheck could not pair the registers of the two syntheses.
+- The ECO's incremental global route ends with 1 track on 1 edge of overflow, as release
+  1.1's did. Zero was not reached.
+- The sign-off command's mutant run still counts `u_cic_clock_gate.enable`
+  stuck at 1 as a survivor, since no chip-level case can show it within the
+  interface's rules (a GSM change is made with mod_rst_n low). The unit test
+  `make check-cic-gate-enable` kills it and its opposite at the front
+  decimator's ports.
+- That the packet lost at a fab reset in the status counter case was being
+  written, rather than waiting, rests on the case's timing, which a probe
+  inside the design set; the ports show both the same way.
+- Setup and hold slack are those of release 1.1 (+0.336 / +0.110 ns), 24 and
+  18 ps below release 1.0's.
 
 ## Releases
 
+Release 1.2 is commit 8bbfb6b (run release3, record "Status counter ECO" in
+`runs/`). The two counts of status reply word 4 cover the interval since the
+previous reply's read and hold at 0xFFFF, and header bits 27:24 count the
+reads, so firmware sees every reply lost after its read (interface
+specification, Status counters; integration notes, Status polling). It is an
+ECO on release 1.1's routed database: release 1.1's RTL, scripts and layout
+are unchanged, `make` rebuilds them exactly, and the patch in `eco/` is
+applied to a copy. The ECO adds 210 cells and removes 83, moves no
+start cell, and keeps the clock trees, pins and outline. The hold report now
+extracts its parasitics as the SPEF and the hand-over report do, and reads the
+same timing sessions.
+
 Release 1.1 is commit f6c307f (run release2, record "Clock trees by stage
-budget" in `runs/`), with SIGNOFF PASS and every own check passing. Its clock
-trees are built from a stage budget: the switch's clock inverter drives a trunk
-of clock inverters to an H-tree whose branch points follow from the geometry
-of the sinks' box, and every sink passes one clock gate or matched driver and
-one leaf buffer after its tap. The clock switch's output stage (a NOR gate and
-a clock inverter) and the CIC decimator's comb gate changed in the RTL for it,
-each with its test and proof. The function and the outline are those of
-release 1.0, the hold buffers fell from 6.95% to 6.00% of the cell area, and
-setup and hold slack at sign-off are 24 and 18 ps lower than release 1.0's,
-still positive.
+budget"), with SIGNOFF PASS and every own check passing. Its clock trees are
+built from a stage budget, with the trunk and H-tree of clock inverters, one
+clock gate or matched driver and one leaf buffer before each sink.
 
 Release 1.0 is commit 9efce94, judged by run release1 (record "Whole sign-off
 of release 1.0"). Its sign-off and release runs gave SIGNOFF PASS, but
@@ -88,7 +123,8 @@ that item stood open. It remains buildable from its commit.
 ## Hand-off
 
 `make handoff` writes the views that a top level needs into `build/handoff/`
-and reads each back once: the merged GDS, a LEF abstract, Liberty timing views
+and reads each back once, and `make eco-handoff` does the same from the ECO's
+database, which is the hand-off of release 1.2: the merged GDS, a LEF abstract, Liberty timing views
 and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with
 scan and its chain list, the constraints of both modes with every value
 resolved, the routed database and DEF, and the hold report. `MANIFEST.txt`
@@ -108,7 +144,8 @@ hand-over report in `runs/`.
 | `constraints/` | `func.sdc` and `shift.sdc`, by clock and interface |
 | `flow/` | the layout stages (OpenROAD Tcl), their settings and the pictures |
 | `scripts/` | the project's own checks and reports: floorplan and scan, reset paths, clocks, hold, hand-off readback |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.1 and of the status counter ECO, the locked limits and the pending list |
+| `eco/` | the status counter patch (RTL, model, bench and cases), the ECO's design file, its unit bench and the digest of release 1.1's routed DEF |
 | `tools/` | everything that names the team's synthesis, layout, equivalence and simulation tools |
 | `runs/` | the table of layout runs, a record of each run that decided something, the hand-over report and `signoff.csv` |
 | `doc/` | specification, interface, design review, integration notes, pictures |
@@ -125,10 +162,13 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, every bench case and the own checks |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, every bench case and the own checks, then the patched bench, the status counter unit bench and sign-off's bench of the patched RTL |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis to the merged GDS through the ECO stage, with timing and clock reports of each stage |
-| `make signoff` | the layout, the recorded sign-off run, the release run, the own checks of the routed layout and the hand-off views |
+| `make signoff` | release 1.1's layout and its recorded and release sign-off runs, the check that it was rebuilt exactly, then the patched copy, its synthesis, the ECO, the ECO's recorded and release sign-off runs, the own checks of the patched RTL and of the ECO's layout, and the hand-off views of the ECO's database |
+| `make eco-source`, `make eco-synth`, `make eco-layout` | the patched copy in `build/eco/source`, its synthesis and the ECO on release 1.1's routed database |
+| `make eco-sim-all`, `make eco-sim-long` | every case of the patched bench, and its long saturation case |
+| `make eco-checks`, `make eco-bench-checks` | the own checks of the ECO: equivalence of the patched synthesis, four-state reset, the layout checks on the ECO's layout, the patched bench and the status counter unit bench with its mutants |
 | `make checks`, `make layout-checks` | the own checks: clock switch, four-state reset, reset paths, scan capture and output FIFO crossing simulations with their reset cases and mutants; scan shift and capture, hold and hand-over reports, clocks and utilization on the routed layout |
 | `make handoff` | the hand-off views, each read back once |
 
