@@ -122,7 +122,9 @@ nearest changed decoder register (commit 8bbfb6b). The ECO half of the run
 (``make eco-source eco-synth eco-layout``, then ``make eco-signoff`` beside
 ``make eco-checks eco-bench-checks`` and ``make eco-handoff``) was made again in
 the same checkout at that commit; release 1.1's stages did not run again, as
-their inputs had not changed. The layout of that run is the one below.
+their inputs had not changed. The layout of that run is the one below. Its
+recorded run leaves the goal of nets rerouted open, as ``signoff/pending``
+lists it, and its release run, in which nothing may be open, fails on it.
 
 .. code-block:: text
 
@@ -140,6 +142,7 @@ their inputs had not changed. The layout of that run is the one below.
    OPEN  goals        6 of 7 items passed, 0 s
            fail nets_rerouted: 458 (at most 450)
    SIGNOFF OPEN unzha_rake_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF FAIL unzha_rake_eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
    cells_added 210, cells_removed 83, cells_resized 0, cells_moved 0, nets_rerouted 458
 
 .. table:: Release 1.1 (run release2) against the ECO's layout (run release3)

@@ -38,8 +38,8 @@ patched copy, its synthesis, the ECO, the ECO's sign-off runs, its checks and
 hand-off) was made again in the same checkout at that commit, where release
 1.1's stages had nothing to redo. The ECO's layout is judged with its own
 configuration (`signoff/unzha_rake_eco.toml`, the same locked limits):
-**SIGNOFF OPEN** for the recorded run and **@@ECOREL@@** for the release run.
-Both stand open on one item only, the ECO plan's goal for nets rerouted (458 against 450, below), which `signoff/pending` lists; every other of the 29 checks passed, so release 1.2 is not signed off in full. Every own check of the patched RTL and of the ECO's layout
+**SIGNOFF OPEN** for the recorded run and **SIGNOFF FAIL** for the release run.
+Both turn on one item only, the ECO plan's goal for nets rerouted (458 against 450, below), which `signoff/pending` lists: the recorded run passed its 29 other checks and leaves that goal open, and the release run, in which nothing may be open, passed 30 and fails on it. Release 1.2 is therefore not signed off in full. Every own check of the patched RTL and of the ECO's layout
 passed, and the hand-off views of the ECO's database were written and read
 back. The figures below are those of the ECO's layout in run release3.
 
@@ -70,8 +70,9 @@ Open or weak:
 - The ECO plan allowed 450 rerouted nets and the ECO reroutes 458. The nets
   of added and removed cells and of changed pins are within the plan; about 50
   more are neighbours whose wires the first detailed route after the change
-  moved. Three versions of the stage gave 570, 566 and 458 (run record
-  Status counter ECO), and the item stands in `signoff/pending`.
+  moved. Three versions of the stage gave 570, 566 and 455, and the released
+  one, with its reset mended, 458 (run record Status counter ECO). The
+  item stands in `signoff/pending`.
 - The project's own equivalence step proves the patched synthesis equal to the
   patched RTL (788 of 788 compare points), but not the ECO's routed netlist:
   eqcheck found no relation between the registers of a routed netlist, whose
@@ -82,8 +83,8 @@ Open or weak:
   cycles.
 - The ECO's cone comparison proves its cones with ABC's `cec`, an open tool,
   because eqcheck could not pair the registers of the two syntheses.
-- The ECO's incremental global route ends with 1 track on 1 edge of overflow, as release
-  1.1's did. Zero was not reached.
+- The ECO's incremental global route ends with 1 track on 1 edge of overflow,
+  as release 1.1's did. Zero was not reached.
 - The sign-off command's mutant run still counts `u_cic_clock_gate.enable`
   stuck at 1 as a survivor, since no chip-level case can show it within the
   interface's rules (a GSM change is made with mod_rst_n low). The unit test
