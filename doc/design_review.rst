@@ -132,9 +132,9 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
                                                                                                                                            case's timing
    E5    Whether the tail of a configuration packet cut by a core    moderate  It is not counted (interface, Resets).                      resets; status_counters (core reset
          reset counts as malformed was not stated.                                                                                         between read and commit)
-   E6    If the counters stood behind a clock gate enabled by their  moderate  Both counters are on the free core_clk with no clock gate   ECO equivalence with the patched RTL;
-         increment, a clear at a read with no event would not be               (specification, Status counter ECO).                        status_counters (replies back to back, the
-         clocked.                                                                                                                          second counts 0)
+   E6    If the counters stood behind a clock gate enabled by their  moderate  Both counters are on the free core_clk with no clock gate   sign-off's equiv and rtl checks of the
+         increment, a clear at a read with no event would not be               (specification, Status counter ECO).                        ECO's layout; status_counters (replies
+         clocked.                                                                                                                          back to back, the second counts 0)
    E7    The Clocks section balances the tree at the start of the    moderate  The status counter ECO runs no clock balancing; that stage  ECO sign-off, frozen (clock tree)
          ECO stage, which would fail the ECO's [frozen] clock tree.            is release 1.1's last flow stage.
    E8    Repairing the changed nets could resize a locked start      moderate  Repair buffers and sizes new cells only, and a goal holds   ECO sign-off, frozen and goals

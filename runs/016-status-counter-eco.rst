@@ -186,7 +186,7 @@ Open
 
 Nets rerouted are 458 against the plan's 450, after three versions of
 the stage; the item stands in ``signoff/pending``. The ECO's routed netlist
-is not proven by the project's own equivalence step, since eqcheck found no
+is not proven by the project's own equivalence step, since the equivalence tool found no
 relation between its registers and those of the RTL or of a synthesis (Tools
 document); sign-off's equiv and rtl checks compare it, and rtl rests 367 of
 32,258 points on random cycles. The cone comparison uses ABC's ``cec``. In the

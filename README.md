@@ -75,14 +75,14 @@ Open or weak:
   item stands in `signoff/pending`.
 - The project's own equivalence step proves the patched synthesis equal to the
   patched RTL (788 of 788 compare points), but not the ECO's routed netlist:
-  eqcheck found no relation between the registers of a routed netlist, whose
+  the equivalence tool found no relation between the registers of a routed netlist, whose
   clock trees hold copies of the clock gates, and those of the RTL or of a
   synthesis (Tools document). The routed netlist is compared with the patched
   synthesis and with the patched RTL by the sign-off command's equiv and rtl
   checks, which pass; the rtl check rests 367 of 32,258 compare points on random
   cycles.
 - The ECO's cone comparison proves its cones with ABC's `cec`, an open tool,
-  because eqcheck could not pair the registers of the two syntheses.
+  because the equivalence tool could not pair the registers of the two syntheses.
 - The ECO's incremental global route ends with 1 track on 1 edge of overflow,
   as release 1.1's did. Zero was not reached.
 - The sign-off command's mutant run still counts `u_cic_clock_gate.enable`
