@@ -644,8 +644,12 @@ detailed placer moves it to free sites nearby while every cell of the start
 database is locked. Fillers are taken out and put back around the change, and
 are not counted as cells added, removed or moved. Only the nets of new and
 removed cells, the registers' D nets and the nets that gain or lose a load are
-routed again, incrementally. Slew, load and timing are repaired on those nets
-alone, by new buffers and by sizing new cells, so no start cell is resized.
+routed again, incrementally. Every other wire is held while the router runs,
+so that it cannot move a neighbour to make room. A held wire that covers every
+place for a via onto a pin to be reached, or comes within spacing of a new
+cell's metal, is left to the router, and so is one that the router reports in
+a violation. Slew, load and timing are repaired on the changed nets alone, by
+new buffers and by sizing new cells, so no start cell is resized.
 
 .. table:: ECO plan and goals
 

@@ -707,11 +707,243 @@ proc unroute_touched {} {
     }
 }
 
+# A pin that the router must reach again needs one place for a via onto metal 1 that no held wire
+# comes near, and a new cell's metal 1 must keep its spacing to them. Wires that break either are
+# left to the router, which keeps them unless it must move them.
+proc via_places {iterm} {
+    global block
+    set tech [ord::get_db_tech]
+    set places {}
+    set rows [[$block findTrackGrid [$tech findLayer met1]] getGridY]
+    set columns [[$block findTrackGrid [$tech findLayer met2]] getGridX]
+    set inst [$iterm getInst]
+    set transform [odb::dbTransform]
+    $transform setOrient [$inst getOrient]
+    $transform setOffset [$inst getOrigin]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] ne "li1"} continue
+            set box [odb::Rect]
+            $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            $transform apply $box
+            set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]]
+            foreach x $columns {
+                if {$x >= [$box xMin] && $x <= [$box xMax]} { lappend xs $x }
+            }
+            foreach y $rows {
+                if {$y < [$box yMin] || $y > [$box yMax]} continue
+                foreach x $xs { lappend places [list $x $y] }
+            }
+        }
+    }
+    return $places
+}
+
+# metal 1 of the held wires, in bins of 10 um
+proc metal1_bins {nets} {
+    global dbu
+    set bin [expr {10 * $dbu}]
+    set bins {}
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net $nets {
+        $itr begin [$net getWire]
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lassign [$shape getViaXY] vx vy
+                set boxes {}
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getName] ne "met1"} continue
+                    lappend boxes [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+                        [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+                }
+            } elseif {[[$shape getTechLayer] getName] eq "met1"} {
+                set boxes [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            } else {
+                continue
+            }
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                        dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1 $net]
+                    }
+                }
+            }
+        }
+    }
+    return $bins
+}
+
+proc covering_nets {bins x0 y0 x1 y1} {
+    set bin [expr {10 * $::dbu}]
+    set nets {}
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach entry [dict get $bins $bx,$by] {
+                lassign $entry ax0 ay0 ax1 ay1 net
+                if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0 && $net ni $nets} { lappend nets $net }
+            }
+        }
+    }
+    return $nets
+}
+
+# metal 1 of a new cell, its pins and obstructions, with the spacing around it
+proc metal1_of_cell {inst} {
+    set transform [odb::dbTransform]
+    $transform setOrient [$inst getOrient]
+    $transform setOffset [$inst getOrigin]
+    set master [$inst getMaster]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+    }
+    set boxes {}
+    foreach shape $shapes {
+        if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "met1"} continue
+        set box [odb::Rect]
+        $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $box
+        lappend boxes [list [expr {[$box xMin] - 140}] [expr {[$box yMin] - 140}] \
+            [expr {[$box xMax] + 140}] [expr {[$box yMax] + 140}]]
+    }
+    return $boxes
+}
+
+proc shut_in_nets {} {
+    global block
+    set routed {}
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            lappend routed $net
+        } else {
+            lappend pins {*}[$net getITerms]
+        }
+    }
+    set bins [metal1_bins $routed]
+    set free {}
+    set shut 0
+    foreach iterm $pins {
+        set best {}
+        set fewest inf
+        # the via's metal 1 pad, either way round, and the spacing around it
+        foreach place [via_places $iterm] {
+            lassign $place x y
+            foreach {half_x half_y} {285 255 255 285} {
+                set nets [covering_nets $bins [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+                if {[llength $nets] < $fewest} {
+                    set best $nets
+                    set fewest [llength $nets]
+                }
+            }
+            if {$fewest == 0} break
+        }
+        # pins above li1, such as a macro's, are reached on their own layer
+        if {$fewest == inf} continue
+        if {[llength $best]} {
+            incr shut
+            foreach net $best { dict set free $net 1 }
+        }
+    }
+    set covered 0
+    foreach inst [new_cells] {
+        foreach box [metal1_of_cell $inst] {
+            set nets [covering_nets $bins {*}$box]
+            if {[llength $nets]} { incr covered }
+            foreach net $nets { dict set free $net 1 }
+        }
+    }
+    foreach name $::router_freed {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set free $net 1 }
+    }
+    puts "eco: $shut pins shut in by held wires, $covered shapes of new cells under them"
+    return [dict keys $free]
+}
+
+# Every other wire is held while the router runs: its net becomes special with its shapes as special
+# wires, and its own wire is set aside and given back after, so that the router can neither rip it up
+# nor move it. A plain incremental route moves neighbours of the changed nets, which the plan counts
+# as rerouted.
+set held_wires {}
+set left_free {}
+proc hold_wires {} {
+    global block held_wires
+    set held_wires {}
+    set ::free_nets {}
+    set free {}
+    foreach net [shut_in_nets] { dict set free $net 1 }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        if {[dict exists $free $net]} {
+            lappend ::free_nets [$net getName]
+            dict set ::left_free [$net getName] 1
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                if {$via eq "NULL"} { error "eco: a via of [$net getName] has no definition" }
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        lappend held_wires $net $wire
+    }
+    puts "eco: [expr {[llength $held_wires] / 2}] routed nets held while the changed ones are routed, [llength $::free_nets] left free"
+}
+
+proc release_wires {} {
+    global held_wires
+    foreach {net wire} $held_wires {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        $wire attach $net
+    }
+    set held_wires {}
+}
+
+# Violations that the router leaves against a held wire free that wire for the next try.
+set router_freed {}
 proc route_touched {} {
-    global touched out congestion_iterations
+    global touched out congestion_iterations router_freed
     unroute_touched
-    global_route -congestion_iterations $congestion_iterations -congestion_report_file $out/congestion.rpt -verbose
-    detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    for {set round 0} {$round < 4} {incr round} {
+        hold_wires
+        global_route -congestion_iterations $congestion_iterations -congestion_report_file $out/congestion.rpt -verbose
+        detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+        release_wires
+        set found 0
+        set channel [open $out/drc.rpt r]
+        while {[gets $channel line] >= 0} {
+            if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+            incr found
+            foreach source [split [string trim $sources]] {
+                if {[regexp {^net:(.+)$} $source -> name] && $name ni $router_freed} { lappend router_freed $name }
+            }
+        }
+        close $channel
+        if {$found == 0} break
+        puts "eco: $found violations left, [llength $router_freed] held nets freed for the next try"
+    }
     set touched {}
 }
 
@@ -782,8 +1014,14 @@ proc cure_antennas {} {
     global out diode_cell antenna_margin
     set antennas [check_antennas -report_file $out/antenna.rpt]
     for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
+        set before [new_cells]
         repair_antennas $diode_cell -ratio_margin $antenna_margin
-        detailed_route -output_drc $out/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+        foreach inst [new_cells] {
+            if {$inst in $before} continue
+            foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+        }
+        name_new_cells
+        route_touched
         set antennas [check_antennas -report_file $out/antenna.rpt]
     }
     if {$antennas > 0} { error "eco: $antennas antenna faults left, see $out/antenna.rpt" }
@@ -871,6 +1109,7 @@ puts $report "cells removed [llength $removed]"
 foreach cell $removed { puts $report "removed [lindex $cell 0] [lindex $cell 1]" }
 puts $report "fill cells replaced [llength $removed_fill]"
 puts $report "nets changed and routed again [dict size $changed_nets]"
+puts $report "routed nets left to the router beside them [dict size $left_free]"
 puts $report [format "worst setup slack %.3f ns (maximum RC), worst hold slack %.3f ns (minimum RC)" $setup $hold]
 puts $report [format "worst hold slack in shift on the new scan links %.3f ns (minimum RC)" $link_hold]
 dict for {chain members} $chains {
