@@ -10,8 +10,8 @@ hold slack of every crossing and chain join in the hand-over report (Hand-over
 timing of unzha_rake).
 
 The figures come from the layout of release 1.2, the status counter ECO on
-release 1.1's routed database in run release3 (commit 8bbfb6b), with 58,264
-placed cells and 663,384 um2 of cell area. The ECO changed no pin, no clock cell
+release 1.1's routed database in run release4 (commit b8966f6), with 58,264
+placed cells and 663,379 um2 of cell area. The ECO changed no pin, no clock cell
 and no supply, so the pins, the clock entry points and the supply grid are
 those of release 1.1 (run release2). Each table names the report it was read
 from.
@@ -89,23 +89,23 @@ trees must reach each pin early by the block's insertion delay.
 The insertion delay below is the late arrival of the rising edge at every
 sink, from the pin, with the 5% late derate of the constraints. The sinks are
 the register, latch and SRAM clock pins of each tree. ``make report-clocks`` on
-the ECO's layout of run release3 read it with parasitics extracted by OpenROAD with the kit's
+the ECO's layout of run release4 read it with parasitics extracted by OpenROAD with the kit's
 Calibre-derived rules (maximum at ss, nominal at tt, minimum at ff).
 
-.. table:: Functional clock trees (make report-clocks on the ECO's layout, run release3)
+.. table:: Functional clock trees (make report-clocks on the ECO's layout, run release4)
 
    ========  =====  ============  =======================================  =========  ==========
    Clock     Sinks  Corner        Insertion earliest / mean / latest (ns)  Skew (ns)  Limit (ns)
    ========  =====  ============  =======================================  =========  ==========
-   core_clk  9,026  ss_100C_1v60  3.313 / 3.470 / 3.655                    0.342      4.0 / 0.6
+   core_clk  9,026  ss_100C_1v60  3.313 / 3.470 / 3.656                    0.342      4.0 / 0.6
    core_clk  9,026  tt_025C_1v80  1.834 / 1.924 / 2.049                    0.215      4.0 / 0.6
-   core_clk  9,026  ff_n40C_1v95  1.224 / 1.302 / 1.392                    0.168      4.0 / 0.6
+   core_clk  9,026  ff_n40C_1v95  1.223 / 1.302 / 1.392                    0.168      4.0 / 0.6
    mod_clk   1,123  ss_100C_1v60  1.854 / 1.954 / 2.021                    0.167      3.0 / 0.5
    mod_clk   1,123  tt_025C_1v80  1.028 / 1.078 / 1.113                    0.085      3.0 / 0.5
    mod_clk   1,123  ff_n40C_1v95  0.695 / 0.731 / 0.755                    0.060      3.0 / 0.5
-   fab_clk   485    ss_100C_1v60  2.555 / 2.668 / 2.697                    0.142      3.5 / 0.6
-   fab_clk   485    tt_025C_1v80  1.417 / 1.483 / 1.500                    0.083      3.5 / 0.6
-   fab_clk   485    ff_n40C_1v95  0.949 / 0.997 / 1.010                    0.060      3.5 / 0.6
+   fab_clk   485    ss_100C_1v60  2.554 / 2.666 / 2.695                    0.141      3.5 / 0.6
+   fab_clk   485    tt_025C_1v80  1.416 / 1.482 / 1.498                    0.082      3.5 / 0.6
+   fab_clk   485    ff_n40C_1v95  0.949 / 0.997 / 1.008                    0.059      3.5 / 0.6
    ========  =====  ============  =======================================  =========  ==========
 
 Every tree is within the specification's insertion and skew limits at each
@@ -114,15 +114,15 @@ pins, whose load comes from the typical SRAM view at every corner. A chip that
 balances its own trees to the block should take the mean arrival, since the
 block's registers at its ports are clocked near it.
 
-.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on the ECO's layout, run release3)
+.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on the ECO's layout, run release4)
 
    ============  ========  ========  ========  ============================
    Corner        core_clk  mod_clk   fab_clk   Between the earliest and
                  (ns)      (ns)      (ns)      latest sink (ns)
    ============  ========  ========  ========  ============================
-   ss_100C_1v60  6.012     5.887     5.860     0.449
-   tt_025C_1v80  3.317     3.243     3.235     0.275
-   ff_n40C_1v95  2.201     2.135     2.152     0.192
+   ss_100C_1v60  6.012     5.887     5.859     0.450
+   tt_025C_1v80  3.318     3.243     3.234     0.275
+   ff_n40C_1v95  2.201     2.135     2.151     0.192
    ============  ========  ========  ========  ============================
 
 The scan_in and scan_out budgets of the shift constraints count from the mean
@@ -223,7 +223,7 @@ functional clock pin gives exactly one capture (unzha_rake block
 specification, section Resets and test). The constraints time the shift and
 the functional mode only, so capture has no timed mode of its own.
 
-.. table:: Scan chains (chain list of the ECO and routed DEF, run release3)
+.. table:: Scan chains (chain list of the ECO and routed DEF, run release4)
 
    =====  ===============  ================  =====  ==============  ==============================
    Chain  scan_in x (um)   scan_out x (um)   Flops  Lockup latches  Trees in shift order
@@ -250,7 +250,7 @@ therefore shared between its own grid, up to those pins, and the block's 3%.
 The SRAM macros have no power model, so the analysis takes 5 mW for each of
 the six.
 
-.. table:: Static drop (sign-off of the ECO's layout, run release3)
+.. table:: Static drop (sign-off of the ECO's layout, run release4)
 
    =======================================  ========================================
    Figure                                   Value

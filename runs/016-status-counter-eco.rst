@@ -1,4 +1,4 @@
-Status counter ECO (run release3)
+Status counter ECO (run release4)
 =================================
 
 The fabric's firmware polls the status reply and wants word 4's two counts
@@ -46,7 +46,7 @@ ones, which the make variable ``ECO_REGISTERS`` names, and 158 new cells.
 
    ECO CONE PASS 36 registers changed, 4 added, 158 new cells
 
-.. table:: Cells of the ECO (run release3)
+.. table:: Cells of the ECO (run release4)
 
    ===========================================  =====
    Cells                                        Count
@@ -78,10 +78,12 @@ Attempts
 --------
 
 The plan allowed at most 220 cells added, 100 removed, none moved or resized
-and 450 nets rerouted. Three versions of the stage were judged with sign-off's frozen, routing,
-placement, antenna and timing groups on 4 threads, before the released one.
+and 450 nets rerouted. Three versions of the stage were judged with sign-off's
+frozen, routing, placement, antenna and timing groups on 4 threads before run
+release3, and a fourth, with every other wire held, with the whole ECO
+configuration on 8 threads (run ecoD) before run release4.
 
-.. table:: Frozen figures of the three versions
+.. table:: Frozen figures of the four versions
 
    ========================================  =====  =======  =====  =======  =============
    Version                                   Added  Removed  Moved  Resized  Nets rerouted
@@ -90,6 +92,7 @@ placement, antenna and timing groups on 4 threads, before the released one.
    the same, added registers as scan flops   291    83       0      0        566
    placement by net weight, nearest copies   209    83       0      0        455
    the same, reset mended (run release3)     210    83       0      0        458
+   the same, other wires held (release4)     210    83       0      0        447
    plan                                      220    100      0      0        450
    ========================================  =====  =======  =====  =======  =============
 
@@ -102,66 +105,88 @@ takes each leaf from the copy of its signal whose span grows least (the
 release's own repair buffers among them), keeps the wires of nets that end
 with their start pins, repairs wire length on new nets alone and buffers a
 far driver only beyond the 300 um wire limit. It adds 51 buffers. Of its
-rerouted nets, 53 are neighbours whose wires the first detailed route after
-the change moved, where it started with 108 violations around the new cells,
-so the goal of 450 is missed, by 8 in the released version, and stays
-pending.
+rerouted nets, 53 were neighbours whose wires the first detailed route after
+the change moved, where it started with 108 violations around the new cells.
+
+The fourth version holds every wire that the ECO does not route again. For
+each route the stage makes those nets special, with their shapes as special
+wires, so that the router treats them as fixed metal, and gives each net its
+own wire back afterwards. With every such wire held, the router found no way
+into 75 pins of the changed nets, where a held metal 1 wire covered every
+place for a via onto the pin. Leaving free every wire within 0.3 um of a pin
+still to be reached freed 886 nets in the first route, of which the router
+moved 84 (486 rerouted), and within 0 um 702, of which it moved 78 (481). The
+released version frees only the wires on the least covered via place of each
+shut-in pin (the via's metal 1 pad either way round, with 0.14 um of spacing;
+the stage counts 76 such pins), and those within spacing of a new cell's
+metal 1. Without the second rule four shorts on metal 1 were left against
+held wires, one of them over a new register. That frees 43 nets in the first
+route and 7 in the second (49 in all), and the router moved 44 of them: 447 nets
+rerouted, 3 within the plan. A wire that the router's markers name would be
+freed and the route made again, which this layout did not need.
 
 Run release3
 ------------
 
-Run release3 is one ``make signoff`` on a clean checkout of commit ce8308c
-beside the locked limits, with an empty build folder and 8 threads. It rebuilt
-release 1.1's layout, whose routed DEF has the digest of run release2's, and
-release 1.1's sign-off gave SIGNOFF PASS in the recorded run (29 checks) and
-in the release run (30). Its ECO sign-off found three of the four added
-registers reset from the wrong net: they took the reset of the nearest decoder
-register on their clock leaf, which was one of the parser's registers, and the
-parser's reset also follows fab_rst_n. The stage now takes the reset of the
-nearest changed decoder register (commit 8bbfb6b). The ECO half of the run
-(``make eco-source eco-synth eco-layout``, then ``make eco-signoff`` beside
-``make eco-checks eco-bench-checks`` and ``make eco-handoff``) was made again in
-the same checkout at that commit; release 1.1's stages did not run again, as
-their inputs had not changed. The layout of that run is the one below. Its
-recorded run leaves the goal of nets rerouted open, as ``signoff/pending``
-lists it, and its release run, in which nothing may be open, fails on it.
+Run release3 was one ``make signoff`` on a clean checkout of commit ce8308c.
+It rebuilt release 1.1's layout exactly and gave SIGNOFF PASS for it. Its ECO
+sign-off found three of the four added registers reset from the wrong net:
+they took the reset of the nearest decoder register on their clock leaf, one
+of the parser's registers, whose reset also follows fab_rst_n. The stage now
+takes the reset of the nearest changed decoder register (commit 8bbfb6b), and
+the ECO half was made again in the same checkout at that commit. Its ECO
+sign-off was SIGNOFF OPEN in the recorded run and SIGNOFF FAIL in the release
+run, on the goal of nets rerouted (458), with every other check passing.
+
+Run release4
+------------
+
+Run release4 is one ``make signoff`` on a clean checkout of commit b8966f6
+beside the locked limits, with an empty build folder and 8 threads, which took
+165 minutes. It rebuilt release 1.1's layout, whose routed DEF has the digest
+of run release2's, and release 1.1's sign-off gave SIGNOFF PASS in the
+recorded run (29 checks) and in the release run (30). The ECO half followed in
+the same run: the patched copy, its synthesis, the ECO with the held wires,
+the ECO's sign-off, the own checks and the hand-off.
 
 .. code-block:: text
 
    SIGNOFF PASS unzha_rake: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS unzha_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
    PASS release 1.1 rebuilt exactly: build/flow/9_eco/unzha_rake.def equals run release2's
-   PASS  slack        45 of 45 items passed, 198 s
-   PASS  clocks       13 of 13 items passed, 297 s
-   PASS  frozen       7 of 7 items passed, 324 s
+   PASS  slack        45 of 45 items passed, 264 s
+   PASS  clocks       13 of 13 items passed, 417 s
+   PASS  frozen       7 of 7 items passed, 430 s
            note: clock_tree: frozen.except allows 4 changes
            note: placement: frozen.except allows 83 changes
-   PASS  equiv        6 of 6 items passed, 491 s
-   PASS  lvs          11 of 11 items passed, 956 s
-   PASS  drc          3 of 3 items passed, 1511 s
-   OPEN  goals        6 of 7 items passed, 0 s
-           fail nets_rerouted: 458 (at most 450)
-   SIGNOFF OPEN unzha_rake_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
-   SIGNOFF FAIL unzha_rake_eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
-   cells_added 210, cells_removed 83, cells_resized 0, cells_moved 0, nets_rerouted 458
+   PASS  equiv        6 of 6 items passed, 587 s
+   PASS  lvs          11 of 11 items passed, 1238 s
+   PASS  drc          3 of 3 items passed, 1873 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS unzha_rake_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS unzha_rake_eco: 31 passed; not applicable: rebuilt, levels, faults
+   cells_added 210, cells_removed 83, cells_resized 0, cells_moved 0, nets_rerouted 447
 
-.. table:: Release 1.1 (run release2) against the ECO's layout (run release3)
+The check lines are those of the ECO's release run. The first two verdicts are
+release 1.1's recorded and release runs, the last two the ECO's.
+
+.. table:: Release 1.1 (run release2) against the ECO's layout (run release4)
 
    ========================================  ======================  ======================
    Figure                                    Release 1.1             Release 1.2 (ECO)
    ========================================  ======================  ======================
    setup slack, ss (func)                    +0.336 ns               +0.336 ns
    hold slack, worst of ss, tt, ff           +0.110 ns               +0.110 ns
-   crossings in shift, ss / tt / ff          0.934 / 0.497 / 0.273   0.927 / 0.500 / 0.275
+   crossings in shift, ss / tt / ff          0.934 / 0.497 / 0.273   0.926 / 0.500 / 0.275
    chain joins in shift, ss / tt / ff        0.940 / 0.445 / 0.267   0.940 / 0.445 / 0.267
-   core_clk at ss, latest / skew             3.656 / 0.342 ns        3.655 / 0.342 ns
+   core_clk at ss, latest / skew             3.656 / 0.342 ns        3.656 / 0.342 ns
    mod_clk at ss, latest / skew              2.021 / 0.167 ns        2.021 / 0.167 ns
-   fab_clk at ss, latest / skew              2.694 / 0.141 ns        2.697 / 0.142 ns
+   fab_clk at ss, latest / skew              2.694 / 0.141 ns        2.695 / 0.141 ns
    hold buffers                              8,219, 6.00%            8,219, 6.00%
-   placed cells, cell area                   58,137, 662,433 um2     58,264, 663,384 um2
+   placed cells, cell area                   58,137, 662,433 um2     58,264, 663,379 um2
    DRC, LVS                                  0, clean                0, clean
    static drop, worst rail                   0.28%, 4.97 mV          0.28%, 4.97 mV
-   global route overflow                     1 track on 1 edge       1 track on 1 edge
+   global route overflow                     1 track on 1 edge       0 on the changed nets
    ========================================  ======================  ======================
 
 Crossings and joins come from the hand-over report, clocks from the project's
@@ -184,14 +209,16 @@ readback (15 files).
 Open
 ----
 
-Nets rerouted are 458 against the plan's 450, after three versions of
-the stage; the item stands in ``signoff/pending``. The ECO's routed netlist
+Nets rerouted are 447 against the plan's 450, 3 within it. The held-wire route
+frees a held wire only where the stage's own model of a via place finds a pin
+shut in; a pin that the model passes and the router cannot reach would stop
+the route, and the model has been tried on this change alone. The ECO's routed netlist
 is not proven by the project's own equivalence step, since the equivalence tool found no
-relation between its registers and those of the RTL or of a synthesis (Tools
-document); sign-off's equiv and rtl checks compare it, and rtl rests 367 of
+relation between its registers and those of the RTL or of a synthesis, and a
+second series of jobs left the start states of the 419 clock gate copies
+unproven (Tools document); sign-off's equiv and rtl checks compare it, and rtl rests 367 of
 32,258 points on random cycles. The cone comparison uses ABC's ``cec``. In the
 status counter case, that the packet lost at a fab reset was being written
 rather than waiting rests on the case's timing. The sign-off command's mutant
 run still counts the CIC gate enable held open as a survivor; the unit test
 ``check-cic-gate-enable`` kills it.
-

@@ -32,12 +32,16 @@ table give the cause and fix of each run that decided something.
    ecoB      c9d901d   3        ECO 1.2    +0.336    0         +0.110    2         0 (router)    663,760
    ecoC      a0db65e   3        ECO 1.2    +0.336    0         +0.110    1         0 (router)    663,389
    release3  8bbfb6b   3        ECO 1.2    +0.336    0         +0.110    1         0             663,384
+   ecoD      a6a50ab+  3        ECO 1.2    +0.336    0         +0.110    0         0             663,379
+   release4  b8966f6   3        ECO 1.2    +0.336    0         +0.110    0         0             663,379
    ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
 status counter ECO on release 1.1's routed database; their slack, overflow and
 area are sign-off's figures and the overflow that of the ECO's incremental
-global route. n/r marks a figure that was not
+global route. From ecoD on, that route covers the changed nets alone while
+every other wire is held, so its overflow is theirs, and release 1.1's 1 track
+on 1 edge stands for the rest. n/r marks a figure that was not
 recorded before the build folder was overwritten by the next run (tree1 and
 tree2, whose clock figures are in their record). A commit marked + was run from a
 working tree whose flow changes were committed just after it. Overflow is in

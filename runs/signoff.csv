@@ -14,7 +14,7 @@ unzha_rake,synth_cells,37928
 unzha_rake,timed_endpoints,58311
 unzha_rake,wire_length_um,3.06974e+06
 unzha_rake_eco,bench_core_cycles_per_chip,21.999
-unzha_rake_eco,cell_area_um2,663384
+unzha_rake_eco,cell_area_um2,663379
 unzha_rake_eco,core_area_um2,4.21441e+06
 unzha_rake_eco,die_area_um2,4.30427e+06
 unzha_rake_eco,excepted_endpoints,14946
@@ -22,8 +22,8 @@ unzha_rake_eco,exceptions,22
 unzha_rake_eco,hold_slack_ns,0.109555
 unzha_rake_eco,max_delays_ns,35
 unzha_rake_eco,period_ns,11.837
-unzha_rake_eco,power_mw,92.4694
-unzha_rake_eco,setup_slack_ns,0.336279
+unzha_rake_eco,power_mw,92.4739
+unzha_rake_eco,setup_slack_ns,0.336356
 unzha_rake_eco,synth_cells,37656
 unzha_rake_eco,timed_endpoints,58335
-unzha_rake_eco,wire_length_um,3.08417e+06
+unzha_rake_eco,wire_length_um,3.08407e+06

@@ -27,64 +27,64 @@ and `tools/`. The runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.2 is commit 8bbfb6b, built and judged by run release3 on a clean
-checkout beside the locked limits, with an empty build folder and 8 threads.
-`make signoff` at commit ce8308c rebuilt release 1.1's layout exactly (its
-routed DEF has the digest of run release2's), and release 1.1's sign-off run
-and release run gave **SIGNOFF PASS** (29 checks) and **SIGNOFF PASS** (30) again.
-Its ECO sign-off then found three of the four added registers on the wrong
-reset, which commit 8bbfb6b mends, and the ECO half of `make signoff` (the
-patched copy, its synthesis, the ECO, the ECO's sign-off runs, its checks and
-hand-off) was made again in the same checkout at that commit, where release
-1.1's stages had nothing to redo. The ECO's layout is judged with its own
-configuration (`signoff/unzha_rake_eco.toml`, the same locked limits):
-**SIGNOFF OPEN** for the recorded run and **SIGNOFF FAIL** for the release run.
-Both turn on one item only, the ECO plan's goal for nets rerouted (458 against 450, below), which `signoff/pending` lists: the recorded run passed its 29 other checks and leaves that goal open, and the release run, in which nothing may be open, passed 30 and fails on it. Release 1.2 is therefore not signed off in full. Every own check of the patched RTL and of the ECO's layout
-passed, and the hand-off views of the ECO's database were written and read
-back. The figures below are those of the ECO's layout in run release3.
+Release 1.2 is commit b8966f6, built and judged by run release4: one
+`make signoff` on a clean checkout beside the locked limits, with an empty
+build folder and 8 threads, in 165 minutes. It rebuilt release 1.1's
+layout exactly (its routed DEF has the digest of run release2's), and release
+1.1's sign-off gave **SIGNOFF PASS** in the recorded run (29 checks) and in
+the release run (30). It then applied the patch to a copy, synthesized it, ran
+the ECO on release 1.1's routed database and judged the ECO's layout with its
+own configuration (`signoff/unzha_rake_eco.toml`, the same locked limits):
+**SIGNOFF PASS** in the recorded run (30 checks) and **SIGNOFF PASS** in the
+release run (31). Every own
+check of the patched RTL and of the ECO's layout passed, and the hand-off views
+of the ECO's database were written and read back. The figures below are those
+of the ECO's layout in run release4.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.336 ns (func), all 45 slack items pass | release3, ECO |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.110 ns worst | release3, ECO |
-| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.927 / +0.500 / +0.275 ns (shift, ss / tt / ff), joins +0.940 / +0.445 / +0.267 ns | hand-over report, release3, ECO |
-| hold buffers | under 8% of cell area | 6.00% | hand-over report, release3, ECO |
-| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.655 / 0.342 ns | report-clocks, release3, ECO |
-| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.021 / 0.167 ns | report-clocks, release3, ECO |
-| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.697 / 0.142 ns | report-clocks, release3, ECO |
-| static IR drop, 5 mW per SRAM | 3% per rail | 0.28% (5.0 mV), an estimate | release3, ECO |
-| outline | 1.6:1, at most 4,310,000 um2 | 2,624.3 by 1,640.2 um, 4,304,272 um2 (release 1.1's) | release3, ECO |
-| utilization at the floorplan | 45% | 44.7% (50.6% after the ECO) | release3 |
-| throughput | <= 22 core cycles per chip | 21.999 | release3, ECO (bench workload) |
-| cells | about 38,000 (limit 76,000) | 37,656 at the patched synthesis | release3, ECO |
-| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass; register clock pins within 150 ps at tt | release3, ECO |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass | release3, ECO |
-| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 18 of 18 bench items (12 runs), lines 97.2%, branches 97.2%, mutants 86.7% / 70% | release3, ECO |
-| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,327 to 1,332 flops with 4 lockup latches; every capture matches | release3, ECO |
-| ECO: start cells moved, resized | 0, 0 (plan) | 0, 0 | release3, ECO frozen |
-| ECO: cells added, removed | at most 220, 100 (plan) | 210, 83 | release3, ECO frozen |
-| ECO: nets rerouted | at most 450 (plan) | **458, pending** | release3, ECO frozen |
+| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.336 ns (func), all 45 slack items pass | release4, ECO |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.110 ns worst | release4, ECO |
+| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.926 / +0.500 / +0.275 ns (shift, ss / tt / ff), joins +0.940 / +0.445 / +0.267 ns | hand-over report, release4, ECO |
+| hold buffers | under 8% of cell area | 6.00% | hand-over report, release4, ECO |
+| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.656 / 0.342 ns | report-clocks, release4, ECO |
+| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.021 / 0.167 ns | report-clocks, release4, ECO |
+| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.695 / 0.141 ns | report-clocks, release4, ECO |
+| static IR drop, 5 mW per SRAM | 3% per rail | 0.28% (5.0 mV), an estimate | release4, ECO |
+| outline | 1.6:1, at most 4,310,000 um2 | 2,624.3 by 1,640.2 um, 4,304,272 um2 (release 1.1's) | release4, ECO |
+| utilization at the floorplan | 45% | 44.7% (50.6% after the ECO) | release4 |
+| throughput | <= 22 core cycles per chip | 21.999 | release4, ECO (bench workload) |
+| cells | about 38,000 (limit 76,000) | 37,656 at the patched synthesis | release4, ECO |
+| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass; register clock pins within 150 ps at tt | release4, ECO |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass | release4, ECO |
+| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 18 of 18 bench items (12 runs), lines 97.2%, branches 97.2%, mutants 86.7% / 70% | release4, ECO |
+| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,327 to 1,332 flops with 4 lockup latches; every capture matches | release4, ECO |
+| ECO: start cells moved, resized | 0, 0 (plan) | 0, 0 | release4, ECO frozen |
+| ECO: cells added, removed | at most 220, 100 (plan) | 210, 83 | release4, ECO frozen |
+| ECO: nets rerouted | at most 450 (plan) | 447 | release4, ECO frozen |
 
 Open or weak:
 
-- The ECO plan allowed 450 rerouted nets and the ECO reroutes 458. The nets
-  of added and removed cells and of changed pins are within the plan; about 50
-  more are neighbours whose wires the first detailed route after the change
-  moved. Three versions of the stage gave 570, 566 and 455, and the released
-  one, with its reset mended, 458 (run record Status counter ECO). The
-  item stands in `signoff/pending`.
 - The project's own equivalence step proves the patched synthesis equal to the
   patched RTL (788 of 788 compare points), but not the ECO's routed netlist:
   the equivalence tool found no relation between the registers of a routed netlist, whose
   clock trees hold copies of the clock gates, and those of the RTL or of a
-  synthesis (Tools document). The routed netlist is compared with the patched
+  synthesis. A second series of jobs proved every link but the start states
+  of the 419 gate copies, and ended INCONCLUSIVE too (Tools document). The routed netlist is compared with the patched
   synthesis and with the patched RTL by the sign-off command's equiv and rtl
   checks, which pass; the rtl check rests 367 of 32,258 compare points on random
   cycles.
 - The ECO's cone comparison proves its cones with ABC's `cec`, an open tool,
   because the equivalence tool could not pair the registers of the two syntheses.
-- The ECO's incremental global route ends with 1 track on 1 edge of overflow,
-  as release 1.1's did. Zero was not reached.
+- Release 1.1's global route ends with 1 track of overflow on 1 edge, and the
+  ECO keeps those wires. The ECO's own global route covers the changed nets
+  alone, with every other wire held, and ends without overflow, so it gives no
+  new figure for the whole block. Zero was not reached there.
+- The ECO's held-wire route leaves a held wire to the router where the stage's
+  own model of a via place (metal 1 pad and spacing) finds a pin shut in. A
+  pin that the model passes but the router cannot reach would stop the route
+  (no way into the pin). The model has been tried on this change alone.
+- Nets rerouted are 447 against the plan's 450, a margin of 3.
 - The sign-off command's mutant run still counts `u_cic_clock_gate.enable`
   stuck at 1 as a survivor, since no chip-level case can show it within the
   interface's rules (a GSM change is made with mod_rst_n low). The unit test
@@ -98,7 +98,7 @@ Open or weak:
 
 ## Releases
 
-Release 1.2 is commit 8bbfb6b (run release3, record "Status counter ECO" in
+Release 1.2 is commit b8966f6 (run release4, record "Status counter ECO" in
 `runs/`). The two counts of status reply word 4 cover the interval since the
 previous reply's read and hold at 0xFFFF, and header bits 27:24 count the
 reads, so firmware sees every reply lost after its read (interface
@@ -106,9 +106,12 @@ specification, Status counters; integration notes, Status polling). It is an
 ECO on release 1.1's routed database: release 1.1's RTL, scripts and layout
 are unchanged, `make` rebuilds them exactly, and the patch in `eco/` is
 applied to a copy. The ECO adds 210 cells and removes 83, moves no
-start cell, and keeps the clock trees, pins and outline. The hold report now
-extracts its parasitics as the SPEF and the hand-over report do, and reads the
-same timing sessions.
+start cell, keeps the clock trees, pins and outline, and routes 447 nets again
+while every other wire is held. The hold report now extracts its parasitics as
+the SPEF and the hand-over report do, and reads the same timing sessions. An
+earlier build of the same change (commit 8bbfb6b, run release3) let the router
+move about 50 neighbouring wires, and missed the ECO plan's 450 rerouted nets
+with 458.
 
 Release 1.1 is commit f6c307f (run release2, record "Clock trees by stage
 budget"), with SIGNOFF PASS and every own check passing. Its clock trees are
@@ -145,7 +148,7 @@ hand-over report in `runs/`.
 | `constraints/` | `func.sdc` and `shift.sdc`, by clock and interface |
 | `flow/` | the layout stages (OpenROAD Tcl), their settings and the pictures |
 | `scripts/` | the project's own checks and reports: floorplan and scan, reset paths, clocks, hold, hand-off readback |
-| `signoff/` | the sign-off configurations of release 1.1 and of the status counter ECO, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 and of the status counter ECO, and the locked limits |
 | `eco/` | the status counter patch (RTL, model, bench and cases), the ECO's design file, its unit bench and the digest of release 1.1's routed DEF |
 | `tools/` | everything that names the team's synthesis, layout, equivalence and simulation tools |
 | `runs/` | the table of layout runs, a record of each run that decided something, the hand-over report and `signoff.csv` |
