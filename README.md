@@ -67,13 +67,13 @@ Open or weak:
 
 - The project's own equivalence step proves the patched synthesis equal to the
   patched RTL (788 of 788 compare points), but not the ECO's routed netlist:
-  the equivalence tool found no relation between the registers of a routed netlist, whose
-  clock trees hold copies of the clock gates, and those of the RTL or of a
-  synthesis. A second series of jobs proved every link but the start states
-  of the 419 gate copies, and ended INCONCLUSIVE too (Tools document). The routed netlist is compared with the patched
-  synthesis and with the patched RTL by the sign-off command's equiv and rtl
-  checks, which pass; the rtl check rests 367 of 32,258 compare points on random
-  cycles.
+  the equivalence tool found no relation between the registers of a routed
+  netlist, whose clock trees hold copies of the clock gates, and those of the
+  RTL or of a synthesis. A second series of jobs proved every link but the
+  start states of the 419 gate copies, and ended INCONCLUSIVE too (Tools
+  document). The routed netlist is compared with the patched synthesis and
+  with the patched RTL by the sign-off command's equiv and rtl checks, which
+  pass; the rtl check rests 367 of 32,258 compare points on random cycles.
 - The ECO's cone comparison proves its cones with ABC's `cec`, an open tool,
   because the equivalence tool could not pair the registers of the two syntheses.
 - Release 1.1's global route ends with 1 track of overflow on 1 edge, and the
