@@ -1,4 +1,4 @@
-set design unzha_rake
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "unzha_rake"}]
 set build $::env(FLOW_BUILD)
 set out $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)

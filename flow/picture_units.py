@@ -68,6 +68,10 @@ def section(name):
 
 
 dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+design_line = re.search(r"^DESIGN (\S+) ;", text, re.M)
+if design_line is None:
+    fail("no DESIGN")
+design = design_line.group(1)
 die_points = re.search(r"^DIEAREA ([^;]*);", text, re.M)
 if die_points is None:
     fail("no DIEAREA")
@@ -394,7 +398,7 @@ for cell in cells:
 known = [unit for _, _, members in UNITS for unit in members]
 unlisted = sorted(unit for unit in by_row if unit not in known)
 how_counts = collections.Counter(cell["how"] for cell in cells)
-write_table(f"{args.out}_units.txt", f"unzha_rake {args.stage}, standard cells by unit", "unit",
+write_table(f"{args.out}_units.txt", f"{design} {args.stage}, standard cells by unit", "unit",
             [(unit, by_row[unit]) for unit in known if unit in by_row] + [(unit, by_row[unit]) for unit in unlisted], [
     "Registers and other named cells take the unit of their hierarchical name. Logic takes the unit of",
     "the cells it drives, by majority, or else that of the other cells on its input nets. A repair",
@@ -412,7 +416,7 @@ for cell in cells:
     by_domain[cell["domain"]].append(cell)
 domain_how_counts = collections.Counter(cell["domain_how"] for cell in cells)
 registers = [cell for cell in cells if cell["register"]]
-write_table(f"{args.out}_domains.txt", f"unzha_rake {args.stage}, standard cells by clock domain", "domain",
+write_table(f"{args.out}_domains.txt", f"{design} {args.stage}, standard cells by clock domain", "domain",
             [(domain, by_domain[domain]) for domain, _ in DOMAINS], [
     "Domains are read from the netlist's clock nets. A register takes the clock that reaches its clock",
     "pin through buffers, inverters, clock gates and the clock switches, and a cell that drives a clock",
@@ -547,14 +551,14 @@ def macro_name(macro):
 
 
 group_counts = collections.Counter(cell["group"] for cell in cells)
-draw(f"{args.out}_units.png", f"unzha_rake {args.stage}, standard cells by unit",
+draw(f"{args.out}_units.png", f"{design} {args.stage}, standard cells by unit",
      [f"drawn by flow/picture_units.py from {source}",
       "Logic takes the unit of the cells it drives. Small groups are drawn as rings."],
      [(label, group_counts[label]) for label, _, _ in UNITS], {label: value for label, value, _ in UNITS},
      lambda cell: cell["group"], RINGED, macro_name)
 
 domain_counts = collections.Counter(cell["domain"] for cell in cells)
-draw(f"{args.out}_domains.png", f"unzha_rake {args.stage}, standard cells by clock domain",
+draw(f"{args.out}_domains.png", f"{design} {args.stage}, standard cells by clock domain",
      [f"drawn by flow/picture_units.py from {source}",
       "Registers take the clock at their clock pin, logic the domain it drives."],
      [(domain, domain_counts[domain]) for domain, _ in DOMAINS], dict(DOMAINS), lambda cell: cell["domain"], {"scan_clk"},

@@ -9,6 +9,7 @@ foreach name {PDK_ROOT RESET_PATHS_NETLIST} {
     }
 }
 set netlist $::env(RESET_PATHS_NETLIST)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "unzha_rake"}]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set ram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set reset_ports {core_rst_n mod_rst_n fab_rst_n}
@@ -28,8 +29,8 @@ foreach library $libraries {
     read_liberty $library
 }
 read_verilog $netlist
-if {![link_design unzha_rake]} {
-    fail "unzha_rake does not link"
+if {![link_design $design]} {
+    fail "$design does not link"
 }
 
 # every leaf cell needs its timing arcs, or the walk stops short at it

@@ -1,8 +1,9 @@
 set ::clock_tree_built 0
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "unzha_rake"}]
 read_liberty $::env(CHECK_LIBERTY)
 foreach lib [lsort [glob $::env(CHECK_VIEWS)/*.lib]] { read_liberty $lib }
 read_verilog $::env(CHECK_NETLIST)
-link_design unzha_rake
+link_design $design
 read_sdc $::env(CHECK_FUNC_SDC)
 
 # tree of each clock pin

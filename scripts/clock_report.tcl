@@ -1,11 +1,12 @@
 set corner $::env(CHECK_CORNER)
 set limits $::env(CHECK_CLOCK_LIMITS)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "unzha_rake"}]
 
 # design
 read_liberty $::env(CHECK_LIBERTY)
 foreach lib [lsort [glob $::env(CHECK_VIEWS)/*.lib]] { read_liberty $lib }
 read_verilog $::env(CHECK_NETLIST)
-link_design unzha_rake
+link_design $design
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]

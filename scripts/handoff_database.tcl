@@ -1,4 +1,4 @@
-set design unzha_rake
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "unzha_rake"}]
 set out $::env(HANDOFF_DIR)
 
 read_db $out/$design.odb

@@ -1,5 +1,5 @@
 lassign $argv out corners modes
-set design unzha_rake
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "unzha_rake"}]
 
 # Warnings that a readback may print without failing. Tap cells have no Liberty cell and hold no
 # logic, so the timer makes each a black box.

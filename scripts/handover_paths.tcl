@@ -1,12 +1,13 @@
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "unzha_rake"}]
 source scripts/handover_units.tcl
 
 # design
 read_liberty $::env(CHECK_LIBERTY)
 foreach lib [lsort [glob $::env(CHECK_VIEWS)/*.lib]] { read_liberty $lib }
 read_verilog $::env(CHECK_NETLIST)
-link_design unzha_rake
+link_design $design
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]

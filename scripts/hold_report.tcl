@@ -1,5 +1,6 @@
 set lefs [lassign $argv report session_dir spef_source rules_dir routed_netlist placed_netlist share_limit]
 source scripts/handover_units.tcl
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "unzha_rake"}]
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set modes {func shift}
 set problems {}
@@ -11,6 +12,13 @@ proc problem {text} {
     if {$text ni $problems} { lappend problems $text }
 }
 
+# kit files by their path under $PDK_ROOT, not by the build machine's
+proc kit_path {path} {
+    if {![info exists ::env(PDK_ROOT)] || $::env(PDK_ROOT) eq ""} { return $path }
+    if {[string first $::env(PDK_ROOT)/ $path] != 0} { return $path }
+    return "\$PDK_ROOT/[string range $path [string length $::env(PDK_ROOT)/] end]"
+}
+
 # RC rules of each corner, from the record that its extraction left beside the SPEF
 set rules_lines {}
 foreach corner $corners {
@@ -18,11 +26,11 @@ foreach corner $corners {
         lappend rules_lines [format "RC rules at %-13s not known, the SPEF was given" $corner]
         continue
     }
-    set record $rules_dir/unzha_rake_$corner.rules
+    set record $rules_dir/${design}_$corner.rules
     set rules ""
     if {[file readable $record]} {
         set channel [open $record r]
-        set rules [string trim [read $channel]]
+        set rules [kit_path [string trim [read $channel]]]
         close $channel
     }
     if {$rules eq ""} {
