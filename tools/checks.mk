@@ -3,7 +3,7 @@ CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 900
 CLOCK_SWITCH_SEEDS ?= 1 2 3
 RESET_X_SEED ?= 1
-CHECK_NETLIST ?= $(or $(FLOW_BUILD),build/flow)/1_synth/unzha_rake.v
+CHECK_NETLIST ?= $(or $(FLOW_BUILD),build/flow)/1_synth/$(or $(DESIGN),unzha_rake).v
 CHECK_STA ?= sta
 
 CHECK_KIT := $(PDK_ROOT)/sky130A/libs.ref
@@ -14,6 +14,8 @@ CHECK_SRAMS := \
 	$(CHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	$(CHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CHECK_RTL := $(sort $(wildcard rtl/*.v))
+CLOCK_SWITCH_RTL ?= rtl/clock_switch.v rtl/clock_gate.v
+RESET_X_BENCH ?= tests/reset_x/reset_x_tb.sv
 CHECK_POPPY := timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps \
 	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
@@ -36,7 +38,7 @@ endef
 checks: check-clock-switch check-reset-x check-reset-paths
 
 # clock switch
-$(CHECK_DIR)/clock_switch/files.f: rtl/clock_switch.v rtl/clock_gate.v tests/clock_switch/clock_switch_tb.sv tools/checks.mk
+$(CHECK_DIR)/clock_switch/files.f: $(CLOCK_SWITCH_RTL) tests/clock_switch/clock_switch_tb.sv tools/checks.mk
 	mkdir -p $(@D)
 	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(CHECK_CELLS) $(filter-out tools/checks.mk,$^) > $@
 
@@ -52,11 +54,11 @@ check-clock-switch: $(CHECK_DIR)/clock_switch/files.f
 	test $$failed -eq 0
 
 # four-state reset, on the RTL and on the netlist
-$(CHECK_DIR)/reset_x/rtl.f: $(CHECK_RTL) tests/reset_x/reset_x_tb.sv tools/checks.mk
+$(CHECK_DIR)/reset_x/rtl.f: $(CHECK_RTL) $(RESET_X_BENCH) tools/checks.mk
 	mkdir -p $(@D)
 	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(CHECK_CELLS) $(CHECK_SRAMS) $(filter-out tools/checks.mk,$^) > $@
 
-$(CHECK_DIR)/reset_x/netlist.f: $(CHECK_NETLIST) tests/reset_x/reset_x_tb.sv tools/checks.mk
+$(CHECK_DIR)/reset_x/netlist.f: $(CHECK_NETLIST) $(RESET_X_BENCH) tools/checks.mk
 	mkdir -p $(@D)
 	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' -nospecify $(CHECK_CELLS) $(CHECK_SRAMS) \
 		$(filter-out tools/checks.mk,$^) > $@

@@ -5,14 +5,15 @@ LAYOUT_BUILD ?= $(or $(FLOW_BUILD),build/flow)
 LAYOUT_THREADS ?= 4
 LAYOUT_TIMEOUT ?= 1800
 
-ROUTED_NETLIST ?= $(LAYOUT_BUILD)/9_eco/unzha_rake.v
-ROUTED_DEF ?= $(LAYOUT_BUILD)/9_eco/unzha_rake.def
-PLACED_NETLIST ?= $(LAYOUT_BUILD)/5_place_detail/unzha_rake.v
-FLOORPLAN_DEF ?= $(LAYOUT_BUILD)/2_floorplan/unzha_rake.def
+ROUTED_NETLIST ?= $(LAYOUT_BUILD)/9_eco/$(or $(DESIGN),unzha_rake).v
+ROUTED_DEF ?= $(LAYOUT_BUILD)/9_eco/$(or $(DESIGN),unzha_rake).def
+PLACED_NETLIST ?= $(LAYOUT_BUILD)/5_place_detail/$(or $(DESIGN),unzha_rake).v
+FLOORPLAN_DEF ?= $(LAYOUT_BUILD)/2_floorplan/$(or $(DESIGN),unzha_rake).def
 SCAN_CHAINS ?= $(LAYOUT_BUILD)/4_place_global/scan_chains.txt
 LAYOUT_VIEWS ?= $(LAYOUT_BUILD)/views
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
+SCAN_SHIFT_BENCH ?= tests/scan_shift/scan_shift_tb.sv
 # A SPEF given here is read as it is, else the routed DEF is extracted.
 ROUTED_SPEF ?=
 
@@ -52,12 +53,12 @@ endef
 layout-checks: check-scan-shift report-hold report-clocks report-utilization
 
 # scan shift through every chain
-check-scan-shift: $(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_taps.tcl tests/scan_shift/scan_shift_tb.sv
+check-scan-shift: $(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_taps.tcl $(SCAN_SHIFT_BENCH)
 	@mkdir -p $(CHECK_DIR)/scan_shift
 	@start=$$(date +%s.%N); \
 	{ tclsh scripts/scan_taps.tcl $(SCAN_CHAINS) $(CHECK_DIR)/scan_shift/scan_taps.svh \
 		&& printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' -nospecify +incdir+$(CHECK_DIR)/scan_shift $(SCAN_FILES) \
-			$(ROUTED_NETLIST) tests/scan_shift/scan_shift_tb.sv > $(CHECK_DIR)/scan_shift/files.f \
+			$(ROUTED_NETLIST) $(SCAN_SHIFT_BENCH) > $(CHECK_DIR)/scan_shift/files.f \
 		&& timeout $(LAYOUT_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(LAYOUT_THREADS) \
 			--build-threads $(LAYOUT_THREADS) -f $(CHECK_DIR)/scan_shift/files.f --top scan_shift_tb \
 			--seed $(SCAN_SEED) +balance=$(SCAN_BALANCE); } > $(CHECK_DIR)/scan_shift/scan_shift.log 2>&1; \
@@ -67,10 +68,10 @@ check-scan-shift: $(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_taps.tcl tests/s
 
 # parasitics of the routed DEF at one corner, with the RC rules of the ECO stage
 CORNER_SPEF_SOURCE = $(if $(ROUTED_SPEF),read from $(ROUTED_SPEF) at every corner,extracted by OpenROAD from $(ROUTED_DEF) at each corner)
-corner_spef = $(or $(ROUTED_SPEF),$(CHECK_DIR)/parasitics/unzha_rake_$(1).spef)
+corner_spef = $(or $(ROUTED_SPEF),$(CHECK_DIR)/parasitics/$(or $(DESIGN),unzha_rake)_$(1).spef)
 CORNER_SPEFS = $(sort $(foreach corner,$(LAYOUT_CORNERS),$(call corner_spef,$(corner))))
 
-$(CHECK_DIR)/parasitics/unzha_rake_%.spef: $(ROUTED_DEF) scripts/handover_parasitics.tcl flow/settings.tcl
+$(CHECK_DIR)/parasitics/$(or $(DESIGN),unzha_rake)_%.spef: $(ROUTED_DEF) scripts/handover_parasitics.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	@rm -f $@ $(@:.spef=.rules)
 	@FLOW_BUILD=$(LAYOUT_BUILD) EXTRACT_CORNER=$* EXTRACT_DEF=$(ROUTED_DEF) EXTRACT_SPEF=$@ EXTRACT_VIEWS=$(LAYOUT_VIEWS) \
@@ -79,11 +80,11 @@ $(CHECK_DIR)/parasitics/unzha_rake_%.spef: $(ROUTED_DEF) scripts/handover_parasi
 		|| { rm -f $@ $(@:.spef=.rules); tail -n 20 $(@D)/extract_$*.log; echo "FAIL extraction at $*, see $(@D)/extract_$*.log"; exit 1; }
 
 # The rules of each corner are read from the record that its extraction left, and a missing record
-# fails the report.
+# fails the report. A kit file is named under $PDK_ROOT, as on any machine.
 define corner_rules
 	for corner in $(LAYOUT_CORNERS); do \
 		if [ -n "$(ROUTED_SPEF)" ]; then rules="not known, the SPEF was given"; \
-		else rules=$$(cat $(CHECK_DIR)/parasitics/unzha_rake_$$corner.rules 2>/dev/null); fi; \
+		else rules=$$($(if $(PDK_ROOT),sed 's|^$(PDK_ROOT)/|$$PDK_ROOT/|',cat) $(CHECK_DIR)/parasitics/$(or $(DESIGN),unzha_rake)_$$corner.rules 2>/dev/null); fi; \
 		if [ -z "$$rules" ]; then rules="FAIL no record of the RC rules"; status=1; fi; \
 		printf 'RC rules at %-13s %s\n' $$corner "$$rules"; \
 	done

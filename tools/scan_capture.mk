@@ -4,10 +4,11 @@ CHECK_DIR ?= build/checks
 LAYOUT_BUILD ?= $(or $(FLOW_BUILD),build/flow)
 LAYOUT_THREADS ?= 4
 LAYOUT_TIMEOUT ?= 1800
-ROUTED_NETLIST ?= $(LAYOUT_BUILD)/9_eco/unzha_rake.v
+ROUTED_NETLIST ?= $(LAYOUT_BUILD)/9_eco/$(or $(DESIGN),unzha_rake).v
 SCAN_CHAINS ?= $(LAYOUT_BUILD)/4_place_global/scan_chains.txt
 # the stitched netlist of the global placement, the last that CI builds
-STITCHED_NETLIST ?= $(LAYOUT_BUILD)/4_place_global/unzha_rake.v
+STITCHED_NETLIST ?= $(LAYOUT_BUILD)/4_place_global/$(or $(DESIGN),unzha_rake).v
+SCAN_CAPTURE_BENCH ?= tests/scan_capture/scan_capture_tb.sv
 SCAN_CAPTURE_SEED ?= 1
 # plusargs for a deliberate fault: +pulses=2, or +flip_chain=C +flip_position=P
 SCAN_CAPTURE_ARGS ?=
@@ -27,7 +28,7 @@ define scan_capture_run
 	@start=$$(date +%s.%N); \
 	{ tclsh scripts/scan_capture_taps.tcl $(SCAN_CHAINS) $(1) $(2)/scan_capture_taps.svh \
 		&& printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' -nospecify +incdir+$(2) $(SCAN_CAPTURE_MODELS) \
-			$(1) tests/scan_capture/scan_capture_tb.sv > $(2)/files.f \
+			$(1) $(SCAN_CAPTURE_BENCH) > $(2)/files.f \
 		&& timeout $(LAYOUT_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(LAYOUT_THREADS) \
 			--build-threads $(LAYOUT_THREADS) -f $(2)/files.f --top scan_capture_tb \
 			--seed $(SCAN_CAPTURE_SEED) $(SCAN_CAPTURE_ARGS); } > $(2)/scan_capture.log 2>&1; \
@@ -48,8 +49,8 @@ endef
 layout-checks: check-scan-capture
 checks: check-scan-capture-placed
 
-check-scan-capture: $(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_capture_taps.tcl tests/scan_capture/scan_capture_tb.sv
+check-scan-capture: $(ROUTED_NETLIST) $(SCAN_CHAINS) scripts/scan_capture_taps.tcl $(SCAN_CAPTURE_BENCH)
 	$(call scan_capture_run,$(ROUTED_NETLIST),$(CHECK_DIR)/scan_capture/routed)
 
-check-scan-capture-placed: $(STITCHED_NETLIST) $(SCAN_CHAINS) scripts/scan_capture_taps.tcl tests/scan_capture/scan_capture_tb.sv
+check-scan-capture-placed: $(STITCHED_NETLIST) $(SCAN_CHAINS) scripts/scan_capture_taps.tcl $(SCAN_CAPTURE_BENCH)
 	$(call scan_capture_run,$(STITCHED_NETLIST),$(CHECK_DIR)/scan_capture/placed)
