@@ -154,3 +154,11 @@ report-utilization: $(FLOORPLAN_DEF) $(ROUTED_DEF) scripts/utilization.tcl
 	status=$$?; \
 	cat $(CHECK_DIR)/utilization.txt 2>/dev/null; \
 	$(call layout_verdict,$(CHECK_DIR)/utilization.txt,utilization of $(FLOORPLAN_DEF) and $(ROUTED_DEF),UTILIZATION PASS)
+
+# the worst setup paths at ss in the functional mode, for the run records
+report-worst-paths: $(ROUTED_NETLIST) $(call corner_spef,ss_100C_1v60) scripts/worst_paths.tcl
+	CHECK_VIEWS=$(LAYOUT_VIEWS) CHECK_NETLIST=$(ROUTED_NETLIST) CHECK_SDC=$(FUNC_SDC) \
+		CHECK_LIBERTY=$(LAYOUT_LIBERTY)ss_100C_1v60.lib CHECK_SPEF=$(call corner_spef,ss_100C_1v60) \
+		CHECK_OUT=$(CHECK_DIR)/worst_paths.txt $(LAYOUT_STA) scripts/worst_paths.tcl > $(CHECK_DIR)/worst_paths.log 2>&1 \
+		|| { tail -n 20 $(CHECK_DIR)/worst_paths.log; echo "failed: worst paths, see $(CHECK_DIR)/worst_paths.log"; exit 1; }
+	cat $(CHECK_DIR)/worst_paths.txt
