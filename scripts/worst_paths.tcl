@@ -73,3 +73,35 @@ foreach item [lrange $paths 0 [expr {$count - 1}]] {
         [dict get $path start] [dict get $path end]]
 }
 close $out
+
+# clock trees
+# The latest sink of each clock, by the late arrival of its rising edge, and the stages on its path.
+set out [open $::env(CHECK_OUT) a]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set latest ""
+    set latest_arrival -1e9
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {$name ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        if {$arrival > $latest_arrival} { set latest_arrival $arrival; set latest $pin }
+    }
+    if {$latest eq ""} { error "worst_paths: no timed sink of $name" }
+    set clock_report $::env(CHECK_OUT).clock_$name
+    report_checks -unconstrained -path_delay max -rise_to $latest -digits 3 -format full > $clock_report
+    set channel [open $clock_report r]
+    set text [read $channel]
+    close $channel
+    puts $out ""
+    puts $out [format "%s: latest sink %s, rising edge at %.3f ns" $name [get_full_name $latest] $latest_arrival]
+    set start ""
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line -> delay time pin cell]} continue
+        if {$start eq ""} { set start $time }
+        if {[is_output $pin] || $pin eq [get_full_name $latest]} {
+            puts $out [format "  %7.3f %7.3f  %-36s %s" $delay [expr {$time - $start}] [string map {sky130_fd_sc_hd__ ""} $cell] $pin]
+        }
+    }
+}
+close $out
