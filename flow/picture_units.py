@@ -187,6 +187,9 @@ UNITS = [
     ("repair, no unit", "#7fd6a4", ["repair, no unit"]),
     ("other", "#b0b0b0", ["other"]),
 ]
+# the four-finger derivative's fourth finger
+if re.search(r"g_finger\\?\[3\\?\]", text):
+    UNITS.insert(7, ("finger 3", "#a0c810", ["g_finger[3].u_finger"]))
 DOMAINS = [
     ("core_clk", "#4363d8"),
     ("mod_clk", "#f58231"),
