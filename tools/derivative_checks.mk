@@ -22,7 +22,7 @@ F4_CHECK_ARGS = DESIGN=$(F4_DESIGN) NUM_FINGERS= THREADS=$(THREADS) CHECK_THREAD
 	SCAN_CAPTURE_BENCH=$(F4_BENCHES)/scan_capture/scan_capture_tb.sv
 
 F4_EARLY_CHECKS := f4-equivalence f4-rtl-checks f4-synth-netlist-checks f4-scan-capture-placed f4-floorplan-check-placed
-F4_ROUTED_CHECKS := f4-floorplan-check-routed f4-routed-netlist-checks f4-layout-checks
+F4_ROUTED_CHECKS := f4-floorplan-check-routed f4-routed-netlist-checks f4-layout-checks f4-worst-paths
 
 .PHONY: f4-checks f4-early-checks f4-routed-checks f4-handoff $(F4_EARLY_CHECKS) $(F4_ROUTED_CHECKS)
 
@@ -89,6 +89,10 @@ f4-scan-capture-placed:
 # scan shift and capture, hold, clock, hand-over and utilization reports of the routed layout
 f4-layout-checks:
 	$(MAKE) --no-print-directory -k layout-checks $(F4_CHECK_ARGS) CHECK_DIR=$(F4_CHECKS)
+
+# the worst setup paths and each tree's latest sink, for the run record
+f4-worst-paths:
+	$(MAKE) --no-print-directory report-worst-paths $(F4_CHECK_ARGS) CHECK_DIR=$(F4_CHECKS)
 
 # floorplan and scan check
 # The check reads flow/settings.tcl, so it runs through the derivative's wrapper, which reads the
