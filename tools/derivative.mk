@@ -19,7 +19,7 @@ F4_ARGS = DESIGN=$(F4_DESIGN) FLOW_BUILD=$(F4_FLOW) NUM_FINGERS= THREADS=$(THREA
 	LAYPNR_RUN="flow/derivative_run.sh $(LAYPNR_RUN)" DERIVATIVE_SETTINGS=$(F4_SETTINGS) \
 	FLOORPLAN_CHECK_RUN="flow/derivative_run.sh openroad -exit -no_splash -threads $(THREADS)"
 
-.PHONY: f4-source f4-synth f4-flow f4-route-global f4-layout f4-run f4-signoff-runs f4-signoff f4-pictures f4-doc-pictures
+.PHONY: f4-source f4-synth f4-flow f4-route-global f4-layout f4-run f4-signoff-runs f4-signoff f4-pictures f4-doc-pictures f4-bench-checks
 
 f4-source: $(F4_SOURCE)/derived.txt
 
@@ -71,8 +71,8 @@ f4-signoff-runs:
 	exit $$status
 
 # The derivative's release from an empty build folder: its layout and pictures, its sign-off runs,
-# its own checks and bench, and its hand-off views. Every part runs even when an earlier one fails,
-# and the target fails at the end if any part did.
+# its own checks and bench, its hand-off views, and release 1.2's stage records. Every part runs
+# even when an earlier one fails, and the target fails at the end if any part did.
 f4-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory f4-layout f4-pictures || status=1; \
@@ -80,6 +80,7 @@ f4-signoff:
 	$(MAKE) --no-print-directory f4-signoff-runs || status=1; \
 	$(MAKE) --no-print-directory -k f4-checks f4-bench-checks || status=1; \
 	$(MAKE) --no-print-directory f4-handoff || status=1; \
+	$(MAKE) --no-print-directory release-records || status=1; \
 	exit $$status
 
 # floorplan, placement and routed layout pictures of the derivative
@@ -99,3 +100,6 @@ f4-doc-pictures: f4-synth
 			> $(F4_FLOW)/doc_picture_$${picture%%:*}.log 2>&1 \
 			|| { tail -n 20 $(F4_FLOW)/doc_picture_$${picture%%:*}.log; exit 1; }; \
 	done
+
+# the four-finger bench, short and long cases
+f4-bench-checks: f4-sim-all f4-sim-long
