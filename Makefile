@@ -63,11 +63,17 @@ include tools/flow.mk
 -include tools/eco_layout.mk
 -include tools/eco_sim.mk
 -include tools/eco_checks.mk
+-include tools/derivative.mk
+-include tools/derivative_sim.mk
+-include tools/derivative_checks.mk
 
 flow: place-detail timing pictures
 
 # everything through the merged GDS, with the timing and clock reports of each stage after the tree
 layout: gds stage-reports $(FLOW_BUILD)/layout.png $(FINAL_DIR)/floorplan_check.txt $(FINAL_DIR)/markers.txt
+
+# the floorplan check reads the flow's settings, so a derivative runs it through its stage wrapper
+FLOORPLAN_CHECK_RUN ?= openroad -exit -no_splash -threads $(THREADS)
 
 # the router's markers left after the last detailed routing; a missing report fails too
 $(FINAL_DIR)/markers.txt: $(FINAL_DIR)/$(DESIGN).odb
@@ -80,7 +86,7 @@ $(FINAL_DIR)/markers.txt: $(FINAL_DIR)/$(DESIGN).odb
 # layers of the routed wires
 $(FINAL_DIR)/floorplan_check.txt: $(FINAL_DIR)/$(DESIGN).odb $(PLACE_GLOBAL_DIR)/$(DESIGN).odb scripts/floorplan_check.tcl
 	rm -f $@
-	CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def openroad -exit -no_splash -threads $(THREADS) scripts/floorplan_check.tcl > $(FINAL_DIR)/floorplan_check.log 2>&1 \
+	CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def $(FLOORPLAN_CHECK_RUN) scripts/floorplan_check.tcl > $(FINAL_DIR)/floorplan_check.log 2>&1 \
 		|| { grep -v '^\[INFO' $(FINAL_DIR)/floorplan_check.log | tail -n 20; echo "failed: floorplan check of the routed DEF"; exit 1; }
 	grep -v '^\[INFO' $(FINAL_DIR)/floorplan_check.log > $@
 
@@ -116,6 +122,7 @@ ci:
 	$(MAKE) --no-print-directory sim-all
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory eco-ci
+	$(MAKE) --no-print-directory f4-ci
 
 # the flow through global placement, then the checks on what it placed
 ci-flow: place-global constraints-check equivalence early-signoff floorplan-check pictures
@@ -134,7 +141,7 @@ early-signoff: $(PLACE_GLOBAL_DIR)/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(FLOW_BUILD)/early_signoff --early $<
 
 floorplan-check: $(PLACE_GLOBAL_DIR)/$(DESIGN).def
-	openroad -exit -no_splash -threads $(THREADS) scripts/floorplan_check.tcl
+	$(FLOORPLAN_CHECK_RUN) scripts/floorplan_check.tcl
 
 pictures: $(FLOW_BUILD)/floorplan.png $(FLOW_BUILD)/placement.png
 
@@ -257,13 +264,20 @@ signoff: layout
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	exit $$status
 
+# Release 1.2's stage records against its release commit, without a rebuild: every record rule
+# expands as it did and no file that a record names has changed.
+RELEASE_1_2 := b8966f6
+
+release-records:
+	scripts/release_records.sh $(RELEASE_1_2) build/release_records
+
 # the rebuilt release 1.1 layout against the routed DEF of run release2, which the ECO starts from
 release-identity: $(FINAL_DIR)/$(DESIGN).def
 	@sha256sum --quiet -c eco/release-1.1.sha256 \
 		&& echo "PASS release 1.1 rebuilt exactly: $(FINAL_DIR)/$(DESIGN).def equals run release2's" \
 		|| { echo "FAIL $(FINAL_DIR)/$(DESIGN).def differs from run release2's"; exit 1; }
 
-.PHONY: eco-source release-identity
+.PHONY: eco-source release-identity release-records
 
 eco-source: $(ECO_SOURCE)/patched.txt
 
