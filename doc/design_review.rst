@@ -4,12 +4,15 @@ Design review
 The plan was reviewed against the block implementation specification before
 design work. The readers worked concrete cases through it and recomputed its
 budgets. A second reading of the plan added cases S1 to S6, building the
-reference model found S7, and the crossing simulation of the output FIFO
-found S8. The floorplan by data flow and the own clock trees changed the
-fixes of R7 and R12. A reading of the clock plan and its stage budget, with
-the cells' Liberty tables and the plan's geometry, found C1 to C8. Each row gives the failing case, its severity, the fix
-now in the specification, and the test or run that covers it. Runs named here
-are cases of the top-level testbench (tests/cases/) unless stated otherwise.
+reference model found S7, and the crossing simulation of the output FIFO found
+S8. The floorplan by data flow and the own clock trees changed the fixes of R7
+and R12. A reading of the clock plan and its stage budget, with the cells'
+Liberty tables and the plan's geometry, found C1 to C8. A reading of the four-
+finger derivative's plan by one reader, given the requirements, the
+specification and the plan, found D1 to D17. Each row gives the failing case,
+its severity, the fix now in the specification, and the test or run that
+covers it. Runs named here are cases of the top-level testbench (tests/cases/)
+unless stated otherwise.
 
 .. table:: Findings
 
@@ -151,6 +154,78 @@ are cases of the top-level testbench (tests/cases/) unless stated otherwise.
    E13   The read was placed when word 4 is formed, which could      minor     The read is the cycle in which word 3 is taken; fillers     check-status-counters; ECO sign-off frozen
          last several cycles, and fillers were not said to be left             are not counted.
          out of the ECO's cell counts.
+   D1    The plan balanced the far branch to within the main box's   moderate  The latest-sink budget is the main box's stage budget plus  report-clocks (latest core_clk sink at
+         latest sink, but in release 1.2 it ended at 3.793 ns,                 the release's overshoot of the far branch, 3.89 + 0.02 =    ss), derivative sign-off clocks, runs f4a
+         0.019 ns after the main box's 3.774 ns, so the budget's               3.91 ns, on an estimate of about 3.85 ns.                   and release5
+         base was not the tree's latest sink.
+   D2    No rule holds the far branch's sinks within 240 um of x =   moderate  The box's basis is given, with the write side at the FIFO   clock tree stage log (far box and levels)
+         1,700 um. Leaves spread over the output region (762 um)               RAM's port-0 pins, within 300 um of its west edge, and the  and report-clocks in run f4a
+         would need two more H-tree levels, about 0.42 ns.                     read registers at the partial-sum RAMs' dout0 pins, up to
+                                                                               530 um wide. The levels that the script adds for a wider
+                                                                               box and their cost are given, and stay within the
+                                                                               latest-sink budget.
+   D3    The core_clk skew budget of 0.40 ns had no basis, although  moderate  It is stated as the balance's target, the 0.342 ns that     report-clocks (skew at ss, tt and ff),
+         the far branch alone must lose about 0.42 ns.                         the balance left in release 1.2 (run release2) plus 0.06    derivative sign-off clocks, runs f4a and
+                                                                               ns for the far branch's earlier arrival and its nodes       release5
+                                                                               beside the output FIFO RAM. The limit of 0.6 ns is judged
+                                                                               after routing.
+   D4    Level 1's wire read 375 um in the table and 376 um in the   minor     Level 1 is 375 um in both, level 2's line is 0.32 ns, the   stage delays of the latest path in run f4a
+         text. Level 2's 26 um more wire costs about 0.016 ns                  change is 0.052 ns and the main box's budget 3.89 ns. The
+         through the clkinv_4 on the latest path, not the 0.006 ns             wire capacitance used is stated as the largest that the
+         given for all levels.                                                 release's level loads give.
+   D5    The combiner region stands 280 to 290 um from both          serious   None in the layout. The flow moves a register on a dout     floorplan check (read_registers, direct
+         partial-sum RAMs' port-0 edges, so read registers held in             net to the macro's halo only where no repeater stands       loads only); distances and the three
+         it break the 100 um rule of section Memories.                         between, and every read register of the partial-sum RAMs    layouts f4b1 to f4b3 in the run record
+                                                                               and of the output FIFO RAM's port 1 stays 500 to 1,160 um   Four-finger derivative. A listed miss
+                                                                               from its pins. Strips at the pins put core_clk at 4.08 to
+                                                                               4.18 ns at global route in three layouts, so the rule is
+                                                                               not met and the specification says so.
+   D6    Four fingers at one delay offer 60 results in one symbol,   serious   The combiner's rule is given (one read-modify-write every   aligned_fingers (0, 32, 64 and 96 chips,
+         up to four of them for one word in a run, and the plan                two cycles, readout first, results in turn, and forwarding  then after a core reset all four fingers
+         gave no port budget, grant order or forwarding rule.                  from the add stage for any run on one word). The            at one delay), workload
+                                                                               derivative needs 152 of 336 port cycles a symbol at either
+                                                                               spread, and the last result taken about 145 cycles after
+                                                                               the load (177 with a readout between).
+   D7    A FINGER packet with argument 4 is counted two cycles       moderate  The count timing is the RTL's and stays. The fab_rst_n row  resets (fab reset inside a FINGER packet),
+         after its header, while the fab_rst_n row said that a                 now says that the decoder waits for a header again, that    malformed. No case resets the fabric after
+         packet partly decoded is dropped with no effect and not               coefficient words already decoded keep their effect, and    a malformed header, which is a listed miss
+         whether the decoder leaves its dropping state.                        that a packet already found malformed stays counted.
+   D8    Arguments 3, 4, 0x0101 and 0xFFFF worked through the plan   minor     none: the specification and the interface agree on every    smoke (finger 3 written, finger 4
+         give no fault, but no test was named for them.                        case.                                                       malformed, word 5), malformed (arguments 4
+                                                                                                                                           and 0x0100). Arguments 0x0101 and 0xFFFF
+                                                                                                                                           have no case
+   D9    The plan gave no static drop figure, logic power or strap   minor     The strap width, the source of the logic power and an       derivative sign-off ir (worst rail), runs
+         width.                                                                estimate of about 6 mV, scaled from release 1.2's 4.97 mV,  f4a and release5
+                                                                               are given.
+   D10   Four warnings of no via between met4 and met5 on VSS at     moderate  none: sign-off's grid check finds every supply pin on its   derivative sign-off grid (7 of 7 items)
+         the north delay RAMs' corners, where a VSS strap runs 1.78            net and each net in one piece, fed from outside, and the    and ir, runs f4a and release5. Release
+         um inside their bottom edge, may leave a strap or a macro             drop stays at 0.33%.                                        1.2's floorplan log was not read for the
+         pin unconnected.                                                                                                                  same warnings
+   D11   By the direction rule only the three fab_clk to core_clk    minor     The stitch puts a lockup latch at every join between two    check-scan-shift (all eight chains),
+         joins need a latch, yet the plan listed four, and the                 domains' rising-edge flops, so chain 0's core_clk to        report-hold and report-handover (chain
+         scan_clk arrivals at the three switches on the larger die             mod_clk join has one too, four in all as in release 1.2.    joins, shift tree means) in run f4a
+         were not budgeted.                                                    The shift balance brings the trees' mean shift insertions
+                                                                               within 0.1 ns at the clock tree stage.
+   D12   The plan gave no hold-buffer share for the derivative.      minor     Release 1.2's 6.00% (run release2) and the shift balance    report-hold and report-handover (share of
+                                                                               are given as its basis, and the share is a run figure.      the cell area), runs f4a and release5
+   D13   The die is 6,921 um2 under the goal, and about 12,250 um2   minor     The headroom is stated, and a later synthesis that grows    floorplan check (outline, utilization),
+         more of cells would take one more row and a die over it.              past it misses the goal.                                    derivative sign-off goals (die area)
+   D14   The delay RAMs' tops (408.38 um) seemed off the 6.9 um      minor     The rule is stated as the script applies it, within 0.5 um  floorplan check (macro_rows, fifo_ram)
+         grid, and the odd RAM's lift broke the rule of a south row            of the offset and moved by less than one row. Release
+         flush with the core bottom.                                           1.2's south row is placed the same way.
+   D15   The modulator and filter regions abut against the stated    minor     The modulator and filter regions abut as in release 1.2,    none: no check reads the regions. The
+         10 um, and two region edges lay outside the core.                     the others stand at least 10 um apart, and the table's      global placement log gives each region's
+                                                                               edges are rounded to the core's (10.12 and 2,770.58 um).    box (run f4a)
+   D16   The fab_clk budget came from the clock report and the       minor     Each table names its extraction, the fab_clk budget is      report-clocks (fab_clk latest sink at ss),
+         others from the flow's extraction, mod_clk read 2.033 ns              also given for a reading 0.15 ns later (2.91 ns, 3.39 ns    run f4a
+         in one table and 2.021 ns in another, and 1,380 um had no             with one more level), and 1,380 um is derived from release
+         source.                                                               1.2's floorplan.
+   D17   The plan had no verification, sign-off configuration or     moderate  The derivative's RTL is release 1.2's hand-written files    the four-finger bench cases in make ci,
+         place in CI, and its build-time copy of the RTL seemed to             with NUM_FINGERS = 4 and the top renamed, one source. Its   equivalence of the placed netlist,
+         break the rule of one hand-written design.                            placed netlist is proven against that copy, the model's     derivative sign-off (lock, design, bench,
+                                                                               four-finger cases run in make ci, and it has a sign-off     slack, goals), release5
+                                                                               configuration of its own with the die area goal. Release
+                                                                               1.2's mutant runs are not repeated.
    ====  ==========================================================  ========  ==========================================================  ==========================================
 
 The readers' own estimates, which are not measurements, found these sound:
@@ -158,4 +233,8 @@ utilization of 45.3% at the planned sizes, the accumulator loop at about
 7.7 ns of 11.84 ns at ss, the SRAM half-cycle read with about 4.3 ns of slack,
 shift-mode delay matching within about 0.2 ns across corners, and static IR
 drop near 12 mV of 54 mV with 1.6 um met5 straps every 100 um.
+
+For the derivative the reader's estimates found sound the outline's area and
+utilization (44.74%), the chain lengths and load time of the scan chains, and
+a static drop of about 12 mV or less against 3%.
 

@@ -16,6 +16,9 @@ and no supply, so the pins, the clock entry points and the supply grid are
 those of release 1.1 (run release2). Each table names the report it was read
 from.
 
+The four-finger derivative, unzha_rake_f4, is integrated in the same way, and
+section Four-finger derivative gives what differs for it.
+
 Pins
 ----
 
@@ -275,3 +278,234 @@ estimates:
 - the arrival at the seven SRAM clock pins, through the pin load of the
   typical view,
 - the block power and the static drop, which take 5 mW for each SRAM macro.
+
+Four-finger derivative
+----------------------
+
+unzha_rake_f4 is release 1.2 with four fingers and seven SRAM macros, laid
+out in an outline of its own (unzha_rake block specification, section
+Four-finger derivative). Its ports, their timing, the resets, the test
+sequence and the constraints are those of release 1.2 given above, and this
+section gives what differs. Its figures come from the layout of run release5,
+with 64,440 placed cells and 731,941 um2 of cell area, and each table names
+the report it was read from. As in release 1.2, the figures that rest on the
+SRAM macros' typical view are estimates (section Estimates).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,780.70 um wide and 1,738.08 um tall (4,833,079 um2). Its origin
+is the southwest die corner. The routed DEF's die area runs from (0, 0) to
+(2780.70, 1738.08) um, and the LEF abstract places the cell from (0, 0) with
+no offset. The pins keep release 1.2's edges, layers and sizes, at the die
+boundary, and the LEF abstract gives the same pin shapes as the routed DEF.
+Positions are pin centres from the southwest die corner.
+
+.. table:: Signal pins of unzha_rake_f4 (routed DEF of run release5)
+
+   ============================================================================================  =====  =====  ================================
+   Pins                                                                                          Edge   Layer  Centre (um)
+   ============================================================================================  =====  =====  ================================
+   mod_clk                                                                                       west   met3   y = 869.38
+   mod_data_i[3:0], then mod_data_q[3:0]                                                         west   met3   y = 829.94 to 839.46, 1.36 apart
+   fab_clk                                                                                       east   met3   y = 869.38
+   m_axis_tdata[31:0], m_axis_tvalid, m_axis_tlast, m_axis_tready                                east   met3   y = 1077.46 to 1123.70
+   s_axis_tdata[31:0], s_axis_tlast, s_axis_tvalid, s_axis_tready                                east   met3   y = 549.78 to 647.70
+   core_clk                                                                                      south  met2   x = 39.79
+   mod_rst_n                                                                                     south  met2   x = 565.11
+   scan_clk                                                                                      south  met2   x = 604.67
+   test_mode                                                                                     south  met2   x = 629.51
+   scan_en                                                                                       south  met2   x = 631.35
+   core_rst_n                                                                                    south  met2   x = 1731.67
+   fab_rst_n                                                                                     south  met2   x = 1745.47
+   scan_in[7:0], scan_out[7:0]                                                                   south  met2   in the derivative's chain table
+   ============================================================================================  =====  =====  ================================
+
+The mod_data pins run upward from mod_data_i[0] to mod_data_q[3]. The stream pins
+are interleaved within their ranges, and s_axis_tvalid and s_axis_tready
+stand with the other s_axis pins, where release 1.2 places them in the m_axis
+range.
+
+.. table:: Supply pins of unzha_rake_f4 (routed DEF of run release5)
+
+   ====  =====  =====  ===============  ===========  =======================================
+   Net   Layer  Edges  Pins per edge    Size (um)    Centres (um)
+   ====  =====  =====  ===============  ===========  =======================================
+   VDD   met5   west,  63               4.0 by 1.6   x = 2.0 and 2778.7, y = 38.08 to
+                east                                 1724.48 every 27.2
+   VSS   met5   west,  63               4.0 by 1.6   x = 2.0 and 2778.7, y = 24.48 to
+                east                                 1710.88 every 27.2
+   ====  =====  =====  ===============  ===========  =======================================
+
+As in release 1.2, each met5 strap crosses the die, over the macros too, and
+ends in a supply pin at the west and east edges. The seven SRAM macros connect
+their vccd1 and vssd1 pins to VDD and VSS through the straps that cross them.
+The LEF abstract obstructs li1 to met4 over the whole die and met5 only on the
+126 straps.
+
+Clocks
+~~~~~~
+
+The clock switches stand near their pins as in release 1.2, and scan_clk
+reaches the scan gate of each of the three switches through a buffered branch
+of its own.
+
+.. table:: Clock entry points of unzha_rake_f4 (routed DEF of run release5)
+
+   ========  ============================  ==============================================
+   Clock     Pin                           First cell
+   ========  ============================  ==============================================
+   core_clk  south edge, x = 39.79 um      clock switch, its clock inverter at (43.2, 24.5) um
+   mod_clk   west edge, y = 869.38 um      clock switch, its clock inverter at (15.2, 867.7) um
+   fab_clk   east edge, y = 869.38 um      clock switch, its clock inverter at (2723.2, 870.4) um
+   scan_clk  south edge, x = 604.67 um     a branch to each of the three switches
+   ========  ============================  ==============================================
+
+The insertion delay is measured as in release 1.2. It is the late arrival of
+the rising edge at every sink, from the pin, with the 5% late derate of the
+constraints, on parasitics extracted with the kit's maximum, nominal and
+minimum rules at ss, tt and ff. core_clk's sinks include the port-0 clock pins of all seven
+SRAM macros, and fab_clk's the port-1 clock pin of the output FIFO RAM.
+
+.. table:: Functional clock trees of unzha_rake_f4 (clock report of run release5)
+
+   ========  ======  ============  =======================================  =========  ==========
+   Clock     Sinks   Corner        Insertion earliest / mean / latest (ns)  Skew (ns)  Limit (ns)
+   ========  ======  ============  =======================================  =========  ==========
+   core_clk  10,312  ss_100C_1v60  3.274 / 3.576 / 3.802                    0.528      4.0 / 0.6
+   core_clk  10,312  tt_025C_1v80  1.815 / 1.994 / 2.114                    0.299      4.0 / 0.6
+   core_clk  10,312  ff_n40C_1v95  1.225 / 1.351 / 1.434                    0.209      4.0 / 0.6
+   mod_clk   1,123   ss_100C_1v60  1.804 / 1.956 / 2.015                    0.212      3.0 / 0.5
+   mod_clk   1,123   tt_025C_1v80  0.998 / 1.081 / 1.123                    0.124      3.0 / 0.5
+   mod_clk   1,123   ff_n40C_1v95  0.674 / 0.734 / 0.762                    0.089      3.0 / 0.5
+   fab_clk   485     ss_100C_1v60  2.659 / 2.794 / 2.849                    0.190      3.5 / 0.6
+   fab_clk   485     tt_025C_1v80  1.478 / 1.556 / 1.587                    0.109      3.5 / 0.6
+   fab_clk   485     ff_n40C_1v95  0.989 / 1.044 / 1.064                    0.075      3.5 / 0.6
+   ========  ======  ============  =======================================  =========  ==========
+
+Every tree is within the specification's insertion and skew limits at each
+corner. A chip that balances its own trees to the derivative should take
+these mean arrivals, as for release 1.2, and not release 1.2's figures. At ss
+the mean arrival is 0.106 ns later than release 1.2's on core_clk and
+0.128 ns later on fab_clk, and on mod_clk it differs by at most 0.003 ns at
+any corner.
+
+.. table:: scan_clk in shift, mean arrival over each tree of unzha_rake_f4 (hand-over report of run release5)
+
+   ============  ========  ========  ========  ============================
+   Corner        core_clk  mod_clk   fab_clk   Between the earliest and
+                 (ns)      (ns)      (ns)      latest sink (ns)
+   ============  ========  ========  ========  ============================
+   ss_100C_1v60  6.614     6.748     6.567     0.528
+   tt_025C_1v80  3.663     3.715     3.634     0.298
+   ff_n40C_1v95  2.447     2.463     2.390     0.209
+   ============  ========  ========  ========  ============================
+
+As in release 1.2, the scan_in and scan_out budgets of the shift constraints
+count from the mean scan_clk arrival at the port flops.
+
+Supply
+~~~~~~
+
+The limit is release 1.2's, a static drop of 3% of the 1.8 V supply (54 mV)
+on each rail, counted from the block's supply pins, and the chip's grid takes
+the rest of its budget up to those pins. The analysis takes 5 mW for each of
+the seven SRAM macros, and the block's power on the simulated workload at
+tt_025C_1v80.
+
+.. table:: Static drop of unzha_rake_f4 (sign-off of run release5)
+
+   =======================================  ========================================
+   Figure                                   Value
+   =======================================  ========================================
+   limit on each rail (specification)       3%, 54 mV
+   SRAM power in the analysis               50.0 mW for seven, which includes 5 mW
+                                            for each (estimate)
+   block power on the simulated workload    101.7 mW (estimate)
+   static drop measured, VDD                0.33%, 5.85 mV (estimate)
+   static drop measured, VSS                0.31%, 5.60 mV (estimate)
+   =======================================  ========================================
+
+The worst drop on both rails lies at the delay RAM of finger 3, near the
+middle of the south row, farthest from the supply pins at the west and east
+edges.
+
+Scan
+~~~~
+
+Every flop is a scan flop in one of eight chains, from scan_in[k] to
+scan_out[k], 11,908 flops in all. The derivative has four lockup latches, one
+at each join between two trees, and each chain ends on a flop with an
+asynchronous reset. The test sequence is release 1.2's.
+
+.. table:: Scan chains of unzha_rake_f4 (chain list and routed DEF of run release5)
+
+   =====  ===============  ================  =====  ==============  ==============================
+   Chain  scan_in x (um)   scan_out x (um)   Flops  Lockup latches  Trees in shift order
+   =====  ===============  ================  =====  ==============  ==============================
+   0      168.59           178.71            1,488  1               core_clk, mod_clk
+   1      516.35           526.47            1,489  0               core_clk
+   2      864.11           873.77            1,488  0               core_clk
+   3      1211.41          1221.53           1,489  0               core_clk
+   4      1559.17          1569.29           1,488  1               fab_clk, core_clk
+   5      1906.93          1916.59           1,489  1               fab_clk, core_clk
+   6      2254.23          2264.35           1,488  0               core_clk
+   7      2601.99          2612.11           1,489  1               fab_clk, core_clk
+   =====  ===============  ================  =====  ==============  ==============================
+
+A load of the longest chains takes 1,489 shift cycles, which is 59.56 us at
+the 40 ns scan_clk period of the shift constraints. The hold slack of each
+join in shift is given in Hand-over timing of unzha_rake_f4, section Chain
+joins.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make f4-handoff`` writes the derivative's views to ``build/f4/handoff``.
+The top cell is unzha_rake_f4 in the GDS, LEF, Liberty, netlist, SPEF and
+constraints, and the view files and Liberty libraries are named after it, so
+the views of both blocks can stand in one library. In the table, <corner> is
+ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95.
+
+.. table:: Hand-off views of unzha_rake_f4
+
+   ===============================  ============================================================
+   File                             Contents
+   ===============================  ============================================================
+   unzha_rake_f4.gds                layout, top cell unzha_rake_f4, with the seven SRAM macros
+   unzha_rake_f4.lef                abstract, macro unzha_rake_f4 of 2,780.7 by 1,738.08 um
+   unzha_rake_f4_<corner>.lib       timing model, library unzha_rake_f4_<corner>, cell
+                                    unzha_rake_f4
+   unzha_rake_f4.v                  routed netlist, module unzha_rake_f4, with its scan chains
+   unzha_rake_f4_<corner>.spef      parasitics
+   unzha_rake_f4_func.sdc           constraints of the functional mode
+   unzha_rake_f4_shift.sdc          constraints of the shift mode
+   unzha_rake_f4.def                routed DEF
+   unzha_rake_f4.odb                routed database
+   scan_chains.txt                  chain list, in shift order from scan_in
+   hold_report.txt                  hold slack at every corner in both modes
+   MANIFEST.txt                     each file with the check that read it back
+   ===============================  ============================================================
+
+Status polling with finger 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric's firmware sees finger 3 as one more finger (unzha_rake interface,
+section Four-finger derivative). Status polling is otherwise release 1.2's.
+
+.. table:: What firmware sees of the finger count
+
+   ===================================  ==========================  ==========================
+   Item                                 unzha_rake (release 1.2)    unzha_rake_f4
+   ===================================  ==========================  ==========================
+   FINGER packet for finger 3           malformed, counted in       accepted, writes finger 3
+                                        word 4
+   FINGER packet for finger 4 or above  malformed, counted in       malformed, counted in
+                                        word 4                      word 4
+   status reply word 5, bits 31:28      3                           4
+   status reply word 5, bits 7:6        0                           state of finger 3
+   status reply word 5, bits 27:8       0                           0
+   ===================================  ==========================  ==========================
+
+A malformed FINGER packet writes no finger and sends no reply. It is counted
+in bits 15:0 of word 4 of the first status reply whose read follows it.

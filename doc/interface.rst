@@ -3,7 +3,9 @@ unzha_rake interface
 
 This is everything seen at the ports of unzha_rake. The arithmetic and timing
 rules that give the output values are in the unzha_rake block specification,
-sections Arithmetic and Resets and test.
+sections Arithmetic and Resets and test. NUM_FINGERS is 3 in unzha_rake. The
+four-finger derivative unzha_rake_f4 has the same ports and behaviour with
+NUM_FINGERS = 4, and section Four-finger derivative gives what that changes.
 
 Ports
 -----
@@ -74,11 +76,18 @@ coefficient as its word arrives, and the FIR uses it from its next output.
 
 A packet is malformed when its opcode is unknown, its length is not the one
 in the table, tlast comes before word L, tlast is missing on word L, or its
-finger index or frame offset is out of range. A malformed packet is discarded and the error count
-rises by one. Only coefficient words that arrived at or before word 32 of a
-COEFFICIENTS packet with a good header keep their effect. Where tlast is
-missing on word L, every word up to the next tlast belongs to the discarded
-packet.
+finger index or frame offset is out of range. A malformed packet is discarded
+and the error count rises by one. Only coefficient words that arrived at or
+before word 32 of a COEFFICIENTS packet with a good header keep their effect.
+Where tlast is missing on word L, every word up to the next tlast belongs to
+the discarded packet.
+
+The finger index of a FINGER packet is the whole 16-bit argument, checked
+against NUM_FINGERS at the header word, so an argument of 0x0101 does not
+select finger 1. A FINGER packet whose argument is NUM_FINGERS or more (3 to
+65,535 in unzha_rake) is malformed even when its length and tlast are right.
+It writes no finger, and every word up to its tlast is taken and dropped.
+The error count rises by one, once for the packet, and no reply is sent.
 
 After the core reset the block is in UMTS, with g = 0, no code enabled, every
 finger off with delay 0 and code 0, every coefficient 0 and no frame offset
@@ -128,7 +137,7 @@ change to GSM.
          packets, both counted since the previous reply read them, or since
          the core reset, and held at 0xFFFF
    5     bits 31:28 NUM_FINGERS, bits 2i+1:2i state of finger i (0 off,
-         1 waiting, 2 running)
+         1 waiting, 2 running) for i below NUM_FINGERS, the other bits 0
    ====  =====================================================================
 
 Status counters
@@ -144,13 +153,14 @@ A counter that reaches 0xFFFF holds there until it is read.
 Every event is counted once, in the reply whose read follows it. A malformed
 packet that ends on s_axis before the STATUS request is counted in that reply,
 because the decoder takes packets in order and counts each one two cycles
-after its last word. A malformed packet after the request is counted in the
-next reply, since the decoder takes no configuration word while a reply
-waits. A symbol or sample packet that is dropped before the reply is written
-into the output FIFO is counted in it, and one dropped after it in the next
-reply. No drop is decided while a reply is being written, and no malformed
-packet is decoded then, so no event falls in the cycle of the read. An event
-in that cycle would be counted in the next reply.
+after the word that makes it malformed, which is at the latest its last word.
+A malformed packet after the request is counted in the next reply, since the
+decoder takes no configuration word while a reply waits. A symbol or sample
+packet that is dropped before the reply is written into the output FIFO is
+counted in it, and one dropped after it in the next reply. No drop is decided
+while a reply is being written, and no malformed packet is decoded then, so no
+event falls in the cycle of the read. An event in that cycle would be counted
+in the next reply.
 
 Drops are the symbol and sample packets that find too little room when they
 are formed. While fab_rst_n is low, and until the output FIFO's clear has
@@ -215,13 +225,17 @@ the logic behind it is in reset.
                FIFO is emptied. The core keeps its state and waits for
                samples. A GSM/UMTS change is made with mod_rst_n low.
    fab_rst_n   Both ports return to their reset values, m_axis_tvalid and
-               s_axis_tready are low, and the output FIFO is emptied. The
-               packet that the core is writing is dropped. The configuration
-               FIFO is emptied and a packet partly decoded is dropped with no
-               effect. A status reply that has read its counts and is then
-               dropped or emptied loses them and leaves a gap in the read
-               count, and the next reply counts from that read. A request
-               that is decoded and waiting reads its counts after the reset.
+               s_axis_tready are low, and the output FIFO is emptied. The packet
+               that the core is writing is dropped. The configuration FIFO is
+               emptied and the decoder waits for a header again, so the rest of
+               a packet partly decoded is lost and the next packet is decoded
+               from its header. Coefficient words already decoded keep their
+               effect, and a packet already found malformed, at its header or a
+               later word, stays counted. A status reply that has read its
+               counts and is then dropped or emptied loses them and leaves a gap
+               in the read count, and the next reply counts from that read. A
+               request that is decoded and waiting reads its counts after the
+               reset.
    ==========  =================================================================
 
 Where requests meet
@@ -232,7 +246,9 @@ Where requests meet
    ====================================  ===============================================================
    Case                                  Outcome
    ====================================  ===============================================================
-   two fingers on one partial-sum word   both are added, in either order, with the same sum
+   results of several fingers on one     every one is added, in an order that is free, with the same
+   partial-sum word                      sum. Up to NUM_FINGERS results for one word can follow each
+                                         other in the combiner's pipeline
    an update against the readout of      cannot occur: a period is read only when every counted
    its period                            finger has passed it
    a finger started during traffic       counted from the first period of its frame, so earlier
@@ -256,3 +272,36 @@ Where requests meet
                                          count shows the gap
    a counter at 0xFFFF                   holds until read, then restarts from 0
    ====================================  ===============================================================
+
+Four-finger derivative
+----------------------
+
+unzha_rake_f4 is release 1.2 with NUM_FINGERS = 4. Its ports, their timing,
+the packets, the status counters, the resets and the outcomes above are those
+of unzha_rake, and only what depends on the finger count differs.
+
+.. table:: What the finger count changes
+
+   ================================  ==========================  ==========================
+   Item                              unzha_rake (release 1.2)    unzha_rake_f4
+   ================================  ==========================  ==========================
+   NUM_FINGERS                       3                           4
+   FINGER argument that is written   0 to 2                      0 to 3
+   FINGER argument that makes the    3 to 65,535                 4 to 65,535
+   packet malformed
+   status reply word 5, bits 31:28   3                           4
+   status reply word 5, finger       bits 5:0, fingers 0 to 2,   bits 7:0, fingers 0 to 3,
+   states                            bits 27:6 are 0             bits 27:8 are 0
+   results for one partial-sum word  3                           4
+   in a run, at most
+   ================================  ==========================  ==========================
+
+In unzha_rake_f4 a FINGER packet for finger 3 is accepted and takes effect
+as one for any other finger, and finger 3 is started, stopped and combined by
+the rules of the block specification, sections Fingers and Combiner. A FINGER
+packet for finger 4 or above follows the rule for an argument of NUM_FINGERS
+or more (section Configuration packets). It writes no finger, its words are
+taken and dropped up to its tlast, the malformed count of word 4 rises by
+one, and no reply is sent. Such a packet that ends before a STATUS request is
+counted in that reply, as section Status counters gives for every malformed
+packet.

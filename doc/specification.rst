@@ -316,7 +316,8 @@ The weighting multiplier is one 12 by 12 multiplier used four times a code.
 The first result is offered 25 cycles after the strobe that loaded the buffer
 and each further code 5 cycles later, so the 15 codes leave 77 cycles after
 the load when the combiner takes them at once. The buffer must be empty before
-the next load, 352 cycles later at the nominal rate.
+the next load, 352 cycles later at the nominal rate and at least 336 cycles
+later at the fastest strobe spacing (16 strobes 21 cycles apart).
 
 Symbol index
 ~~~~~~~~~~~~
@@ -366,9 +367,16 @@ Both RAMs are cleared in 512 cycles after every core reset, and again when the
 last counted finger stops being counted, so that a later start finds no
 stale sums. Results that arrive during a clear are dropped.
 
-Two results for one word inside the read-modify-write pipeline are forwarded,
-so neither is lost. A result for the period being read out cannot arrive,
-because that period has passed every counted finger.
+Port 0 of both RAMs alternates between a read slot and a write slot, cycle by
+cycle, so the combiner starts at most one read-modify-write every two cycles,
+on either RAM. A readout word goes before a result. Waiting results are taken
+in turn, starting from the finger after the one taken last (finger 0 first
+after the core reset), and a finger whose result waits holds its next one. A
+read can miss only the write of the result taken just before it. When both are
+for one word, the sum is taken from the add stage instead of the read data. A
+run of results for one word, one from each finger at most, is therefore added
+without loss. A result for the period being read out cannot arrive, because
+that period has passed every counted finger.
 
 Memories
 --------
@@ -388,11 +396,11 @@ Memories
 
 The macros register their inputs on the rising edge and give read data after
 the falling edge. Read data is registered at the next rising edge by a
-register within about 100 um of the pins, with no logic in between. On the
-six macros that use port 0 only, port 1 is deselected (csb1 high, clk1 and
-addr1 low). The delay RAM holds two chips a word, the even chip in bits 15:0
-(I in 15:8, Q in 7:0) and the odd chip in bits 31:16, at address (f div 2)
-mod 256.
+register within about 100 um of the pins, with no logic in between. Every
+macro but the output FIFO RAM uses port 0 only, and its port 1 is deselected
+(csb1 high, clk1 and addr1 low). The delay RAM holds two chips a word, the
+even chip in bits 15:0 (I in 15:8, Q in 7:0) and the odd chip in bits 31:16,
+at address (f div 2) mod 256.
 
 The macros have a typical Liberty view only, so every timing figure at their
 pins is an estimate and carries a 10% derate.
@@ -410,18 +418,21 @@ core of about 2,600 um by 1,620 um. Data flows from west to east.
    ==================================  =======  ======  ==============================================
    Macros, west to east                Row      Orient  Place
    ==================================  =======  ======  ==============================================
-   delay RAMs of fingers 0 and 1,      north    R0      flush with the core top, from x = 700 um,
-   even partial-sum RAM                                 60 um apart
-   delay RAM of finger 2, odd          south    MX      flush with the core bottom, from x = 700 um,
-   partial-sum RAM                                      60 um apart
+   delay RAMs of fingers 0 and 1,      north    R0      at the core top, from x = 700 um, 60 um
+   even partial-sum RAM                                 apart
+   delay RAM of finger 2, odd          south    MX      at the core bottom, from x = 700 um, 60 um
+   partial-sum RAM                                      apart
    output FIFO RAM                     middle   R0      below the even RAM, its west edge in line
                                                         with the even RAM's, midway between the rows
    ==================================  =======  ======  ==============================================
 
 The south row is mirrored so that every port 0 faces the middle band, where
 the finger and combiner logic lies next to its RAM's pins. Macro top edges
-stand about 0.8 um above a multiple of 6.9 um, which routes cleanly past the
-macro pins.
+stand within 0.5 um of 0.8 um above a multiple of 6.9 um, which routes cleanly
+past the macro pins. A macro whose top would miss that on the core edge is
+moved into the core by less than one row (2.72 um) until it meets it. On the
+core bottom of 10.88 um this lifts the odd RAM by 1.18 um, while the delay
+RAMs' tops (408.38 um) already meet it.
 
 Global placement holds every unit in a region of its own, laid out along the
 data flow. The regions are inclusive, so the top-level glue and the repair
@@ -585,9 +596,13 @@ The design has full scan with eight chains, inserted after the floorplan by
 swapping flops and stitched by location after the first global placement.
 Chains are balanced in length. A chain that crosses between domains does so
 from the later-clocked domain to the earlier one, or through a lockup latch.
-No chain ends on a synchronizer's first stage. Clock gates take scan_en on
-their test enable. The scan ports stand in the RTL, with scan_out tied low
-until insertion.
+Within a chain the falling-edge flops shift first and the rising-edge flops
+follow by domain, in the order fab_clk, core_clk, mod_clk. Every join between
+two domains' rising-edge flops passes a lockup latch, whatever the clocks'
+arrivals. Release 1.2 has four, in chains 0, 5, 6 and 7 (hand-over report,
+Chain joins). No chain ends on a synchronizer's first stage. Clock gates take
+scan_en on their test enable. The scan ports stand in the RTL, with scan_out
+tied low until insertion.
 
 Status counter ECO
 ------------------
@@ -681,3 +696,476 @@ The ECO has its own sign-off configuration with the same limits. Its [frozen]
 table holds ports, pins, pin order, outline, clock tree and placement against
 release 1.1's routed database, and lists the removed cells and the added
 registers with their reason.
+
+Four-finger derivative
+----------------------
+
+unzha_rake_f4 is release 1.2 with four fingers and seven SRAM macros, laid
+out in an outline of its own. Its top cell is named unzha_rake_f4 in the
+netlist and in the GDS, LEF and Liberty views. Its ports, clocks, timing modes
+and port constraints keep release 1.2's names and values, and it is signed off
+against every target of release 1.2 (section Targets), none of them relaxed,
+with a die area of at most 4,840,000 um2 as a further goal.
+
+The derivative's RTL is release 1.2's hand-written RTL, the status counter
+ECO's patched copy, which the build copies with NUM_FINGERS set to 4 and the
+top module renamed. Both blocks therefore come from one source, and no line of
+RTL belongs to the derivative alone. The layout runs release 1.2's stage
+scripts, which read a settings file of the derivative's own after the
+release's settings. Release 1.2 therefore still builds exactly as it was
+signed off.
+
+Function
+~~~~~~~~
+
+The derivative does what release 1.2 does, with a fourth finger. Finger
+numbers 0 to 3 are valid in a FINGER packet. Finger 3, whose FINGER packet
+release 1.2 discards as malformed, is a finger like the others, and a FINGER
+packet for finger 4 or above is malformed and counted in status reply word 4.
+Bits 31:28 of word 5 read 4, bits 7:0 give the states of fingers 0 to 3, and
+bits 27:8 are 0. The unzha_rake interface gives these differences in its
+section Four-finger derivative. The combiner, the partial-sum RAMs and the
+output FIFO are those of release 1.2, and four fingers cannot make a partial
+sum wrap (4 x 6,048 < 32,768).
+
+Combiner load
+~~~~~~~~~~~~~
+
+The combiner was planned for four fingers in release 1.2 (design review, R5).
+Each finger offers at most one result every 5 cycles, 15 for each symbol
+with every code enabled, and the combiner takes one every two cycles in turn
+(section Combiner). In one symbol period the four fingers' 60 results and the
+readout of one period, its header and 15 words, take 76 slots of the port, or
+152 cycles. That is 45% of the 336 cycles at the fastest strobe spacing. R5
+counted 150 cycles, without the header's slot.
+
+.. table:: Combiner load with four fingers and all 15 codes
+
+   ===============================  =================================  ==================================
+   Figure                           Smallest delay spread (four        Largest delay spread (delays of 0
+                                    fingers at one chip delay)         and 2,047 quarter chips)
+   ===============================  =================================  ==================================
+   buffers loaded on one strobe     4                                  1, or up to 4 where the chip
+                                                                       delays differ by a multiple of 16
+                                                                       chips (0, 32, 64 and 96 chips in
+                                                                       R5)
+   results for one word in a run    up to 4, one from each finger      1, since the fingers deliver one
+                                                                       symbol about 32 symbols apart
+   port cycles in a symbol period   152 of 336                         152 of 336
+   last result taken after the      about 145 cycles, or 177 with a    at most the same
+   buffers' load                    readout between
+   ===============================  =================================  ==================================
+
+With four fingers at one chip delay the buffers load on one strobe and offer
+their first results 25 cycles later. The combiner then limits the rate. It
+takes code c from fingers 0, 1, 2 and 3 in turn, four results for one word {j,
+c} in a run, and each read misses only the write of the result just before it,
+whose sum the add stage forwards. Each finger waits 8 cycles between its
+results, and the 60 results take 120 cycles. A readout that falls between them
+adds 32. With delays of 0 and 2,047 quarter chips the fingers' results for one
+symbol leave about 32 symbols apart, so no two meet on one word, and the
+buffers load on different strobes unless the chip delays differ by a multiple
+of 16 chips. In every case each buffer is empty about 180 cycles after its
+load at the latest, against the 336 cycles to its next load.
+
+Size
+~~~~
+
+.. table:: First synthesis of unzha_rake_f4
+
+   ===============================  ===============  ====================================
+   Figure                           unzha_rake_f4    Plan or limit
+   ===============================  ===============  ====================================
+   cells                            41,326           about 38,000 planned, at most 76,000
+   cells without buffers and ties   41,029
+   registers                        11,908
+   SRAM macros                      7                NUM_FINGERS + 3
+   cell area                        503,306.5 um2
+   macro area                       1,616,465.6 um2
+   ===============================  ===============  ====================================
+
+The derivative has 3,670 cells more than the synthesis of release 1.2's
+patched RTL (37,656), a little more than the 3,300 cells that a finger costs
+(run record Finger count from the first synthesis). It is 8.8% over the
+planned 38,000 cells and uses 54% of the limit of 76,000, which is twice the
+plan. The macro area is that of four 256x32 macros of 479.78 by 397.5 um
+(190,712.6 um2 each) and three 512x32 macros of 683.1 by 416.54 um (284,538.5
+um2 each).
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of section Floorplan. Cells and macros of
+2,119,772 um2 at 45% need a core of 4,710,605 um2. At 1.6 to 1, in whole rows
+of 2.72 um and whole sites, this gives a core of 2,760.46 by 1,716.32 um in
+631 rows (4,737,833 um2) and a utilization of 44.74% at the floorplan. With
+release 1.2's margins (10.12 um at the sides, 10.88 um at the top and bottom)
+the die is 2,780.70 by 1,738.08 um, or 4,833,079 um2, which is within the
+limit of 4,840,000 um2. Release 1.2's die is 2,624.30 by 1,640.16 um.
+
+The goal leaves 6,921 um2 (0.14%). The core takes about 12,250 um2 more of
+cells (2.4%) before the rule of 45% needs one more row, and that row gives a
+die of about 4,848,600 um2, over the goal. A later synthesis of the derivative
+that grows by more than that therefore misses the goal, which the derivative's
+sign-off checks.
+
+.. table:: Macro placement of unzha_rake_f4 (first floorplan)
+
+   ========================  ======  ======  ===================  =====================
+   Macro                     Row     Orient  Lower left (um)      Upper right (um)
+   ========================  ======  ======  ===================  =====================
+   delay RAM of finger 0     north   R0      700.12, 1,328.30     1,179.90, 1,725.80
+   delay RAM of finger 1     north   R0      1,239.70, 1,328.30   1,719.48, 1,725.80
+   even partial-sum RAM      north   R0      1,779.28, 1,309.26   2,462.38, 1,725.80
+   delay RAM of finger 2     south   MX      700.12, 10.88        1,179.90, 408.38
+   delay RAM of finger 3     south   MX      1,239.70, 10.88      1,719.48, 408.38
+   odd partial-sum RAM       south   MX      1,779.28, 12.06      2,462.38, 428.60
+   output FIFO RAM           middle  R0      1,779.28, 660.66     2,462.38, 1,077.20
+   ========================  ======  ======  ===================  =====================
+
+The rows are placed by release 1.2's rule (section Floorplan). The delay RAMs
+of the first half of the fingers and the even RAM stand in the north row at
+the core top, and the others and the odd RAM in the south row at the core
+bottom, mirrored so that every port 0 faces the middle band. Both rows start
+at x = 700 um and keep gaps of 60 um (59.8 um on the site grid). Each finger's
+logic then lies at the port-0 edge of its own RAM, and the fingers send their
+results east to the combiner, which lies between them and the partial-sum RAMs
+at the east end of both rows. With two delay RAMs in each row both rows end at
+x = 2,462.38 um, and the two partial-sum RAMs stand one above the other. The
+output FIFO RAM stands between them, its west edge in line with theirs and its
+centre midway between them, 232.06 um from each. The stream arbiter, in the
+combiner region west of it, hands its packets to the output FIFO's write side
+below it at port 0, and the fabric logic at the east edge reads port 1.
+
+Every macro top stands within 0.5 um of 0.8 um above a multiple of 6.9 um. The
+north row is therefore 1.40 um below the core top (1,727.20 um), with its tops
+at 1,725.80 um (250 x 6.9 + 0.8). In the south row the delay RAMs stand on the
+core bottom, their tops 1.28 um above 59 x 6.9 um, and the odd RAM is lifted
+by 1.18 um to put its top at 428.60 um (62 x 6.9 + 0.8). Release 1.2's south
+row has the same core bottom and macro heights, so its delay RAM and odd RAM
+stand exactly so.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+.. table:: Placement regions of unzha_rake_f4
+
+   ==============  ======================================  =============================
+   Region          Units                                   Box, left bottom right top
+                                                           (um)
+   ==============  ======================================  =============================
+   modulator       front_decimator, sample_fifo, the       10, 519, 210, 1,219
+                   mod_clk reset and gsm_mode
+                   synchronizers
+   filter          channel_filter                          210, 11, 690, 1,727
+   finger0         finger 0                                700, 1,039, 1,180, 1,299
+   finger1         finger 1                                1,240, 1,039, 1,719, 1,299
+   finger2         finger 2                                700, 439, 1,180, 699
+   finger3         finger 3                                1,240, 439, 1,719, 699
+   decoder         config_decoder                          700, 709, 1,100, 1,029
+   configuration   config_fifo, its reset synchronizers    1,110, 709, 1,310, 1,029
+                   and its read multiplexer
+   combiner        combiner, chip_timer, stream_arbiter    1,320, 709, 1,769, 1,029
+   output          output_fifo                             1,779, 439, 2,462, 651
+   fabric          axis_input, axis_output, the fab_clk    2,472, 439, 2,771, 1,299
+                   synchronizers
+   ==============  ======================================  =============================
+
+The modulator, filter, finger, output and fabric regions follow release 1.2's
+rules (section Floorplan) on the larger outline. The modulator region is
+200 by 700 um and centred on mod_clk, as before. In release 1.2 the combiner
+region lies east of the single south finger and north of the odd RAM, from the
+configuration region to the output FIFO RAM. In the derivative finger 3's
+region reaches as far east as finger 1's (x = 1,719 um) and the odd RAM lies
+under the output FIFO RAM, so that region has no width. The centre band
+between the north and south finger regions (y = 709 to 1,029 um) takes the
+three units instead, west to east. The decoder, 400 um wide, stands between
+the fingers that it configures, and the configuration FIFO stands beside it.
+The combiner fills the band from there to the output FIFO RAM, between the
+fingers whose results it adds and the partial-sum RAMs.
+
+The modulator and filter regions abut, as in release 1.2, and every other pair
+of neighbouring regions stands at least 10 um apart (the macro halo). The
+table rounds the edges to whole um. The modulator region starts at the core's
+left edge (10.12 um) and the fabric region ends at its right edge (2,770.58
+um).
+
+Section Memories asks for every read register within about 100 um of its pins,
+whatever the region of its unit. After global placement the flow moves every
+register that takes a dout pin's net directly to just outside the macro's
+halo, opposite its pin, and the floorplan check measures each such register's
+distance from its pin against 100 um. A register that the timing-driven
+placement has already put behind a repeater is neither moved nor measured, as
+in release 1.2 (run record Floorplan and checks for three fingers, Not
+checked). In the derivative this holds for every read register of the
+partial-sum RAMs and of the output FIFO RAM's port 1, which stay in the
+combiner and output regions, 500 to 1,160 um from their pins, and for a few
+of the delay RAMs'. Timing is met on these paths, but the rule of section
+Memories is not. Strips of their own at the pins, which the derivative's
+settings were given in three layouts, put core_clk's latest sink at 4.08 to
+4.18 ns at global route, over its limit of 4.0 ns, so the derivative keeps
+the release's placement of these registers. The run record Four-finger
+derivative gives the distances and the three layouts.
+
+Pins, supply and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins follow the rules of section Floorplan on the larger outline. mod_clk
+and fab_clk stand at the middle of the west and east edges (y = 869.38 um) and
+core_clk at x = 39.79 um on the south edge. Each scan chain's scan_in and
+scan_out stand 10 um apart at the middle of one eighth of the south edge,
+from x = 168.59 um for scan_in[0], about 347.6 um from one pair to the next.
+
+The power grid is release 1.2's, with the same layers, widths and pitches over
+the larger die, among them met5 straps 1.6 um wide every 27.2 um. Its met5
+straps cross all seven macros and connect each macro's met4 supply pins, and
+each strap ends in a block supply pin at the west and east edges. Each edge
+has 63 VDD pins (y = 38.08 to 1,724.48 um) and 63 VSS pins (y = 24.48 to
+1,710.88 um), every 27.2 um. The static drop analysis takes 5 mW for each of
+the seven macros, 35 mW in all, and the logic's power from the derivative's
+own activity. Release 1.2's worst rail dropped 4.97 mV, or 0.28% (run record
+Status counter ECO). The derivative has about a tenth more cells, and its
+straps are 6% longer, which raises the drop by the square of the length
+(1.12), so about 6 mV (0.34% of 1.8 V) is expected against 3%. The figure is
+the sign-off's (see the run record Four-finger derivative).
+
+The eight chains are stitched by the same rules after the first global
+placement, and hold 1,488 or 1,489 flops each (11,908 in all). Every join
+between two domains' rising-edge flops passes a lockup latch (section Resets
+and test). The mod_clk flops lie in the west strip, so chain 0 passes from
+core_clk to mod_clk. The fab_clk flops of the configuration FIFO's write side
+and of the east end fall in three more strips, whose chains pass from fab_clk
+to core_clk (chains 4, 5 and 7 in run f4a). The derivative thus has four
+lockup latches, as release 1.2 has, and the other chains stay on core_clk.
+Every chain ends on a flop with an asynchronous reset. A load takes 1,489
+shift cycles, which is 59.56 us at the 40 ns scan_clk period, against 1,332
+cycles (53.28 us) in release 1.2.
+
+In shift all three trees run from scan_clk. Its branches from the south pin to
+the three clock switches are buffered like trunks, and delay cells on the
+shallower trees' branches bring each tree's mean shift insertion within 0.1 ns
+of the deepest one's when the trees are built, as in release 1.2 (section
+Clocks). The paths between domains are then closed by hold buffers, which took
+6.00% of the cell area in run release2, whose layout release 1.2 keeps,
+against the limit of 8%. The derivative's share and its hold slack in shift
+are run figures (see the run record Four-finger derivative).
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by release 1.2's script with the same settings (section
+Clocks). The larger die moves the centre of core_clk's main box and lengthens
+its trunk and some of its H-tree branches. The budget below is the planned
+late arrival at ss_100C_1v60 with the 5% late derate, stage by stage, against
+the limits of section Targets. Each line is the stage that run release2
+measured on the latest sink of release 1.2's main box (section Clocks), on the
+flow's extraction, plus the change that the longer wires make, rounded up to
+the next 10 ps. The change is taken from the cells' tables at ss with 0.195 fF
+per um of trunk-rule wire. Release 1.2's root gives that value (0.229 pF for
+2 x 399 um and two clkinv_16 inputs of 0.038 pF), and it is the largest that
+its extracted level loads give (level 1 gives about 0.155 fF per um and
+level 4 about 0.125), so the change errs long.
+
+core_clk has about 10,300 sinks, which are every register that is not on
+mod_clk or fab_clk and the port-0 clock pins of all seven macros. The main box
+holds the leaf inputs west of x = 1,700 um. It reaches from about x = 200 um,
+where the filter region starts, to 1,700 um, and over the core height less the
+leaves' inset, so it is about 1,500 by 1,690 um against 1,500 by 1,600 um in
+release 1.2. Its centre lies near (950, 870) um, 1,750 um (width plus height)
+from the switch's clock inverter at about (43, 25) um. The trunk therefore
+keeps one inverter, at its middle, and two stretches of about 875 um (840 um
+in release 1.2). The box still halves six times, to taps of about 188 by 212
+um. The root and levels 2 and 4 cut the taller side, and their branches grow
+from 399, 199 and 100 um to 424, 212 and 106 um each way. Levels 1, 3 and 5
+cut the width as before (375, 188 and 94 um). Finger 3's logic and delay RAM
+fill the south-east part of the main box, and its farthest sinks pass every
+stage below.
+
+.. table:: core_clk budget to finger 3's farthest sinks (main box)
+
+   ============================  ====================  =====================  =========  ===========
+   Stage                         Cell                  Wire driven (um),      Run        Budget
+                                                       release 1.2 /          release2   (ns)
+                                                       unzha_rake_f4          (ns)
+   ============================  ====================  =====================  =========  ===========
+   switch: functional clock      sdlclkp_4             in the switch          0.391      0.40
+   gate
+   switch: NOR gate              nor2_8                in the switch          0.122      0.13
+   switch: clock inverter        clkinv_16             840 / 875              0.201      0.21
+   trunk inverter                clkinv_16             840 / 875              0.299      0.31
+   H-tree root                   clkinv_16             2 x 399 / 2 x 424      0.318      0.33
+   H-tree level 1                clkinv_16             2 x 375 / 2 x 375      0.293      0.30
+   H-tree level 2                clkinv_16 (clkinv_4)  2 x 199 / 2 x 212      0.299      0.32
+   H-tree level 3                clkinv_16             2 x 188 / 2 x 188      0.258      0.26
+   H-tree level 4                clkinv_16             2 x 100 / 2 x 106      0.190      0.20
+   H-tree level 5                clkinv_16             2 x 94 / 2 x 94        0.169      0.17
+   tap                           clkinv_16 (clkinv_8)  box 188 x 200 /        0.335      0.35
+                                                       188 x 212
+   clock gate or matched         sdlclkp_4 or          beside its leaf        0.555      0.56
+   driver                        clkbuf_2
+   leaf buffer, up to 24 sinks   clkbuf_16             within 150 um          0.345      0.35
+   total, with the 5% late                                                    3.774      3.89
+   derate
+   ============================  ====================  =====================  =========  ===========
+
+The longer wires add about 0.052 ns: 0.005 ns in the switch's clock inverter,
+0.009 ns in the trunk inverter, 0.011 ns at the root, 0.016 ns at level 2,
+0.003 ns at level 4 and 0.008 ns at the tap. Level 2 costs most because its
+cell on this path is the clkinv_4 that the balance left there, which adds about
+3 ns per pF at ss against about 1.1 ns for clkinv_16. Release 1.2's 3.774 ns
+thus becomes about 3.83 ns in the main box, and the rounding of each line
+brings its budget to 3.89 ns. A cell in parentheses is the weaker size that
+the balance gave it in release 1.2.
+
+The leaf inputs east of x = 1,700 um take the far branch. They serve the clock
+pins of the even RAM (1,780, 1,351 um), the odd RAM (1,780, 387 um) and the
+output FIFO RAM's port 0 (1,780, 702 um), the output FIFO's write side, the
+combiner's cells east of 1,700 um and any leaves of fingers 1 and 3 east of
+that line. In release 1.2 the odd RAM stood west of that line. No region bounds these sinks.
+The write side drives the FIFO RAM's port-0 input pins, all within 300 um of
+its west edge. The box of these leaf inputs reaches from the
+odd RAM's clock pin up to the even RAM's, about 960 um. It is about 240 um
+wide, with its centre near (1,820, 870) um, while the leaves stay near the
+RAMs' west edges. That centre is about 2,620 um from the branch's first cell
+beside the switch (2,500 um in release 1.2). The branch keeps three trunk
+inverters, two for the distance and one for the polarity, now about 655 um
+apart, and an H-tree of a root and two levels, whose branches grow to about
+241 and 121 um each way. The nodes that fall on the output FIFO RAM's halo
+stand west of it, at about x = 1,767 um.
+
+The script splits a box across its longer side until each tap's box is at
+most 300 um wide and tall (section Clocks). A box of up to 300 by 1,200 um
+keeps the levels of the table below. Leaves at the partial-sum RAMs' dout0
+pins widen the box to up to about 530 um and add one level, and a box wider
+than 600 um would add two, each about 0.2 ns. The far branch would then end
+at about 3.6 or 3.8 ns at full size, within the latest-sink budget but with
+less for the balance to take out. The clock tree stage's log gives the far
+box and its levels.
+
+.. table:: core_clk budget to the even and odd RAMs' clock pins (far branch)
+
+   ==================================  =====================  ================  ===========
+   Stage                               Cell                   Wire driven (um)  Budget (ns)
+   ==================================  =====================  ================  ===========
+   switch: gate, NOR gate, clock       sdlclkp_4, nor2_8,     as above          0.74
+   inverter                            clkinv_16
+   first cell of the branch            clkbuf_16              655               0.48
+   trunk inverters 1, 2 and 3          clkinv_16              655 each          0.28, 0.26,
+                                                                                0.26
+   H-tree root                         clkinv_16              2 x 241           0.26
+   H-tree level 1                      clkinv_16              2 x 121           0.22
+   tap                                 clkinv_16              box 240 x 241     0.20
+   clock gate or matched driver        sdlclkp_4 or clkbuf_2  beside its leaf   0.38
+   leaf buffer                         clkbuf_16              within 150 um     0.33
+   total at full size, derated                                                  3.41
+   after the balance                                                            3.91 at most
+   ==================================  =====================  ================  ===========
+
+At full size the far branch reaches its sinks about 0.42 ns ahead of the main
+box. The balance slows it, by weaker first and trunk cells and slower matched
+drivers, until its latest sink is within the main box's latest. It works in
+whole cell sizes on estimated wires, and in release 1.2 it overshot. There the
+far branch ended last, at the even RAM's clock pin at 3.793 ns, 0.019 ns
+after the main box's latest at 3.774 ns (run release2, flow's extraction), so
+core_clk's latest sink lay on the far branch. The derivative's latest-sink
+budget is therefore the main box's 3.89 ns plus that 0.02 ns, which is
+3.91 ns and 0.09 ns under the limit of 4.0 ns. Its estimate is release 1.2's
+latest sink plus the 0.052 ns of longer wires, about 3.85 ns.
+
+The skew budget of 0.40 ns is the balance's target rather than a sum of
+stages. Its basis is the spread that the balance left in release 1.2 from the
+sources of section Clocks (taps and leaves, the gate against the matched
+driver, nodes beside macros), 0.342 ns in run release2 on the clock report.
+About 0.06 ns is added for what the derivative adds, which is the far branch's
+earlier arrival to be taken out (about 0.42 ns at full size) and its nodes
+beside the output FIFO RAM. The tree as first built may exceed the budget
+before the balance on the extracted wires at the start of the ECO stage. The
+limit of 0.6 ns is judged over all sinks on the clock report after routing.
+
+mod_clk's tree is the same as in release 1.2, because its region keeps its
+size and its place beside the pin. The switch drives one trunk inverter over
+about 80 um, and an H-tree of a root and two levels covers the box of about
+180 by 670 um.
+
+.. table:: mod_clk budget to its latest sink
+
+   ========================================  ============================  ==================  ==================
+   Stage                                     Cell                          Run release2,       Budget (ns)
+                                                                           flow's extraction
+                                                                           (ns)
+   ========================================  ============================  ==================  ==================
+   switch: gate, NOR gate, clock inverter    sdlclkp_4, nor2_8, clkinv_16  0.414, 0.126,       0.42, 0.13, 0.11
+                                                                           0.101
+   trunk inverter                            clkinv_16                     0.100               0.10
+   H-tree root, level 1, tap                 clkinv_16                     0.155, 0.182,       0.16, 0.19, 0.25
+                                                                           0.241
+   clock gate or matched driver              sdlclkp_4 or clkbuf_2         0.392               0.40
+   leaf buffer                               clkbuf_16                     0.322               0.33
+   total, with the 5% late derate                                          2.033               2.09
+   ========================================  ============================  ==================  ==================
+
+The mod_clk budget is 2.09 ns against 3.0 ns, and its skew budget 0.20 ns
+against 0.5 ns (0.167 ns in run release2).
+
+fab_clk's 485 sinks lie at the east end and in the configuration FIFO's write
+side, and its tree comes from the tree builder, as in release 1.2. The
+configuration region now spans x = 1,110 to 1,310 um, so its west edge lies
+about 1,616 um west of the fab_clk switch's clock inverter. In release 1.2 the
+region starts at x = 1,190 um (the east edge of finger 2's delay RAM and the
+halo) and the inverter stands at about x = 2,569 um, 1,380 um apart, so the
+distance is 236 um longer. The inverter stands about 55 um from the east edge
+in both, at about x = 2,726 um here. The longer wire adds 0.046 pF to the
+path, about 0.06 ns through a clkbuf_16 at ss with the derate. The fab_clk
+budget is release 1.2's latest sink on the clock report (2.694 ns in run
+release2) plus that, 2.76 ns against 3.5 ns. Should the tree builder add one
+more clkbuf_16 level on that path, about 0.48 ns, the latest sink would be at
+3.24 ns, still within the limit. No reading of fab_clk on the flow's
+extraction is recorded. If that extraction read fab_clk up to 0.15 ns later,
+as it reads core_clk, these would be 2.91 and 3.39 ns. The skew budget is
+0.25 ns against 0.6 ns (0.141 ns in run release2).
+
+.. table:: Clock budgets of unzha_rake_f4 at ss_100C_1v60, derated
+
+   ========  ==================  ===============  ================  ==========
+   Clock     Latest sink budget  Skew budget      Run release2,     Limit (ns)
+             (ns)                (ns)             clock report,
+                                                  latest / skew
+                                                  (ns)
+   ========  ==================  ===============  ================  ==========
+   core_clk  3.91                0.40             3.656 / 0.342     4.0 / 0.6
+   mod_clk   2.09                0.20             2.021 / 0.167     3.0 / 0.5
+   fab_clk   2.76                0.25             2.694 / 0.141     3.5 / 0.6
+   ========  ==================  ===============  ================  ==========
+
+The budgets of core_clk and mod_clk rest on the flow's extraction with the
+kit's maximum rules. It reads core_clk's latest sink 0.1 to 0.15 ns later than
+the clock report (3.793 against 3.656 ns for its latest sink) and mod_clk's
+0.012 ns later (2.033 against 2.021 ns), so those budgets hold on either
+reading. The fab_clk budget rests on the clock report, which is the reading
+that the limits are judged on.
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence tool proves the derivative's placed netlist, with its scan
+chains, against the RTL copy that the build makes, every compare point
+proven, as release 1.2's netlist is proven against its RTL.
+
+The reference model generates the chip bench's cases with four fingers. They
+are release 1.2's cases by name (workload, aligned_fingers, finger_restart,
+resets, gsm, backpressure, malformed, status_counters, status_saturation and
+the rest), and each list of finger delays gains a fourth delay. The smoke
+case, written by hand, writes finger 3 and sends a FINGER packet for finger 4.
+The cases run on the derivative's RTL, and ``make ci`` runs them beside
+release 1.2's bench. The workload case measures the core cycles per chip
+against the throughput target. Release 1.2's mutant runs and the status
+counter unit benches are not repeated, because they run on units with three
+fingers, so the derivative's decoder and combiner are tested by the chip bench
+only.
+
+The derivative has a sign-off configuration of its own with release 1.2's
+limits, the cell limit of 76,000 and the die area goal. Its own checks are
+release 1.2's, run on its layout: the clock, hold, hand-over and utilization
+reports, the scan shift and capture simulations and the floorplan check. Run
+f4a is the derivative's first full layout and release5 its release run. Their
+figures are in the run record Four-finger derivative.
