@@ -24,7 +24,7 @@ F4_CHECK_ARGS = DESIGN=$(F4_DESIGN) NUM_FINGERS= THREADS=$(THREADS) CHECK_THREAD
 F4_EARLY_CHECKS := f4-equivalence f4-rtl-checks f4-synth-netlist-checks f4-scan-capture-placed f4-floorplan-check-placed
 F4_ROUTED_CHECKS := f4-floorplan-check-routed f4-routed-netlist-checks f4-layout-checks f4-worst-paths
 
-.PHONY: f4-checks f4-early-checks f4-routed-checks f4-handoff $(F4_EARLY_CHECKS) $(F4_ROUTED_CHECKS)
+.PHONY: f4-checks f4-early-checks f4-routed-checks f4-handoff f4-equivalence-routed $(F4_EARLY_CHECKS) $(F4_ROUTED_CHECKS)
 
 f4-checks:
 	$(MAKE) --no-print-directory -k $(F4_EARLY_CHECKS) $(F4_ROUTED_CHECKS)
@@ -67,6 +67,25 @@ $(F4_EQUIVALENCE)/verdict.txt: $(F4_STITCHED_NETLIST) $(F4_SYNTH_NETLIST) $(F4_R
 		counted=$$?; cat $(F4_EQUIVALENCE)/points.txt; \
 		if [ $$status -eq 0 ] && [ $$counted -eq 0 ]; then cp $(F4_EQUIVALENCE)/points.txt $@; \
 		else echo "failed: eqcheck exit $$status, see $(F4_EQUIVALENCE)/points.txt and eqcheck.out"; exit 1; fi
+
+# The routed netlist against the same reference, as far as eqcheck goes. On the routed netlist of
+# runs f4a and release5 it ended INCONCLUSIVE (exit 2) after 1,106 s with 513 registers without a
+# partner, 234 clock gate copies of the trees among them, as on release 1.2's routed netlist. The
+# target is therefore not among the checks, and it fails unless every compare point is proven.
+F4_EQUIVALENCE_ROUTED := $(F4_CHECKS)/equivalence_routed
+
+f4-equivalence-routed: $(F4_EQUIVALENCE)/verdict.txt
+	rm -rf $(F4_EQUIVALENCE_ROUTED)
+	mkdir -p $(F4_EQUIVALENCE_ROUTED)/inputs
+	cp $(F4_EQUIVALENCE)/inputs/ref.v $(F4_EQUIVALENCE)/inputs/ref.v.boxes $(F4_EQUIVALENCE)/inputs/ref.findings \
+		$(F4_EQUIVALENCE_ROUTED)/inputs/
+	tclsh scripts/drop_ports.tcl $(F4_ROUTED_NETLIST) $(F4_EQUIVALENCE_ROUTED)/inputs/netlist.v $(F4_DESIGN) scan_out
+	cp -r $(F4_FLOW)/1_synth/stages $(F4_EQUIVALENCE_ROUTED)/inputs/stages
+	tclsh tools/equivalence_job.tcl $(F4_EQUIVALENCE_ROUTED) $(F4_DESIGN) $(THREADS) $(KIT_LIBERTY) $(F4_VIEW_LIBS)
+	(cd $$(realpath $(F4_EQUIVALENCE_ROUTED)) && exec $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); \
+		status=$$?; grep 'Verdict' $(F4_EQUIVALENCE_ROUTED)/eqcheck.out; \
+		tclsh tools/equivalence_points.tcl $(F4_EQUIVALENCE_ROUTED)/report.json $$status; \
+		test $$status -eq 0 || { echo "failed: eqcheck exit $$status on the routed netlist"; exit 1; }
 
 # unit benches and four-state reset on the derivative's RTL copy
 # The output FIFO mutants are left out, since their scripts edit rtl/output_fifo.v by that path.
