@@ -1,0 +1,132 @@
+# unit benches in Poppy for control mutants that the chip bench leaves alive, each with the sed
+# script of its mutant beside it
+
+SURVIVORS_DIR ?= build/survivors
+SURVIVORS_THREADS ?= 2
+SURVIVORS_TIMEOUT ?= 120
+SURVIVORS_MUTANT_SEED ?= 1
+FAB_CLEAR_SEEDS ?= 1 2 3
+FILTER_MODE_SEEDS ?= 1 2 3
+
+SURVIVORS_KIT := $(PDK_ROOT)/sky130A/libs.ref
+SURVIVORS_CELLS := \
+	$(SURVIVORS_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+	$(SURVIVORS_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SURVIVORS_SIM := timeout $(SURVIVORS_TIMEOUT) poppy sim --timescale 1ns/1ps \
+	--threads $(SURVIVORS_THREADS) --build-threads $(SURVIVORS_THREADS)
+
+# The third survivor, m_axis_tready stuck at 0 in axis_output's in_ready, only leaves a cycle
+# between words on m_axis. The interface fixes no word rate there, so it has no bench.
+SURVIVORS_TARGETS := check-output-fifo-fab-clear check-output-fifo-fab-clear-mutant \
+	check-channel-filter-mode check-channel-filter-mode-mutant
+
+.PHONY: check-survivors $(SURVIVORS_TARGETS)
+
+# short fab resets against the output FIFO's room
+FAB_CLEAR_SOURCES := $(SURVIVORS_CELLS) \
+	$(SURVIVORS_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	rtl/output_fifo.v rtl/reset_sync.v rtl/sync_2ff.v rtl/sram_512x32.v \
+	tests/output_fifo_fab_clear/output_fifo_fab_clear_tb.sv
+
+$(SURVIVORS_DIR)/output_fifo_fab_clear/files.f: $(FAB_CLEAR_SOURCES) tools/unit_mutants.mk
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(FAB_CLEAR_SOURCES) > $@
+
+# UMTS and GSM streams into the sample FIFO and channel filter, with mode changes under mod_rst_n
+FILTER_MODE_SOURCES := $(SURVIVORS_CELLS) \
+	rtl/async_fifo.v rtl/sync_2ff.v rtl/reset_sync.v rtl/clock_gate.v rtl/channel_filter.v \
+	rtl/halfband_filter.v rtl/fir_filter.v rtl/power_meter.v \
+	tests/channel_filter_mode/channel_filter_mode_tb.sv
+
+$(SURVIVORS_DIR)/channel_filter_mode/files.f: $(FILTER_MODE_SOURCES) tools/unit_mutants.mk
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(FILTER_MODE_SOURCES) > $@
+
+# One run, leaving its exit in status and its time in seconds. $(1) is the file list, $(2) the
+# top, $(3) the log and $(4) the seed.
+define survivor_run
+	start=$$(date +%s.%N); \
+	$(SURVIVORS_SIM) -f $(1) --top $(2) --cache $$(dirname $(1))/cache --seed $(4) > $(3) 2>&1; \
+	status=$$?; \
+	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}')
+endef
+
+# A run passes only on exit 0 with its pass line, so a crash, a time-out or a run cut short
+# fails. $(1) is the bench's folder, $(2) its top, $(3) its verdict line without PASS or FAIL,
+# $(4) its seeds and $(5) the pattern of its summary lines.
+define survivor_bench
+	@failed=0; \
+	for seed in $(4); do \
+		log=$(SURVIVORS_DIR)/$(1)/seed_$$seed.log; \
+		$(call survivor_run,$(SURVIVORS_DIR)/$(1)/files.f,$(2),$$log,$$seed); \
+		grep -e '$(5)' $$log; \
+		if [ $$status -eq 0 ] && grep -q '^$(3) PASS' $$log; then \
+			echo "PASS $(1) with seed $$seed, $$seconds s"; \
+		else \
+			grep -m 8 -e '^ERROR' -e '%Error' -e '^$(3) FAIL' $$log; \
+			if [ $$status -eq 124 ]; then echo "timed out after $(SURVIVORS_TIMEOUT) s"; fi; \
+			echo "FAIL $(1) with seed $$seed, exit $$status after $$seconds s, see $$log"; \
+			failed=1; \
+		fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+# The mutant is killed only when its run ends with exit 1, the fail line and its own error, so a
+# script that no longer applies, a crash or a time-out leaves it alive. $(1) to $(3) are as above,
+# $(4) is the mutated unit, $(5) the mutant and $(6) a part of the error that it must report.
+define survivor_mutant
+	@dir=$(SURVIVORS_DIR)/$(1)/mutant_$(5); \
+	copy=$$dir/$(notdir $(4)); \
+	mkdir -p $$dir; \
+	sed "s|^$(4)$$|$$copy|" $(SURVIVORS_DIR)/$(1)/files.f > $$dir/files.f; \
+	if ! sed -f tests/$(1)/mutant_$(5).sed $(4) > $$copy || cmp -s $(4) $$copy \
+		|| ! grep -q "^$$copy$$" $$dir/files.f; then \
+		echo "FAIL mutant $(5) survived: its script does not apply to $(4)"; exit 1; \
+	fi; \
+	diff $(4) $$copy | sed -n 's/^> *//p' | sed 's/^/mutated line: /'; \
+	log=$$dir/seed_$(SURVIVORS_MUTANT_SEED).log; \
+	$(call survivor_run,$$dir/files.f,$(2),$$log,$(SURVIVORS_MUTANT_SEED)); \
+	if [ $$status -eq 1 ] && grep -q '^$(3) FAIL' $$log && grep -q '^ERROR: .*$(6)' $$log; then \
+		grep -m 2 '^ERROR: .*$(6)' $$log | sed 's/^ERROR: [^ ]* /error: /'; \
+		grep -m 1 '^$(3) FAIL' $$log; \
+		echo "PASS mutant $(5) killed by $(1) with seed $(SURVIVORS_MUTANT_SEED), exit 1 after $$seconds s"; \
+	else \
+		grep -m 4 -e '^ERROR' -e '%Error' -e '^$(3)' $$log; \
+		if [ $$status -eq 124 ]; then echo "timed out after $(SURVIVORS_TIMEOUT) s"; fi; \
+		echo "FAIL mutant $(5) survived $(1) with exit $$status, where exit 1, the fail line and the error '$(6)' kill it, see $$log"; \
+		exit 1; \
+	fi
+endef
+
+# summary lines and the error that kills each mutant, kept in variables for their commas
+FAB_CLEAR_SUMMARY := fab resets, \|packets formed\|core cycles with room
+FAB_CLEAR_ERROR := after fab_rst_n fell, before the output FIFO
+FILTER_MODE_SUMMARY := ^stream \|^[0-9]* entries,
+FILTER_MODE_ERROR := is lost, the FIFO is full
+
+check-output-fifo-fab-clear: $(SURVIVORS_DIR)/output_fifo_fab_clear/files.f
+	$(call survivor_bench,output_fifo_fab_clear,output_fifo_fab_clear_tb,OUTPUT FIFO FAB CLEAR,$(FAB_CLEAR_SEEDS),$(FAB_CLEAR_SUMMARY))
+
+check-output-fifo-fab-clear-mutant: $(SURVIVORS_DIR)/output_fifo_fab_clear/files.f
+	$(call survivor_mutant,output_fifo_fab_clear,output_fifo_fab_clear_tb,OUTPUT FIFO FAB CLEAR,rtl/output_fifo.v,observed_inverted,$(FAB_CLEAR_ERROR))
+
+check-channel-filter-mode: $(SURVIVORS_DIR)/channel_filter_mode/files.f
+	$(call survivor_bench,channel_filter_mode,channel_filter_mode_tb,CHANNEL FILTER MODE,$(FILTER_MODE_SEEDS),$(FILTER_MODE_SUMMARY))
+
+check-channel-filter-mode-mutant: $(SURVIVORS_DIR)/channel_filter_mode/files.f
+	$(call survivor_mutant,channel_filter_mode,channel_filter_mode_tb,CHANNEL FILTER MODE,rtl/channel_filter.v,odd_entry_every_entry,$(FILTER_MODE_ERROR))
+
+# every bench and mutant, each run even when one before it fails
+check-survivors:
+	@failed=""; \
+	for target in $(SURVIVORS_TARGETS); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -z "$$failed" ]; then \
+		echo "PASS survivors, $(words $(SURVIVORS_TARGETS)) of $(words $(SURVIVORS_TARGETS)) checks"; \
+	else \
+		echo "FAIL survivors:$$failed"; false; \
+	fi
+
+checks: check-survivors
