@@ -66,6 +66,7 @@ include tools/flow.mk
 -include tools/derivative.mk
 -include tools/derivative_sim.mk
 -include tools/derivative_checks.mk
+-include tools/unit_mutants.mk
 
 flow: place-detail timing pictures
 

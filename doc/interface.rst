@@ -165,7 +165,9 @@ in the next reply.
 Drops are the symbol and sample packets that find too little room when they
 are formed. While fab_rst_n is low, and until the output FIFO's clear has
 passed, the FIFO offers no room, so packets formed then are dropped and
-counted. A packet that the core is writing when fab_rst_n falls is dropped
+counted. The fall of fab_rst_n reaches the core side through a reset
+synchronizer, so a packet formed in the first four core cycles after it may
+still be written and sent. A packet that the core is writing when fab_rst_n falls is dropped
 without being counted, as is the tail of a configuration packet that a core
 reset cut (it is not a malformed packet).
 
