@@ -34,6 +34,11 @@ table give the cause and fix of each run that decided something.
    release3  8bbfb6b   3        ECO 1.2    +0.336    0         +0.110    1         0             663,384
    ecoD      a6a50ab+  3        ECO 1.2    +0.336    0         +0.110    0         0             663,379
    release4  b8966f6   3        ECO 1.2    +0.336    0         +0.110    0         0             663,379
+   f4a       788c16c+  4        ECO        +0.257    0         +0.127    1         0             731,941
+   f4b1      788c16c+  4        GR         +0.733    0         +0.178    2         n/a           n/r
+   f4b2      788c16c+  4        GR         +0.221    0         +0.154    1         n/a           n/r
+   f4b3      788c16c+  4        GR         +0.505    0         +0.172    2         n/a           n/r
+   release5  364313c   4        ECO        +0.257    0         +0.127    1         0             731,941
    ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
@@ -48,7 +53,11 @@ working tree whose flow changes were committed just after it. Overflow is in
 tracks at the end of global routing, and DRC counts sign-off's KLayout markers
 where the whole sign-off ran, else the router's own markers. Figures from B1 on
 are the flow's reports of the last stage, with the platform's extraction
-rules; the figures of the whole sign-off run are in its record.
+rules; the figures of the whole sign-off run are in its record. The runs with
+4 fingers are the derivative unzha_rake_f4: f4a and release5 give sign-off's
+figures, and f4b1 to f4b3 (read register strips, stopped at global route, GR)
+the flow's estimates from the global route, with their cell area not
+recorded.
 
 .. table:: Records
 
@@ -71,5 +80,7 @@ rules; the figures of the whole sign-off run are in its record.
    014-release1-signoff.rst              the whole sign-off of release 1.0 (run release1)
    015-clock-trees-by-stage-budget.rst   clock trees by geometry from a stage budget, release 1.1
    016-status-counter-eco.rst            status counters per reply as an ECO on release 1.1, release 1.2
+   017-four-finger-derivative.rst        unzha_rake_f4 with four fingers and seven macros, release 1.3
    handover.rst                          hold on every crossing and chain join, for hand-over
+   handover_f4.rst                       the same for unzha_rake_f4 (run release5)
    ====================================  =======================================================

@@ -27,3 +27,17 @@ unzha_rake_eco,setup_slack_ns,0.336356
 unzha_rake_eco,synth_cells,37656
 unzha_rake_eco,timed_endpoints,58335
 unzha_rake_eco,wire_length_um,3.08407e+06
+unzha_rake_f4,bench_core_cycles_per_chip,21.999
+unzha_rake_f4,cell_area_um2,731941
+unzha_rake_f4,core_area_um2,4.73783e+06
+unzha_rake_f4,die_area_um2,4.83308e+06
+unzha_rake_f4,excepted_endpoints,15322
+unzha_rake_f4,exceptions,22
+unzha_rake_f4,hold_slack_ns,0.126907
+unzha_rake_f4,max_delays_ns,35
+unzha_rake_f4,period_ns,11.837
+unzha_rake_f4,power_mw,101.708
+unzha_rake_f4,setup_slack_ns,0.256729
+unzha_rake_f4,synth_cells,41319
+unzha_rake_f4,timed_endpoints,64155
+unzha_rake_f4,wire_length_um,3.45575e+06

@@ -8,7 +8,9 @@ fingers, weights every finger by its own pilot channel estimate, combines the
 fingers in SRAM and sends the combined symbols, GSM samples and status
 replies to the modem fabric as AXI4-Stream packets. It runs at 84.48 MHz
 (22 core cycles per chip) with three asynchronous clock domains, full scan and
-clock gating, in about 38,000 cells and six SRAM macros.
+clock gating, in about 38,000 cells and six SRAM macros. Its four-finger
+derivative, unzha_rake_f4, is built from the same sources for modules that
+need more multipath diversity, with seven SRAM macros in an outline of its own.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -27,19 +29,49 @@ and `tools/`. The runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.2 is commit b8966f6, built and judged by run release4: one
-`make signoff` on a clean checkout beside the locked limits, with an empty
-build folder and 8 threads, in 165 minutes. It rebuilt release 1.1's
-layout exactly (its routed DEF has the digest of run release2's), and release
-1.1's sign-off gave **SIGNOFF PASS** in the recorded run (29 checks) and in
-the release run (30). It then applied the patch to a copy, synthesized it, ran
-the ECO on release 1.1's routed database and judged the ECO's layout with its
-own configuration (`signoff/unzha_rake_eco.toml`, the same locked limits):
-**SIGNOFF PASS** in the recorded run (30 checks) and **SIGNOFF PASS** in the
-release run (31). Every own
-check of the patched RTL and of the ECO's layout passed, and the hand-off views
-of the ECO's database were written and read back. The figures below are those
-of the ECO's layout in run release4.
+Release 1.3 is commit 364313c, the four-finger derivative unzha_rake_f4,
+built and judged by run release5: one `make f4-signoff` on a clean checkout
+beside the locked limits, with an empty build folder and 8 threads, in
+145 minutes. Its layout's routed DEF has the digest of run f4a's, the
+first full layout of the derivative. Its own configuration
+(`signoff/unzha_rake_f4.toml`, with the derivative's locked limits) gave
+**SIGNOFF PASS** in the recorded run (29 checks) and **SIGNOFF PASS** in
+the release run (30), with nothing pending. Every own check of its
+layout passed, the four-finger bench passed, and the hand-off views were
+written and read back. The same run compared release 1.2's stage records with
+its release commit (`make release-records`): every record rule expands as it
+did and none of the files they name has changed, so release 1.2 still builds
+exactly. Its clean `make signoff` was not repeated; its layout and ECO were
+rebuilt at commit c8f97fe, with release 1.1's routed DEF equal to run
+release2's and every layout check of the ECO passing. The figures below are those of run
+release5 (record "Four-finger derivative" in `runs/`).
+
+| Target (specification) | Limit | unzha_rake_f4, run release5 |
+|---|---|---|
+| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.257 ns (func) |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.127 ns worst |
+| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.881 / +0.444 / +0.274 ns (shift, ss / tt / ff), joins +0.943 / +0.465 / +0.276 ns |
+| hold buffers | under 8% of cell area | 6.72% |
+| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.802 / 0.528 ns |
+| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.015 / 0.212 ns |
+| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.849 / 0.190 ns |
+| static IR drop, 5 mW per SRAM | 3% per rail | 0.33% (5.85 mV), an estimate |
+| die area (derivative's goal) | at most 4,840,000 um2 at 1.6:1 | 2,780.70 by 1,738.08 um, 4,833,079 um2 |
+| utilization at the floorplan | 45% | 44.74% (50.63% after routing) |
+| throughput | <= 22 core cycles per chip | 21.999 (bench workload) |
+| cells | about 38,000 (limit 76,000) | 41,326 at synthesis |
+| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass |
+| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 18 of 18 bench items (12 runs), lines 97.8%, branches 98.0%, mutants 100% / 70% |
+| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,488 and 1,489 flops with 4 lockup latches; every capture matches |
+| global route overflow | aim for 0 | 1 track on 1 edge |
+
+Release 1.2 is commit b8966f6, built and judged by run release4 with
+`make signoff`, whose figures follow. Release 1.1's sign-off gave **SIGNOFF
+PASS** in the recorded run (29 checks) and the release run (30), and the ECO's
+configuration (`signoff/unzha_rake_eco.toml`) **SIGNOFF PASS** in the recorded
+run (30) and the release run (31). The figures are those of the ECO's layout
+in run release4.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,6 +97,41 @@ of the ECO's layout in run release4.
 
 Open or weak:
 
+- In the derivative, every read register of the partial-sum RAMs and of the
+  output FIFO RAM's port 1 stands behind repeaters, 500 to 1,160 um from its
+  pins, against the specification's rule of about 100 um (section Memories).
+  Timing is met on these paths. Three layouts that gave the registers strips
+  at the pins put core_clk's latest sink at 4.08 to 4.18 ns at global route,
+  over its limit of 4.0 ns (design review, D5).
+- The derivative's global route ends with 1 track of overflow on 1 edge, in
+  the FIR's dense patch as in release 1.1. No change was tried for it.
+- The derivative misses three lines of its clock budget, within every limit:
+  core_clk's skew (0.528 against 0.40 ns), mod_clk's skew (0.212 against
+  0.20 ns) and fab_clk's latest sink (2.849 against 2.76 ns).
+- Sign-off's mutant run on the derivative catches 14 of 20 control mutants,
+  exactly its bar. Of the six survivors two are caught by the long cases
+  finger_start and delay_change, which sign-off's bench of at most 12 runs
+  leaves out, and two by unit benches (`make check-survivors`): the output
+  FIFO's observed fab clear after short fab resets, and the channel filter's
+  odd entry after a GSM to UMTS change. One, in the product clock gate's
+  enable, is equivalent by an argument that no proof has checked (an
+  induction proof timed out), and one, m_axis_tready held at 0 inside the
+  output port, leaves a cycle between words on m_axis, which the interface
+  allows. The same unit bench showed that a packet formed in the first four
+  core cycles after fab_rst_n falls may still be sent, which the interface
+  now states.
+- The derivative's equivalence step proves its placed netlist (935 of 935
+  compare points). One job on its routed netlist ended INCONCLUSIVE (exit 2)
+  with 513 registers without a partner, 234 of them the trees' clock gate
+  copies, as on release 1.2's routed netlist; sign-off's equiv and rtl checks
+  compare the routed netlist.
+- Release 1.2's clean `make signoff` was not repeated. Its stage records
+  are shown unchanged, and at commit c8f97fe `make layout` rebuilt release
+  1.1's routed DEF with run release2's digest, the ECO rebuilt release 1.2's
+  layout, and its layout checks passed with the check scripts that now take
+  the design's name from a variable (hand-over report in `runs/`, unchanged
+  but for the RC rules now named under `$PDK_ROOT`). Release 1.2's sign-off
+  runs, bench and hand-off readback were not rerun.
 - The project's own equivalence step proves the patched synthesis equal to the
   patched RTL (788 of 788 compare points), but not the ECO's routed netlist:
   the equivalence tool found no relation between the registers of a routed
@@ -98,6 +165,16 @@ Open or weak:
 
 ## Releases
 
+Release 1.3 is commit 364313c (run release5, record "Four-finger derivative"
+in `runs/`): the derivative unzha_rake_f4, release 1.2's function with four
+fingers and seven SRAM macros, signed off at release 1.2's targets in its own
+outline. Its RTL is release 1.2's, copied by the build with NUM_FINGERS = 4
+and the top renamed, its layout runs release 1.2's stage scripts with a
+settings file of its own, and its bench runs cases that the model writes with
+four fingers. Release 1.2's RTL, scripts, settings and layout are unchanged.
+`make f4-signoff` builds and judges it, and `make signoff` still builds
+release 1.2.
+
 Release 1.2 is commit b8966f6 (run release4, record "Status counter ECO" in
 `runs/`). The two counts of status reply word 4 cover the interval since the
 previous reply's read and hold at 0xFFFF, and header bits 27:24 count the
@@ -127,8 +204,10 @@ that item stood open. It remains buildable from its commit.
 ## Hand-off
 
 `make handoff` writes the views that a top level needs into `build/handoff/`
-and reads each back once, and `make eco-handoff` does the same from the ECO's
-database, which is the hand-off of release 1.2: the merged GDS, a LEF abstract, Liberty timing views
+and reads each back once, `make eco-handoff` does the same from the ECO's
+database, which is the hand-off of release 1.2, and `make f4-handoff` from the
+derivative's database into `build/f4/handoff/`, with unzha_rake_f4 as the top
+cell of every view: the merged GDS, a LEF abstract, Liberty timing views
 and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with
 scan and its chain list, the constraints of both modes with every value
 resolved, the routed database and DEF, and the hold report. `MANIFEST.txt`
@@ -144,11 +223,12 @@ hand-over report in `runs/`.
 | `rtl/` | Verilog, one module per file; `unzha_rake.v` is the top level |
 | `tb/`, `tests/cases/` | the self-checking testbench and its cases (scripts, stimulus, expected packets) |
 | `model/` | the bit-true reference model, which writes the cases (`python3 model/generate_cases.py`) |
-| `tests/` | the clock switch, four-state reset, scan shift, scan capture and output FIFO crossing simulations |
+| `tests/` | the clock switch, four-state reset, scan shift, scan capture and output FIFO crossing simulations, and the unit benches of the output FIFO's fab clear and the channel filter's mode change |
 | `constraints/` | `func.sdc` and `shift.sdc`, by clock and interface |
 | `flow/` | the layout stages (OpenROAD Tcl), their settings and the pictures |
 | `scripts/` | the project's own checks and reports: floorplan and scan, reset paths, clocks, hold, hand-off readback |
-| `signoff/` | the sign-off configurations of release 1.1 and of the status counter ECO, and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.1, of the status counter ECO and of the four-finger derivative, and the locked limits |
+| `f4/` | the derivative's top (a patch of release 1.2's top), its model and bench patches and its design file |
 | `eco/` | the status counter patch (RTL, model, bench and cases), the ECO's design file, its unit bench and the digest of release 1.1's routed DEF |
 | `tools/` | everything that names the team's synthesis, layout, equivalence and simulation tools |
 | `runs/` | the table of layout runs, a record of each run that decided something, the hand-over report and `signoff.csv` |
@@ -166,15 +246,18 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, every bench case and the own checks, then the patched bench, the status counter unit bench and sign-off's bench of the patched RTL |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, every bench case and the own checks, then the patched bench, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases, their bench and sign-off's bench of the derivative |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis to the merged GDS through the ECO stage, with timing and clock reports of each stage |
 | `make signoff` | release 1.1's layout and its recorded and release sign-off runs, the check that it was rebuilt exactly, then the patched copy, its synthesis, the ECO, the ECO's recorded and release sign-off runs, the own checks of the patched RTL and of the ECO's layout, and the hand-off views of the ECO's database |
 | `make eco-source`, `make eco-synth`, `make eco-layout` | the patched copy in `build/eco/source`, its synthesis and the ECO on release 1.1's routed database |
 | `make eco-sim-all`, `make eco-sim-long` | every case of the patched bench, and its long saturation case |
 | `make eco-checks`, `make eco-bench-checks` | the own checks of the ECO: equivalence of the patched synthesis, four-state reset, the layout checks on the ECO's layout, the patched bench and the status counter unit bench with its mutants |
-| `make checks`, `make layout-checks` | the own checks: clock switch, four-state reset, reset paths, scan capture and output FIFO crossing simulations with their reset cases and mutants; scan shift and capture, hold and hand-over reports, clocks and utilization on the routed layout |
+| `make checks`, `make layout-checks` | the own checks: clock switch, four-state reset, reset paths, scan capture and output FIFO crossing simulations with their reset cases and mutants, the unit benches of two mutants that the chip bench leaves alive (`make check-survivors`); scan shift and capture, hold and hand-over reports, clocks and utilization on the routed layout |
 | `make handoff` | the hand-off views, each read back once |
+| `make f4-signoff` | the four-finger derivative's release: its layout and pictures, its cases, its recorded and release sign-off runs, its own checks and bench, its hand-off views and the comparison of release 1.2's stage records |
+| `make f4-layout`, `make f4-checks`, `make f4-sim-all`, `make f4-handoff` | the derivative's layout in `build/f4/flow`, its own checks, its bench and its hand-off views |
+| `make release-records` | release 1.2's stage records against its release commit, without a rebuild |
 
 `build/` holds every result and is never committed; a fresh checkout
 rebuilds all of it.
