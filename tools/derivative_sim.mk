@@ -90,8 +90,9 @@ f4-verilator-cases:
 	echo "$$failed of $(words $(F4_SIM_CASES)) four-finger cases failed"; \
 	test -n "$(F4_SIM_CASES)" && test $$failed -eq 0
 
-# the four-finger bench beside the release's, for CI
+# The four-finger bench beside the release's, for CI: sign-off's 12 runs of it in Verilator. The
+# simulator's run of every case, the long ones included, is part of make f4-signoff, and took make ci
+# past its 20 minutes.
 f4-ci: f4-source
 	$(MAKE) --no-print-directory f4-cases
-	$(MAKE) --no-print-directory f4-sim-all
 	signoff run $(F4_CONFIG) -j $(THREADS) --out $(F4_BUILD)/signoff_bench --only lock,design,bench
