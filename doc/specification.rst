@@ -1156,8 +1156,8 @@ are release 1.2's cases by name (workload, aligned_fingers, finger_restart,
 resets, gsm, backpressure, malformed, status_counters, status_saturation and
 the rest), and each list of finger delays gains a fourth delay. The smoke
 case, written by hand, writes finger 3 and sends a FINGER packet for finger 4.
-The cases run on the derivative's RTL, and ``make ci`` runs them beside
-release 1.2's bench. The workload case measures the core cycles per chip
+The cases run on the derivative's RTL, and ``make ci`` runs sign-off's twelve
+of them beside release 1.2's bench. The workload case measures the core cycles per chip
 against the throughput target. Release 1.2's mutant runs and the status
 counter unit benches are not repeated, because they run on units with three
 fingers, so the derivative's decoder and combiner are tested by the chip bench

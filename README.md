@@ -246,7 +246,7 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, every bench case and the own checks, then the patched bench, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases, their bench and sign-off's bench of the derivative |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, every bench case and the own checks, then the patched bench, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs) |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis to the merged GDS through the ECO stage, with timing and clock reports of each stage |
 | `make signoff` | release 1.1's layout and its recorded and release sign-off runs, the check that it was rebuilt exactly, then the patched copy, its synthesis, the ECO, the ECO's recorded and release sign-off runs, the own checks of the patched RTL and of the ECO's layout, and the hand-off views of the ECO's database |
