@@ -140,6 +140,42 @@ The balance slowed this path's matched driver to a delay cell and its lower
 levels to weaker inverters, which shifts delay between the lines. The total
 stays 0.11 ns inside the budget and 0.20 ns inside the limit.
 
+.. table:: mod_clk to its latest sink (the CIC's history_0[10]), run release5
+
+   ==========================  ===============  ==========  ===========
+   Stage                       Cell             Delay (ns)  Budget (ns)
+   ==========================  ===============  ==========  ===========
+   switch: clock gate          sdlclkp_4        0.359       0.42
+   switch: NOR gate            nor2_8           0.121       0.13
+   switch: clock inverter      clkinv_16        0.100       0.11
+   trunk inverter              clkinv_16        0.099       0.10
+   H-tree root                 clkinv_16        0.158       0.16
+   H-tree level 1              clkinv_16        0.186       0.19
+   tap                         clkinv_16        0.242       0.25
+   clock gate (CIC comb)       sdlclkp_4        0.390       0.40
+   leaf buffer                 clkbuf_16        0.314       0.33
+   sink, rising edge, derated                   2.015       2.09
+   ==========================  ===============  ==========  ===========
+
+.. table:: fab_clk to its latest sink (the configuration FIFO's read pointer synchronizer), run release5
+
+   ==========================  ===============  ===============  ===========
+   Stage                       Cell             Delay (ns)       Budget (ns)
+   ==========================  ===============  ===============  ===========
+   switch: clock gate          sdlclkp_4        0.369
+   switch: NOR gate            nor2_8           0.124
+   switch: clock inverter      clkinv_16        0.204
+   tree builder, 5 levels      clkbuf_16        0.523, 0.416,
+                                                0.379, 0.397,
+                                                0.379
+   sink, rising edge, derated                   2.849            2.76
+   ==========================  ===============  ===============  ===========
+
+fab_clk's tree comes from the tree builder, so its budget is a total only. Its
+latest sink stands in the configuration FIFO's write side beside the decoder,
+about 1,600 um west of the switch, behind five clkbuf_16 levels, and ends
+0.09 ns past the budget and 0.65 ns inside the limit.
+
 .. table:: Clock trees at ss, derated, against budget and limit (clock report, run release5)
 
    ========  ===============  ==========  =============  ===========  ============
