@@ -265,12 +265,26 @@ signoff: layout
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	exit $$status
 
-# Release 1.2's stage records against its release commit, without a rebuild: every record rule
-# expands as it did and no file that a record names has changed.
+# Stage records of releases 1.2 and 1.3 against their release commits, without a rebuild. Each
+# release is given as its name, commit, the goal that makes its source copy, and the goals of its
+# synthesis, layout and bench, which make -n -B expands at the release and at HEAD. The threads are
+# those that each release was built with, since they are part of its layout records.
 RELEASE_1_2 := b8966f6
+RELEASE_1_3 := 364313c
+RELEASE_1_2_BUILD := 1.2 $(RELEASE_1_2) eco-source \
+	THREADS=8 release-identity eco-synth eco-layout eco-sim-all eco-sim-long check-status-counters eco-signoff
+RELEASE_1_3_BUILD := 1.3 $(RELEASE_1_3) f4-source \
+	THREADS=8 f4-layout f4-cases f4-bench-checks f4-signoff-runs
 
 release-records:
-	scripts/release_records.sh $(RELEASE_1_2) build/release_records
+	@status=0; \
+	scripts/release_records.sh check $(RELEASE_1_2_BUILD) || status=1; \
+	scripts/release_records.sh check $(RELEASE_1_3_BUILD) || status=1; \
+	exit $$status
+
+# the check against a clone with an added unit bench, then with a changed input of each release
+check-release-records:
+	scripts/release_records.sh self-test build/release_records_test "$(RELEASE_1_2_BUILD)" "$(RELEASE_1_3_BUILD)"
 
 # the rebuilt release 1.1 layout against the routed DEF of run release2, which the ECO starts from
 release-identity: $(FINAL_DIR)/$(DESIGN).def
@@ -278,7 +292,7 @@ release-identity: $(FINAL_DIR)/$(DESIGN).def
 		&& echo "PASS release 1.1 rebuilt exactly: $(FINAL_DIR)/$(DESIGN).def equals run release2's" \
 		|| { echo "FAIL $(FINAL_DIR)/$(DESIGN).def differs from run release2's"; exit 1; }
 
-.PHONY: eco-source release-identity release-records
+.PHONY: eco-source release-identity release-records check-release-records
 
 eco-source: $(ECO_SOURCE)/patched.txt
 

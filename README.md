@@ -257,7 +257,7 @@ macros under `$PDK_ROOT`.
 | `make handoff` | the hand-off views, each read back once |
 | `make f4-signoff` | the four-finger derivative's release: its layout and pictures, its cases, its recorded and release sign-off runs, its own checks and bench, its hand-off views and the comparison of release 1.2's stage records |
 | `make f4-layout`, `make f4-checks`, `make f4-sim-all`, `make f4-handoff` | the derivative's layout in `build/f4/flow`, its own checks, its bench and its hand-off views |
-| `make release-records` | release 1.2's stage records against its release commit, without a rebuild |
+| `make release-records`, `make check-release-records` | the stage records of releases 1.2 and 1.3 against their release commits, without a rebuild, and the check's own test on a clone with an added unit bench and with a changed input of each release |
 
 `build/` holds every result and is never committed; a fresh checkout
 rebuilds all of it.
