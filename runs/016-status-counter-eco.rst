@@ -216,8 +216,9 @@ the route, and the model has been tried on this change alone. The ECO's routed n
 is not proven by the project's own equivalence step, since the equivalence tool found no
 relation between its registers and those of the RTL or of a synthesis, and a
 second series of jobs left the start states of the 419 clock gate copies
-unproven (Tools document); sign-off's equiv and rtl checks compare it, and rtl rests 367 of
-32,258 points on random cycles. The cone comparison uses ABC's ``cec``. In the
+unproven (Tools document); sign-off's equiv and rtl checks compare it, and in run release3
+rtl rested 367 of 32,258 points on random cycles, a count that depends on the machine's load
+(the points it leaves undecided within its time). The cone comparison uses ABC's ``cec``. In the
 status counter case, that the packet lost at a fab reset was being written
 rather than waiting rests on the case's timing. The sign-off command's mutant
 run still counts the CIC gate enable held open as a survivor; the unit test

@@ -284,8 +284,11 @@ Run release5 took 145 minutes. Its recorded sign-off gave SIGNOFF PASS with
 29 checks (frozen, rebuilt, levels, faults and record not applicable), and its
 release run SIGNOFF PASS with 30, the record check comparing its figures with
 the rows that the recorded run wrote to ``runs/signoff.csv``. Sign-off's rtl
-check rests 389 of 36,170 compare points, the fingers' weighting products, on
-20,000 random cycles, as it does for release 1.2.
+check left 389 of 36,170 compare points, the fingers' weighting products,
+undecided in this run and rested them on random runs of 20,000 cycles, as it
+does for release 1.2. The count is this run's: the points that the check
+decides within its time depend on the machine's load, and more are left to
+random cycles when another run shares the machine.
 
 .. code-block:: text
 

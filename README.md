@@ -140,7 +140,10 @@ Open or weak:
   start states of the 419 gate copies, and ended INCONCLUSIVE too (Tools
   document). The routed netlist is compared with the patched synthesis and
   with the patched RTL by the sign-off command's equiv and rtl checks, which
-  pass; the rtl check rests 367 of 32,258 compare points on random cycles.
+  pass. In run release3 the rtl check left 367 of 32,258 compare points
+  undecided and rested them on random cycles; that count is a figure of one
+  run, since the points the check decides within its time depend on the
+  machine's load, and it rises when another run shares the machine.
 - The ECO's cone comparison proves its cones with ABC's `cec`, an open tool,
   because the equivalence tool could not pair the registers of the two syntheses.
 - Release 1.1's global route ends with 1 track of overflow on 1 edge, and the
