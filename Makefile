@@ -67,6 +67,7 @@ include tools/flow.mk
 -include tools/derivative_sim.mk
 -include tools/derivative_checks.mk
 -include tools/unit_mutants.mk
+-include tools/power_report.mk
 
 flow: place-detail timing pictures
 
