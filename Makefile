@@ -68,6 +68,9 @@ include tools/flow.mk
 -include tools/derivative_checks.mk
 -include tools/unit_mutants.mk
 -include tools/power_report.mk
+-include tools/lp.mk
+-include tools/lp_sim.mk
+-include tools/lp_checks.mk
 
 flow: place-detail timing pictures
 
