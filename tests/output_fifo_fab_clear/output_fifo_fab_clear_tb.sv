@@ -36,6 +36,9 @@ module output_fifo_fab_clear_tb;
         .fab_clk    (fab_clk),
         .fab_rst_n  (fab_rst_n),
         .test_mode  (1'b0),
+`ifdef OUTPUT_FIFO_TEST_ENABLE
+        .test_enable (1'b0),
+`endif
         .wr_valid   (wr_valid),
         .wr_data    (wr_data),
         .wr_last    (wr_last),
