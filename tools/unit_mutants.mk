@@ -2,11 +2,17 @@
 # script of its mutant beside it
 
 SURVIVORS_DIR ?= build/survivors
+SURVIVORS_RTL ?= rtl
 SURVIVORS_THREADS ?= 2
 SURVIVORS_TIMEOUT ?= 120
 SURVIVORS_MUTANT_SEED ?= 1
 FAB_CLEAR_SEEDS ?= 1 2 3
 FILTER_MODE_SEEDS ?= 1 2 3
+FINGER_DELAY_CHANGE_SEEDS ?= 1 2 3
+
+# The revision's output FIFO and its RAM wrapper have a test_enable input, which the output FIFO
+# bench ties low when the RTL has it.
+SURVIVORS_DEFINES ?= $(if $(shell grep -s -l '^ *input  *wire  *test_enable' $(SURVIVORS_RTL)/output_fifo.v),-DOUTPUT_FIFO_TEST_ENABLE)
 
 SURVIVORS_KIT := $(PDK_ROOT)/sky130A/libs.ref
 SURVIVORS_CELLS := \
@@ -15,32 +21,47 @@ SURVIVORS_CELLS := \
 SURVIVORS_SIM := timeout $(SURVIVORS_TIMEOUT) poppy sim --timescale 1ns/1ps \
 	--threads $(SURVIVORS_THREADS) --build-threads $(SURVIVORS_THREADS)
 
+FINGER_MUTANT_TARGETS := check-finger-delay-change-mutant-restart check-finger-delay-change-mutant-drop \
+	check-finger-delay-change-mutant-continue
+
 # The third survivor, m_axis_tready stuck at 0 in axis_output's in_ready, only leaves a cycle
 # between words on m_axis. The interface fixes no word rate there, so it has no bench.
 SURVIVORS_TARGETS := check-output-fifo-fab-clear check-output-fifo-fab-clear-mutant \
-	check-channel-filter-mode check-channel-filter-mode-mutant
+	check-channel-filter-mode check-channel-filter-mode-mutant \
+	check-finger-delay-change $(FINGER_MUTANT_TARGETS)
 
-.PHONY: check-survivors $(SURVIVORS_TARGETS)
+.PHONY: check-survivors check-survivors-lp check-finger-delay-change-mutants $(SURVIVORS_TARGETS)
 
 # short fab resets against the output FIFO's room
 FAB_CLEAR_SOURCES := $(SURVIVORS_CELLS) \
 	$(SURVIVORS_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-	rtl/output_fifo.v rtl/reset_sync.v rtl/sync_2ff.v rtl/sram_512x32.v \
+	$(addprefix $(SURVIVORS_RTL)/,output_fifo.v reset_sync.v sync_2ff.v sram_512x32.v clock_gate.v) \
 	tests/output_fifo_fab_clear/output_fifo_fab_clear_tb.sv
 
 $(SURVIVORS_DIR)/output_fifo_fab_clear/files.f: $(FAB_CLEAR_SOURCES) tools/unit_mutants.mk
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(FAB_CLEAR_SOURCES) > $@
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(SURVIVORS_DEFINES) $(FAB_CLEAR_SOURCES) > $@
 
 # UMTS and GSM streams into the sample FIFO and channel filter, with mode changes under mod_rst_n
 FILTER_MODE_SOURCES := $(SURVIVORS_CELLS) \
-	rtl/async_fifo.v rtl/sync_2ff.v rtl/reset_sync.v rtl/clock_gate.v rtl/channel_filter.v \
-	rtl/halfband_filter.v rtl/fir_filter.v rtl/power_meter.v \
+	$(addprefix $(SURVIVORS_RTL)/,async_fifo.v sync_2ff.v reset_sync.v clock_gate.v channel_filter.v \
+		halfband_filter.v fir_filter.v power_meter.v) \
 	tests/channel_filter_mode/channel_filter_mode_tb.sv
 
 $(SURVIVORS_DIR)/channel_filter_mode/files.f: $(FILTER_MODE_SOURCES) tools/unit_mutants.mk
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(FILTER_MODE_SOURCES) > $@
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(SURVIVORS_DEFINES) $(FILTER_MODE_SOURCES) > $@
+
+# one finger through held delay changes, frame starts and a drop, against a reference of its ports
+FINGER_DELAY_CHANGE_SOURCES := $(SURVIVORS_CELLS) \
+	$(SURVIVORS_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	$(addprefix $(SURVIVORS_RTL)/,finger.v finger_weighting.v finger_accumulator.v finger_pilot.v \
+		gold_generator.v sram_256x32.v clock_gate.v) \
+	tests/finger_delay_change/finger_delay_change_tb.sv
+
+$(SURVIVORS_DIR)/finger_delay_change/files.f: $(FINGER_DELAY_CHANGE_SOURCES) tools/unit_mutants.mk
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#1' $(SURVIVORS_DEFINES) $(FINGER_DELAY_CHANGE_SOURCES) > $@
 
 # One run, leaving its exit in status and its time in seconds. $(1) is the file list, $(2) the
 # top, $(3) the log and $(4) the seed.
@@ -104,18 +125,41 @@ FAB_CLEAR_SUMMARY := fab resets, \|packets formed\|core cycles with room
 FAB_CLEAR_ERROR := after fab_rst_n fell, before the output FIFO
 FILTER_MODE_SUMMARY := ^stream \|^[0-9]* entries,
 FILTER_MODE_ERROR := is lost, the FIFO is full
+FINGER_SUMMARY := ^[0-9]* chips,\|^[0-9]* held writes,\|^[0-9]* loads,
+FINGER_RESTART_ERROR := finger state is running where waiting is expected
+FINGER_DROP_ERROR := is offered by a disabled finger
+FINGER_INDEX_ERROR := index [0-9]* where
 
 check-output-fifo-fab-clear: $(SURVIVORS_DIR)/output_fifo_fab_clear/files.f
 	$(call survivor_bench,output_fifo_fab_clear,output_fifo_fab_clear_tb,OUTPUT FIFO FAB CLEAR,$(FAB_CLEAR_SEEDS),$(FAB_CLEAR_SUMMARY))
 
 check-output-fifo-fab-clear-mutant: $(SURVIVORS_DIR)/output_fifo_fab_clear/files.f
-	$(call survivor_mutant,output_fifo_fab_clear,output_fifo_fab_clear_tb,OUTPUT FIFO FAB CLEAR,rtl/output_fifo.v,observed_inverted,$(FAB_CLEAR_ERROR))
+	$(call survivor_mutant,output_fifo_fab_clear,output_fifo_fab_clear_tb,OUTPUT FIFO FAB CLEAR,$(SURVIVORS_RTL)/output_fifo.v,observed_inverted,$(FAB_CLEAR_ERROR))
 
 check-channel-filter-mode: $(SURVIVORS_DIR)/channel_filter_mode/files.f
 	$(call survivor_bench,channel_filter_mode,channel_filter_mode_tb,CHANNEL FILTER MODE,$(FILTER_MODE_SEEDS),$(FILTER_MODE_SUMMARY))
 
 check-channel-filter-mode-mutant: $(SURVIVORS_DIR)/channel_filter_mode/files.f
-	$(call survivor_mutant,channel_filter_mode,channel_filter_mode_tb,CHANNEL FILTER MODE,rtl/channel_filter.v,odd_entry_every_entry,$(FILTER_MODE_ERROR))
+	$(call survivor_mutant,channel_filter_mode,channel_filter_mode_tb,CHANNEL FILTER MODE,$(SURVIVORS_RTL)/channel_filter.v,odd_entry_every_entry,$(FILTER_MODE_ERROR))
+
+check-finger-delay-change: $(SURVIVORS_DIR)/finger_delay_change/files.f
+	$(call survivor_bench,finger_delay_change,finger_delay_change_tb,FINGER DELAY CHANGE,$(FINGER_DELAY_CHANGE_SEEDS),$(FINGER_SUMMARY))
+
+check-finger-delay-change-mutant-restart: $(SURVIVORS_DIR)/finger_delay_change/files.f
+	$(call survivor_mutant,finger_delay_change,finger_delay_change_tb,FINGER DELAY CHANGE,$(SURVIVORS_RTL)/finger.v,restart_compare_inverted,$(FINGER_RESTART_ERROR))
+
+check-finger-delay-change-mutant-drop: $(SURVIVORS_DIR)/finger_delay_change/files.f
+	$(call survivor_mutant,finger_delay_change,finger_delay_change_tb,FINGER DELAY CHANGE,$(SURVIVORS_RTL)/finger_weighting.v,remaining_kept_on_drop,$(FINGER_DROP_ERROR))
+
+check-finger-delay-change-mutant-continue: $(SURVIVORS_DIR)/finger_delay_change/files.f
+	$(call survivor_mutant,finger_delay_change,finger_delay_change_tb,FINGER DELAY CHANGE,$(SURVIVORS_RTL)/finger.v,continue_frame_never,$(FINGER_INDEX_ERROR))
+
+check-finger-delay-change-mutants:
+	@failed=""; \
+	for target in $(FINGER_MUTANT_TARGETS); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "FAIL finger mutants:$$failed"; false; }
 
 # every bench and mutant, each run even when one before it fails
 check-survivors:
@@ -124,9 +168,17 @@ check-survivors:
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -z "$$failed" ]; then \
-		echo "PASS survivors, $(words $(SURVIVORS_TARGETS)) of $(words $(SURVIVORS_TARGETS)) checks"; \
+		echo "PASS survivors on $(SURVIVORS_RTL), $(words $(SURVIVORS_TARGETS)) of $(words $(SURVIVORS_TARGETS)) checks"; \
 	else \
-		echo "FAIL survivors:$$failed"; false; \
+		echo "FAIL survivors on $(SURVIVORS_RTL):$$failed"; false; \
 	fi
+
+# The same benches and mutants on the low-power revision's RTL, which is only read here: a missing
+# copy fails rather than being made, since other runs may be reading it.
+SURVIVORS_LP_DIR ?= build/survivors_lp
+
+check-survivors-lp:
+	@test -f $(LP_SOURCE)/derived.txt || { echo "FAIL survivors on the revision: no $(LP_SOURCE)/rtl, see make lp-source"; exit 1; }
+	@$(MAKE) --no-print-directory check-survivors SURVIVORS_RTL=$(LP_SOURCE)/rtl SURVIVORS_DIR=$(SURVIVORS_LP_DIR)
 
 checks: check-survivors
