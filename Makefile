@@ -121,13 +121,18 @@ $(FLOW_BUILD)/layout.png: $(FINAL_DIR)/$(DESIGN).odb flow/picture.tcl
 
 # the whole CI: sign-off's bench checks, the testbench, the project's checks and the flow
 # each part in a make of its own, so that the later ones see what the flow has built
+# The cases that sign-off's bench runs on an RTL are left to it in CI, and the simulator runs the
+# others on the same RTL.
+bench_run_cases = $(shell python3 -c 'import json, re, sys; print(" ".join(re.search(r"[+]case=(\S+)", run).group(1) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+
 ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-bench
-	$(MAKE) --no-print-directory sim-all
+	$(MAKE) --no-print-directory sim-all SIM_CASES="$(filter-out $(call bench_run_cases,design.json),$(SIM_CASES))"
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory eco-ci
 	$(MAKE) --no-print-directory f4-ci
+	$(MAKE) --no-print-directory lp-ci
 
 # the flow through global placement, then the checks on what it placed
 ci-flow: place-global constraints-check equivalence early-signoff floorplan-check pictures
