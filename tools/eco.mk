@@ -93,6 +93,6 @@ eco-handoff: $(ECO_NETLIST)
 
 # the patched bench beside the frozen one, for CI
 eco-ci: $(ECO_SOURCE)/patched.txt
-	$(MAKE) --no-print-directory eco-sim-all
+	$(MAKE) --no-print-directory eco-sim-all ECO_SIM_CASES="$(filter-out $(call bench_run_cases,eco/design.json),$(ECO_SIM_CASES))"
 	$(MAKE) --no-print-directory check-status-counters
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_BUILD)/signoff_bench --only lock,design,bench

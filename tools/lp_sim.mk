@@ -72,3 +72,9 @@ lp-sim-verilator: $(LP_SIM_DIR)/verilator/Vunzha_rake_tb
 	done; \
 	echo "$$failed of $(words $(LP_SIM_CASES)) cases failed"; \
 	test $$failed -eq 0
+
+# the locked bench on the revision's RTL, as sign-off runs it
+.PHONY: lp-ci
+
+lp-ci: $(LP_SOURCE)/derived.txt
+	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_BUILD)/signoff_bench --only lock,design,bench
