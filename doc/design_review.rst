@@ -9,7 +9,9 @@ S8. The floorplan by data flow and the own clock trees changed the fixes of R7
 and R12. A reading of the clock plan and its stage budget, with the cells'
 Liberty tables and the plan's geometry, found C1 to C8. A reading of the four-
 finger derivative's plan by one reader, given the requirements, the
-specification and the plan, found D1 to D17. Each row gives the failing case,
+specification and the plan, found D1 to D17, and a reading of the low-power
+revision's plan (specification, section Power) in the same way found P1 to
+P13. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Runs named here are cases of the top-level testbench (tests/cases/)
 unless stated otherwise.
@@ -226,6 +228,54 @@ unless stated otherwise.
                                                                                four-finger cases run in make ci, and it has a sign-off     slack, goals), release5
                                                                                configuration of its own with the die area goal. Release
                                                                                1.2's mutant runs are not repeated.
+   P1    A new gate's clock pin leads its registers by the gate and  serious   The enable budget is stated as the period less the          sign-off slack (clock gating setup), run
+         the leaf (0.90 ns on core_clk's latest path in run                    uncertainty, the gate and its leaf and the gate's setup.    record Power recovery (enable slack)
+         release2), so an enable has about 10.6 ns less the gate's             Sign-off's setup check times every gate's enable at ss
+         setup where it had 11.5 ns as a multiplexer select, and               with OCV in func, and the run record gives the worst
+         the plan counted only the leaf and named no check.                    enable slack of the new gates.
+   P2    The bank table put the decoder's error count behind a gate  serious   The error count has a gate of its own, open on an error or  status_counters and malformed cases on the
+         that opens on packet words and headers, which would miss              on the read of status word 3, as the RTL has it. The table  revision's RTL and netlist (sign-off bench
+         its clear when status word 3 is read.                                 lists it on its own row.                                    and gatesim)
+   P3    The plan gave the reset term of the gates a wrong reason    moderate  The term is the domain's synchronized reset, so it changes  four-state reset simulation on the
+         (an asynchronous reset needs no edge), did not say where              only with the clock, and it serves simulation from a        revision's netlists (check-reset-x), sign-
+         the term comes from, and did not require a synchronous                random start with reset held from time zero, where no       off gatesim from random starts
+         clear in the enable.                                                  reset edge occurs. Every synchronous clear (the combiner's
+                                                                               start_clear, the decoder's status read) is part of its
+                                                                               gate's enable.
+   P4    The plan gave no stage table for the revision's trees,      moderate  The run record gives each tree's latest sink stage by       sign-off clocks check, the clock report at
+         claimed the insertion unchanged sink by sink, stated                  stage at ss, with the gates in place and the leaf sizes     ss, tt and ff, run record Power recovery
+         leaves of 40 sinks where the 0.09 pF cap binds near 28,               the revision chose. The leaf rule is stated with its load
+         and gave fab_clk's own tree no budget.                                cap first. fab_clk's tree is measured, not derived.
+   P5    A port whose gate closes after an access rests with that    moderate  Each gate also opens on the cycle after an access, so the   every case of the locked bench on the
+         access registered (csb low) while its clock is held low,              port registers its deselect before its clock stops, as it   revision's RTL, sign-off gatesim and power
+         for about 21 cycles on a delay RAM, a state that the                  did on every idle edge in release 1.2. This costs about     (run lp2 and the release run)
+         typical Liberty does not describe.                                    0.5 mW of the SRAM saving.
+   P6    12.4 mW of the planned saving rests on the SRAMs' typical-  moderate  The SRAM saving is marked as an estimate on that view,      sign-off power (macro class in the run
+         only Liberty, and without it the plan reaches about 86 mW.            with the planned total with and without it. The limits'     record)
+                                                                               5.0 mW for each macro is unchanged.
+   P7    The hold repair saving covered the scan inputs only, gave   moderate  The revision's count and share are measured by endpoint     hold report at ss, tt and ff in both
+         no buffer count, and took the shift margin from the tt gap            kind, the D-pin ends are part of the same loss analysis,    modes, run record Power recovery
+         alone.                                                                and each margin is the worst loss at any corner.
+   P8    Several figures named no run.                               moderate  Every figure names its run (power12 for release 1.2's       the run records Power of release 1.2 and
+                                                                               power, lptree and lphold for the trials on release 1.1's    Power recovery
+                                                                               netlist, lp2 and the release run for the revision) or is
+                                                                               marked as a plan estimate.
+   P9    The measures table planned 6 to 8 mW for the banks against  minor     The measures table gives 5.9 mW, and the text names the     run record Power recovery (saving by unit)
+         the bank table's 5.86 mW, and said that the enable                    banks that keep their conditions.
+         multiplexers go, which holds only where a bank keeps no
+         condition behind its gate.
+   P10   The power conditions gave mod_clk at 58.3 MHz with no       minor     The figure is the bench's modulator rate in the workload    sign-off power (activity of the workload)
+         source, against the 61.44 MHz of the clock table.                     case, which sign-off's activity shows. Sign-off runs the
+                                                                               clock with the most registers at its period and lets the
+                                                                               others run slower.
+   P11   The plan did not say that the goal and its figures are for  minor     The section states both. Power in GSM is not measured,      none: GSM power is not measured
+         the UMTS workload, nor what each measure does in GSM.                 since the locked bench's workload is UMTS.
+   P12   The plan gave no area, test or outline cost, did not say    moderate  The section gives the cells added and removed, the outline  floorplan check, utilization report,
+         why the half-band filters were left, and did not state the            rule's result for the revision's synthesis, the half-band   equivalence steps, scan shift and capture
+         equivalence scope.                                                    filters' existing gates, shift and capture through the new  simulations
+                                                                               gates, and what the equivalence tool proves.
+   P13   The plan placed the gates between a leaf and its            minor     A new gate stands between a tap and its leaf buffer, as     clock tree stage log (tap, gate, leaf)
+         registers, which section Clocks rejects.                              the existing gates do.
    ====  ==========================================================  ========  ==========================================================  ==========================================
 
 The readers' own estimates, which are not measurements, found these sound:
@@ -238,3 +288,9 @@ For the derivative the reader's estimates found sound the outline's area and
 utilization (44.74%), the chain lengths and load time of the scan chains, and
 a static drop of about 12 mV or less against 3%.
 
+For the low-power revision the reader's estimates found sound the goal's
+arithmetic (9.47 mW of the 62.47 mW that the measures can reach), the SRAM
+ports' figures against the macro power of run power12, the bank widths and
+savings per bit, the hold margins' sums, shift through the new gates with
+their test enables on scan_en, loads on the first cycle after a reset, and
+hold at the gates' enables, which are launched after the gates' clock.

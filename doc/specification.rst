@@ -1169,3 +1169,212 @@ release 1.2's, run on its layout: the clock, hold, hand-over and utilization
 reports, the scan shift and capture simulations and the floorplan check. Run
 f4a is the derivative's first full layout and release5 its release run. Their
 figures are in the run record Four-finger derivative.
+
+Power
+-----
+
+Release 1.4 is a revision of release 1.2 with lower power. It does what
+release 1.2 does on every cycle, keeps its top cell unzha_rake, its ports,
+pin edges and order, clocks, modes, port constraints and outline, and meets
+every target of section Targets unchanged. Its further goal is at most 83.0
+mW on the bench's workload, against release 1.2's 92.47 mW (run release4).
+Power is sign-off's power check on the locked bench's workload case over its
+whole run, at tt_025C_1v80, with extracted parasitics and no glitch power.
+The workload is UMTS. Sign-off runs core_clk, the clock with the most
+registers, at its period (84.48 MHz) and lets the others run at the bench's
+rates, 58.27 MHz for mod_clk (the modulator rate of the workload case) and
+50 MHz for fab_clk. The limits add 5.0 mW for each SRAM macro, 30 mW in all,
+so the measures act on the 62.47 mW of cells and macro Liberty power that
+release 1.2 draws (run record Power of release 1.2, run power12).
+
+The revision's RTL is release 1.2's, the status counter ECO's patched copy,
+with one patch of power measures that the build applies to a copy. Release
+1.1's and release 1.2's files stay as they are. Its layout runs release 1.2's
+stage scripts, which read the revision's settings after the release's, as the
+four-finger derivative's do, so release 1.2 still builds exactly.
+
+.. table:: Power measures, savings planned from run power12
+
+   ===========================  ==========================================  ==============  ==============================================
+   Measure                      Applies to                                  Saving planned  Cost
+   ===========================  ==========================================  ==============  ==============================================
+   SRAM clock gates             port 0 of the six macros and port 1 of the  11.9 mW         7 gates, 7 select registers; the select meets
+                                output FIFO RAM                             (estimate)      the gate's setup 0.9 ns ahead of csb's
+   register banks behind gates  banks with a load enable that are clocked   5.9 mW          34 gates; enable timing as for the SRAMs
+                                on every cycle (table below)
+   leaves sized by load         every leaf buffer of the three trees        0.4 mW          a trial leaf at the tree stage
+   fab_clk's own tree           fab_clk's 485 sinks                         none (+0.07)    more skew; a balanced leaf for the output
+                                                                                            RAM's read gate
+   hold margins by cause        every hold repair                           0.27 mW, 5.5%   none at sign-off, if the causes hold on the
+                                                                            of cell area    revision's layout
+   ===========================  ==========================================  ==============  ==============================================
+
+The SRAM figure is an estimate on the macros' typical-only Liberty, which
+charges every clock edge the same energy. The plan reaches about 74 mW with
+it and about 86 mW without it. Power at the GSM rate is not measured, since
+the locked bench's workload is UMTS. In GSM the fingers and the combiner are
+idle, so the SRAM and bank gates save more there, while the GSM buffer's one
+gate clocks all 512 bits on each of its loads.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs' Liberty view charges the same internal energy on every clock pin
+edge whether the port is selected or not, so holding a chip select inactive
+saves nothing in it, and a port whose clock runs draws 1.62 mW (256 words)
+or 2.33 mW (512 words) at 84.48 MHz. The workload selects the delay RAMs on
+2 to 3% of cycles, the partial-sum RAMs on 8% and the output FIFO RAM's ports
+on 1.4% and 2.3% (run power12). In each wrapper the used port's clock
+therefore passes a clock gate that opens on the cycles on which the port is
+selected and on the cycle after each. On that second cycle the port registers
+its deselect, as it did on every idle edge in release 1.2, so it never rests
+with an access registered while its clock is held low, a state that the
+typical view does not describe. This costs about 0.5 mW of the 12.4 mW that
+the selected cycles alone would save. Every reader takes read data only on
+the cycle after a selected read (the finger's read word, the combiner's add
+step, the output FIFO's capture), so no captured value changes.
+
+A gated port is a gated sink like a gated register: the tap drives the gate
+and the gate one leaf buffer, where a free sink has the matched driver and
+its leaf buffer. The select reaches the gate's enable, whose latch closes at
+the gate's clock edge, about 0.9 ns (gate and leaf) ahead of the macro's
+clock on core_clk's latest path. The selects come from registers or one gate
+level after them. The output FIFO RAM's read gate is on fab_clk, whose tree
+is then built by the project's script.
+
+Register banks
+~~~~~~~~~~~~~~
+
+A register with a load enable that is clocked on every cycle draws over 3 uW
+at the workload, and under 1 uW behind a closed gate, and a leaf of free sinks
+draws 21 uW on its own. Release 1.2 has 2,166 such registers (9.15 mW). The
+banks below take a clock gate whose enable covers every cycle on which the
+register's next state may differ from its value: its load condition and each
+synchronous clear. Each register therefore takes the same value on the same
+cycle. A gate is the project's clock_gate (sdlclkp with its test enable on
+scan_en). It stands between a tap and its leaf buffer as the existing gates
+do, and never behind another gate. Registers keep their names, resets and
+scan.
+
+.. table:: Register banks behind clock gates (savings planned from run power12)
+
+   ================  ==============================================  =====  ====================================  =========  ======
+   Unit              Registers                                       Bits   Gate enable                           Load rate  Saving
+   ================  ==============================================  =====  ====================================  =========  ======
+   stream_arbiter    gsm_buffer[0..15]                               512    gsm_take                              0          2.05
+   stream_arbiter    out_data, out_last                              33     word written to the output FIFO       1.4%       0.12
+   stream_arbiter    dropped                                         16     drop_now or count_read                0          0.06
+   channel_filter    queue_data[0..3]                                192    result_valid                          14%        0.68
+   channel_filter    paced_data                                      48     release_output                        14%        0.16
+   fir_filter        result_0, result_1, result_2                    180    sum_done and the emit phases          5 to 15%   0.63
+   power_meter       energy                                          40     square_valid                          28%        0.12
+   power_meter       block_power                                     32     square_valid and square_closes        0.05%      0.12
+   combiner          issue and add stage registers                   91     write_slot                            50%        0.18
+   combiner          write_data                                      32     start_clear or an add with access     6.9%       0.12
+   combiner          queue_data_0, _1, _2                            96     a push to that entry                  0.5%       0.39
+   config_decoder    reply, mode, offset, finger, coefficient,       133    the packet's words or header          0          0.51
+                     opcode and held fields
+   config_decoder    error_count                                     16     an error or the read of status        0          0.06
+                                                                            word 3
+   chip_timer        chip_index, frames, no_chip_yet                 33     chip_end                              3.5%       0.12
+   chip_timer        offset_value                                    16     offset_write                          0          0.06
+   finger, each      chip_offset, chip_early, symbol_high,           14     chip_strobe                           3.5%       0.05
+                     frame_start, pending_frame_start
+   finger, each      code_mask                                       15     the start of a 16-chip block          0.2%       0.06
+   finger, each      u_weighting.remaining                           15     drop, load or select                  2.5%       0.06
+   ================  ==============================================  =====  ====================================  =========  ======
+
+Savings are in mW, the finger rows for each of the three fingers, 5.9 mW in
+all. The decoder's mode, offset and finger gates open on every payload word
+of their packet and its reply gate on every header, while each register keeps
+its own last-word condition behind the gate, because the exact enables would
+read the configuration FIFO's words, which fab_clk writes. The GSM buffer and
+the channel filter's queue take one gate for the whole array, with the entry
+index kept behind it. These banks, and the decoder's, keep a multiplexer in
+front of their registers; the others lose it. The FIR's sums (loaded on 78%
+of cycles), the multiplier operands and products, the read registers of the
+RAMs and the asynchronous FIFOs' entries stay as they are, and the half-band
+filters' registers already stand behind the even and odd gates of release
+1.2.
+
+A gate in front of registers with an asynchronous reset also opens while the
+domain's synchronized reset is asserted. The reset needs no edge in the
+cells, but an RTL simulation that starts with the reset already low sees no
+reset edge, and with a closed gate its registers would keep their random
+start. The term changes only with the synchronizer's output, so it is timed
+like any enable.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate latches its enable at its own clock edge, which leads its registers by
+the gate and the leaf buffer (0.90 ns on core_clk's latest path, section
+Clocks). An enable therefore has the period less the uncertainty, that lead
+and the gate's setup, about 10.6 ns at ss, where it had about 11.5 ns as a
+multiplexer select. Sign-off's setup check times every gate's enable at ss
+with OCV in the functional mode, and the run record Power recovery gives the
+worst enable slack among the new gates. In shift and capture the gates behave
+as the existing ones do: scan_en opens every gate for shift, the SRAM ports
+then take every scan_clk edge as in release 1.2, and capture takes the
+functional enables.
+
+Clock trees of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the trees' power is the switching of their wires and sink pins, which
+no cell size changes: in the trial on release 1.1's netlist (run lptree) the
+leaf nets drew about 5.5 mW and the trunk and H-tree wires 3.4 mW. A leaf
+takes at most 0.09 pF on estimated wires, which keeps about 15% of a
+clkbuf_16's reach at 0.19 ns for the routed wire, and at most 40 sinks within
+200 um, so the load cap binds first at about 28 sinks. Each leaf then takes
+the smallest of clkbuf_4, clkbuf_8 and clkbuf_16 whose edge stays within
+0.19 ns at ss at its output and at every pin it drives. The sizing runs again
+at the ECO stage on the extracted wires, after the balance's return to full
+size and before it balances. The H-tree nodes keep clkinv_16. fab_clk's tree
+is built by the same script as the other two, so the output FIFO RAM's read
+gate gets a gated leaf like the others. Each tree's stage table with the
+gates in place, measured on the revision's layout, is in the run record
+Power recovery.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 1.2's 8,219 hold buffers came from fixed margins rather than from
+misses at sign-off (trial run lphold on release 1.1's netlist). Of the scan
+inputs they load, none needs delay at sign-off without them but one chain
+head, and D pins on paths within one tree never fall below zero in shift.
+Each margin of the revision covers the worst loss of hold slack, over release
+1.2's buffered ends at any corner, between the timing that its stage repairs
+on and sign-off's: 0.083 ns from the tree stage's estimates and 0.074 ns from
+global routing's give 0.085 ns there, and 0.054 ns from the ECO stage's
+extraction gives 0.055 ns there. The registers that take data from another
+tree, timed against it only in shift, keep 0.2 ns in the ECO stage's shift
+repair: the difference between the ECO stage's extraction and sign-off's at
+tt (0.124 ns) and the later repairs' moves (0.072 ns). The chains keep their
+order, since sharing leaves would save about 8 buffers at these margins. The
+revision's count and share are measured by endpoint kind in the run record.
+
+Outline, cells and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's synthesis has about 950 cells fewer than release 1.2's, since
+the gated banks lose their multiplexers and 41 gates and 7 select registers
+come in. Its 451,977 um2 of cells at 45% would give 593 rows rather than
+release 1.2's 595, but at 595 rows the revision's cells and macros fill 44.55%
+of the core, within the floorplan check's one point of 45%. The revision
+therefore keeps release 1.2's outline, rows and signal pins, each pin on
+release 1.2's box.
+
+The equivalence tool proves the revision's synthesis against its RTL, every
+compare point. Against release 1.2's RTL it cannot relate the gated clock
+pins of the SRAM macros, so that comparison rests on the locked bench, on
+which every case gives release 1.2's outputs on the same cycles.
+
+Not taken
+~~~~~~~~~
+
+Holding the SRAM chip selects inactive on idle cycles saves nothing in the
+SRAMs' Liberty. Sizing the H-tree's inverters by their branch saved 0.17 mW on
+estimated wires in run lptree, was undone by the extracted wires at the ECO
+stage, and put mod_clk's root and first level over their budget lines. Cells
+sized down after routing were not tried.
