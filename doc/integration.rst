@@ -35,15 +35,15 @@ corner.
    mod_clk                                                                                       west   met3   y = 820.42
    mod_data_i[3:0], then mod_data_q[3:0]                                                         west   met3   y = 780.98 to 790.50, 1.36 apart
    fab_clk                                                                                       east   met3   y = 820.42
-   m_axis_tdata[31:0], m_axis_tvalid, m_axis_tlast, m_axis_tready, s_axis_tvalid, s_axis_tready  east   met3   y = 1018.98 to 1069.30
-   s_axis_tdata[31:0], s_axis_tlast                                                              east   met3   y = 1052.98 to 1135.94
+   m_axis_tdata[31:0], m_axis_tvalid, m_axis_tlast, m_axis_tready, s_axis_tvalid, s_axis_tready  east   met3   y = 1027.14 to 1091.06
+   s_axis_tdata[31:0], s_axis_tlast                                                              east   met3   y = 1017.62 to 1129.14
    core_clk                                                                                      south  met2   x = 39.79
-   mod_rst_n                                                                                     south  met2   x = 700.35
-   test_mode                                                                                     south  met2   x = 836.51
-   scan_clk                                                                                      south  met2   x = 1075.71
-   scan_en                                                                                       south  met2   x = 1647.03
-   core_rst_n                                                                                    south  met2   x = 1893.59
-   fab_rst_n                                                                                     south  met2   x = 1972.71
+   scan_en                                                                                       south  met2   x = 959.79
+   scan_clk                                                                                      south  met2   x = 1830.11
+   mod_rst_n                                                                                     south  met2   x = 1859.55
+   core_rst_n                                                                                    south  met2   x = 1920.27
+   test_mode                                                                                     south  met2   x = 1997.55
+   fab_rst_n                                                                                     south  met2   x = 2276.31
    scan_in[7:0], scan_out[7:0]                                                                   south  met2   in the chain table under Scan
    ============================================================================================  =====  =====  ================================
 
