@@ -85,3 +85,27 @@ check-power-report:
 	done < $(POWER_TESTS)/failures.txt; \
 	[ $$cases -gt 0 ] || { echo "FAIL no bad inputs were run"; status=1; }; \
 	exit $$status
+
+# hold buffers counted by the pin that each of their chains ends on
+HOLD_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+HOLD_LOADS_OUT ?= build/hold_loads.txt
+
+.PHONY: hold-loads check-hold-loads
+
+hold-loads:
+	mkdir -p $(dir $(HOLD_LOADS_OUT))
+	python3 scripts/hold_loads.py --netlist $(HOLD_NETLIST) --out $(HOLD_LOADS_OUT)
+
+# the sample netlist's one hold buffer ends on a D pin, and a netlist with an unknown pin stops it
+check-hold-loads:
+	@mkdir -p $(POWER_CHECK_DIR)
+	@python3 scripts/hold_loads.py --netlist $(POWER_TESTS)/netlist.v --out $(POWER_CHECK_DIR)/hold_loads.txt > /dev/null \
+		&& grep -q '^data input (D)  *1  *1$$' $(POWER_CHECK_DIR)/hold_loads.txt \
+		&& echo "PASS hold loads of the sample: one buffer on a D pin" \
+		|| { echo "FAIL hold loads of the sample, see $(POWER_CHECK_DIR)/hold_loads.txt"; exit 1; }
+	@if python3 scripts/hold_loads.py --netlist $(POWER_TESTS)/unknown_pin.v --out $(POWER_CHECK_DIR)/hold_loads_bad.txt \
+		> $(POWER_CHECK_DIR)/hold_loads_bad.log 2>&1; then \
+		echo "FAIL hold loads accepted $(POWER_TESTS)/unknown_pin.v"; exit 1; \
+	else \
+		echo "PASS hold loads rejects unknown_pin.v: $$(head -n 1 $(POWER_CHECK_DIR)/hold_loads_bad.log)"; \
+	fi
