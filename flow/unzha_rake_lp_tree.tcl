@@ -16,6 +16,12 @@ set leaf_load_limit 0.09
 # output and at each pin it drives.
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
+# A gated SRAM port is a leaf of its own with one sink, which the sizing makes a clkbuf_4, and the
+# balance had no weaker size for it: in run lp2 those ports reached their pins up to 0.6 ns ahead of
+# core_clk's latest sink, and the tree's skew came to 0.66 ns. A clkbuf_4 leaf may now be slowed on
+# through clkbuf_2, clkbuf_1 and the delay buffers, as the matched drivers are, within the leaf slew.
+dict set clock_weaker sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+
 # H-tree nodes
 # Going up from the taps, each node may take the smallest of clock_node_sizes whose edge stays
 # within clock_node_size_slew. Sized so from clkinv_4 up, the nodes saved 0.17 mW on the estimated
