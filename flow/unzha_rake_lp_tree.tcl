@@ -16,11 +16,19 @@ set leaf_load_limit 0.09
 # output and at each pin it drives.
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
+# Gated SRAM ports
 # A gated SRAM port is a leaf of its own with one sink, which the sizing makes a clkbuf_4, and the
 # balance had no weaker size for it: in run lp2 those ports reached their pins up to 0.6 ns ahead of
-# core_clk's latest sink, and the tree's skew came to 0.66 ns. A clkbuf_4 leaf may now be slowed on
-# through clkbuf_2, clkbuf_1 and the delay buffers, as the matched drivers are, within the leaf slew.
+# core_clk's latest sink, and the tree's skew came to 0.66 ns. A clkbuf_4 leaf may be slowed on to
+# clkbuf_2. In run lp3a that was as far as the leaf slew let the balance go, the branches above those
+# leaves were clkinv_2 already, and the odd partial-sum RAM's pin came 0.60 ns ahead of the latest
+# sink at the clock tree stage and 0.77 ns after routing (skew 0.74 ns), since the registers' long
+# leaf wires grow more on extraction than the macros' short ones. So each gated SRAM port's leaf also
+# gets a clkbuf_2 pad between its gate and itself (pad_gated_macros below): the pad drives one leaf
+# input, within the node slew, and the balance slows it through clkbuf_1 and the delay buffers, at
+# the clock tree stage and again on the extracted wires of the ECO stage.
 dict set clock_weaker sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+set macro_pad_cell sky130_fd_sc_hd__clkbuf_2
 
 # H-tree nodes
 # Going up from the taps, each node may take the smallest of clock_node_sizes whose edge stays
@@ -151,6 +159,48 @@ dict set derivative_after flow/clock_distribution.tcl {
     rename balance_clock release_balance_clock
     proc balance_clock {clock switch pads} {
         size_tree $clock $switch
+        if {$pads} { pad_gated_macros $clock $switch }
         release_balance_clock $clock $switch $pads
+    }
+
+    # A pad goes between the gate and the leaf of each SRAM clock pin that a gated leaf drives. A pad
+    # that puts its pin past the tree's latest sink, on the estimated wires, is taken out again.
+    proc pad_gated_macros {clock switch} {
+        global block dbu built_buffers macro_pad_cell
+        set root [root_net $switch]
+        lassign [clock_network $root] nets sinks
+        lassign [subtree_span $root] earliest latest
+        set padded 0
+        foreach {iterm level} $sinks {
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set leaf [$driver getInst]
+            if {![regexp {__clkbuf_} [[$leaf getMaster] getName]] || [$leaf findITerm A] eq "NULL"} continue
+            set input [[$leaf findITerm A] getNet]
+            if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} continue
+            if {![regexp {__s?dlclkp_} [[[[$input getFirstOutput] getInst] getMaster] getName]]} continue
+            set before [sink_arrival $iterm]
+            set box [$leaf getBBox]
+            set at [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            set pad [insert_buffer -buffer_cell $macro_pad_cell -load_pins [get_pins [$leaf getName]/A] -location $at \
+                -buffer_name ${clock}_macro_pad -net_name ${clock}_macro_pad_net]
+            # an empty or unmatched name would make the command take out every buffer
+            set name [get_full_name $pad]
+            if {$name eq "" || [$block findInst $name] eq "NULL"} { error "clock macro pad: no cell $name" }
+            estimate_parasitics -placement
+            set after [sink_arrival $iterm]
+            if {$after > $latest} {
+                remove_buffers $name
+                estimate_parasitics -placement
+                puts [format "clock macro pad: %s %s taken out, pin %.3f ns past the latest %.3f ns" \
+                    $clock [pin_name $iterm] $after $latest]
+                continue
+            }
+            lappend built_buffers [$block findInst $name]
+            incr padded
+            puts [format "clock macro pad: %s %s from %.3f to %.3f ns, latest %.3f ns" $clock [pin_name $iterm] $before $after $latest]
+        }
+        puts "clock macro pad: $clock, $padded pads"
     }
 }
