@@ -71,6 +71,7 @@ include tools/flow.mk
 -include tools/lp.mk
 -include tools/lp_sim.mk
 -include tools/lp_checks.mk
+-include tools/lp_equivalence.mk
 
 flow: place-detail timing pictures
 

@@ -22,7 +22,7 @@ LP_CHECK_ARGS = DESIGN=unzha_rake NUM_FINGERS= THREADS=$(THREADS) CHECK_THREADS=
 	RESET_X_BENCH=$(LP_TESTS)/reset_x/reset_x_tb.sv SCAN_SHIFT_BENCH=$(LP_TESTS)/scan_shift/scan_shift_tb.sv \
 	SCAN_CAPTURE_BENCH=$(LP_TESTS)/scan_capture/scan_capture_tb.sv
 
-LP_EARLY_CHECKS := lp-equivalence lp-rtl-checks check-survivors-lp lp-synth-netlist-checks lp-scan-capture-placed lp-floorplan-check-placed
+LP_EARLY_CHECKS := lp-equivalence lp-equivalence-release lp-rtl-checks check-survivors-lp lp-synth-netlist-checks lp-scan-capture-placed lp-floorplan-check-placed
 LP_ROUTED_CHECKS := lp-floorplan-check-routed lp-routed-netlist-checks lp-layout-checks lp-worst-paths
 
 .PHONY: lp-checks lp-early-checks lp-routed-checks lp-handoff $(LP_EARLY_CHECKS) $(LP_ROUTED_CHECKS)
