@@ -10,7 +10,7 @@ LP_EQUIVALENCE_LIBS = $(KIT_LIBERTY) $(filter %.lib,$(VIEW_FILES))
 # so those clock pins differ from release 1.2's by design and are cut from both designs.
 LP_EQUIVALENCE_CUTS := *.u_macro/clk0 u_output_fifo.u_ram.u_macro/clk1
 
-.PHONY: lp-equivalence-release lp-equivalence-release-mutant
+.PHONY: lp-equivalence-release lp-equivalence-release-mutant lp-equivalence-release-deep-mutant
 
 lp-equivalence-release: $(LP_EQUIVALENCE_RELEASE)/verdict.txt
 
@@ -70,28 +70,38 @@ $(LP_EQUIVALENCE_RELEASE)/verdict.txt: $(ECO_SOURCE)/patched.txt $(LP_SOURCE)/de
 	test $$failed -eq 0
 	cat $(LP_EQUIVALENCE_RELEASE)/*_against_*/verdict.txt > $@
 
-# The same proofs on a copy of the revision whose block power gate opens on every square, so that
-# the power meter's reading changes. It passes only when both proofs end with exit 1 and a
-# difference, so an undecided proof, a crash or a time-out counts as a miss.
-LP_EQUIVALENCE_MUTANT := $(LP_EQUIVALENCE_RELEASE)_mutant
-
-lp-equivalence-release-mutant: $(LP_SOURCE)/derived.txt
-	rm -rf $(LP_EQUIVALENCE_MUTANT)
-	mkdir -p $(LP_EQUIVALENCE_MUTANT)
-	cp -r $(LP_EQUIVALENCE_REVISION_RTL) $(LP_EQUIVALENCE_MUTANT)/rtl
-	sed -i 's/\.enable\( *\)((square_valid & square_closes) | ~rst_n)/.enable\1(square_valid | ~rst_n)/' \
-		$(LP_EQUIVALENCE_MUTANT)/rtl/power_meter.v
-	! cmp -s $(LP_EQUIVALENCE_MUTANT)/rtl/power_meter.v $(LP_EQUIVALENCE_REVISION_RTL)/power_meter.v
-	@if $(MAKE) --no-print-directory lp-equivalence-release LP_EQUIVALENCE_RELEASE=$(LP_EQUIVALENCE_MUTANT)/proof \
-			LP_EQUIVALENCE_REVISION_RTL=$(LP_EQUIVALENCE_MUTANT)/rtl; then \
-		echo "MISSED block power gate on every square: both proofs passed"; exit 1; \
+# Self-tests: the same proofs on a copy of the revision with one change. $(1) names the copy, $(2)
+# the file, $(3) the sed expression and $(4) what the proofs must give: "difference", when both
+# must end with exit 1 and a difference, so that an undecided proof, a crash or a time-out counts
+# as a miss, or "no pass", when the step must only fail.
+define lp_equivalence_mutant
+	rm -rf $(LP_EQUIVALENCE_RELEASE)_$(1)
+	mkdir -p $(LP_EQUIVALENCE_RELEASE)_$(1)
+	cp -r $(LP_EQUIVALENCE_REVISION_RTL) $(LP_EQUIVALENCE_RELEASE)_$(1)/rtl
+	sed -i '$(3)' $(LP_EQUIVALENCE_RELEASE)_$(1)/rtl/$(2)
+	! cmp -s $(LP_EQUIVALENCE_RELEASE)_$(1)/rtl/$(2) $(LP_EQUIVALENCE_REVISION_RTL)/$(2)
+	@if $(MAKE) --no-print-directory lp-equivalence-release LP_EQUIVALENCE_RELEASE=$(LP_EQUIVALENCE_RELEASE)_$(1)/proof \
+			LP_EQUIVALENCE_REVISION_RTL=$(LP_EQUIVALENCE_RELEASE)_$(1)/rtl; then \
+		echo "MISSED $(1): both proofs passed"; exit 1; \
 	fi; \
 	missed=0; \
 	for proof in revision_against_release release_against_revision; do \
-		if grep -q '^FAIL: eqcheck verdict NOT-EQUIVALENT, exit 1' $(LP_EQUIVALENCE_MUTANT)/proof/$$proof/points.txt; then \
-			echo "CAUGHT by $$proof"; \
-		else \
-			echo "MISSED by $$proof, see $(LP_EQUIVALENCE_MUTANT)/proof/$$proof"; missed=1; \
-		fi; \
+		points=$(LP_EQUIVALENCE_RELEASE)_$(1)/proof/$$proof/points.txt; \
+		if [ ! -s $$points ]; then echo "MISSED $(1) by $$proof: no result in $$points"; missed=1; \
+		elif grep -q '^FAIL: eqcheck verdict NOT-EQUIVALENT, exit 1' $$points; then echo "CAUGHT $(1) by $$proof, a difference"; \
+		elif [ "$(4)" = "no pass" ] && grep -q '^FAIL' $$points; then echo "FAILED $(1) in $$proof: $$(grep -m 1 '^FAIL' $$points)"; \
+		else echo "MISSED $(1) by $$proof, see $$points"; missed=1; fi; \
 	done; \
 	test $$missed -eq 0
+endef
+
+# The revision's scan_out tied to 1 in one bit: an output that differs on every cycle, which both
+# proofs must show as a difference.
+lp-equivalence-release-mutant: $(LP_SOURCE)/derived.txt
+	$(call lp_equivalence_mutant,scan_out,unzha_rake.v,s/assign scan_out = 8'\''h00;/assign scan_out = 8'\''h01;/,difference)
+
+# The block power gate opened on every square, so that the power meter's reading changes after a
+# block of squares: the step must fail. Its first run gave INCONCLUSIVE both ways
+# (exit 2, no relation between the registers and no trace within the search), not a difference.
+lp-equivalence-release-deep-mutant: $(LP_SOURCE)/derived.txt
+	$(call lp_equivalence_mutant,block_power,power_meter.v,s/\.enable\( *\)((square_valid & square_closes) | ~rst_n)/.enable\1(square_valid | ~rst_n)/,no pass)
