@@ -22,8 +22,8 @@ set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 # core_clk's latest sink, and the tree's skew came to 0.66 ns. A clkbuf_4 leaf may be slowed on to
 # clkbuf_2. In run lp3a that was as far as the leaf slew let the balance go, the branches above those
 # leaves were clkinv_2 already, and the odd partial-sum RAM's pin came 0.60 ns ahead of the latest
-# sink at the clock tree stage and 0.77 ns after routing (skew 0.74 ns), since the registers' long
-# leaf wires grow more on extraction than the macros' short ones. So each gated SRAM port's leaf also
+# sink at the clock tree stage. After routing the earliest SRAM pin was 0.74 ns ahead (the tree's
+# skew), since the registers' long leaf wires grow more on extraction than the macros' short ones. So each gated SRAM port's leaf also
 # gets a clkbuf_2 pad between its gate and itself (pad_gated_macros below): the pad drives one leaf
 # input, within the node slew, and the balance slows it through clkbuf_1 and the delay buffers, at
 # the clock tree stage and again on the extracted wires of the ECO stage.
