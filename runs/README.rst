@@ -39,6 +39,12 @@ table give the cause and fix of each run that decided something.
    f4b2      788c16c+  4        GR         +0.221    0         +0.154    1         n/a           n/r
    f4b3      788c16c+  4        GR         +0.505    0         +0.172    2         n/a           n/r
    release5  364313c   4        ECO        +0.257    0         +0.127    1         0             731,941
+   lpt1      d51e5eb+  3        ECO        +0.686    0         +0.121    2         0             660,870
+   lp1       27dc062   3        ECO        +0.311    0         +0.116    0         0 (router)    621,247
+   lp2       a2bef8a   3        ECO        +0.298    0         +0.119    0         0 (router)    623,487
+   lp3a      e9cc99c   3        ECO        +0.255    0         +0.119    1         0 (router)    618,169
+   lp3       1526c4f+  3        ECO        +0.260    0         +0.118    1         0 (router)    617,796
+   release7  5159dab   3        ECO        +0.148    0         +0.084    1         0             617,796
    ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
@@ -57,7 +63,9 @@ rules; the figures of the whole sign-off run are in its record. The runs with
 4 fingers are the derivative unzha_rake_f4: f4a and release5 give sign-off's
 figures, and f4b1 to f4b3 (read register strips, stopped at global route, GR)
 the flow's estimates from the global route, with their cell area not
-recorded.
+recorded. The runs from lpt1 on are the low-power revision (release 1.4):
+lpt1, a first layout of a draft of its patch, and release7 give sign-off's
+figures, lp1 to lp3 the flow's.
 
 .. table:: Records
 
@@ -81,6 +89,9 @@ recorded.
    015-clock-trees-by-stage-budget.rst   clock trees by geometry from a stage budget, release 1.1
    016-status-counter-eco.rst            status counters per reply as an ECO on release 1.1, release 1.2
    017-four-finger-derivative.rst        unzha_rake_f4 with four fingers and seven macros, release 1.3
+   018-power-of-release-1.2.rst          release 1.2's power by unit, class and clock activity
+   019-power-recovery.rst                the low-power revision against release 1.2, release 1.4
    handover.rst                          hold on every crossing and chain join, for hand-over
    handover_f4.rst                       the same for unzha_rake_f4 (run release5)
+   handover_lp.rst                       the same for the low-power revision (run release7)
    ====================================  =======================================================

@@ -41,3 +41,17 @@ unzha_rake_f4,setup_slack_ns,0.256729
 unzha_rake_f4,synth_cells,41319
 unzha_rake_f4,timed_endpoints,64155
 unzha_rake_f4,wire_length_um,3.45575e+06
+unzha_rake_lp,bench_core_cycles_per_chip,21.999
+unzha_rake_lp,cell_area_um2,617796
+unzha_rake_lp,core_area_um2,4.21441e+06
+unzha_rake_lp,die_area_um2,4.30427e+06
+unzha_rake_lp,excepted_endpoints,15022
+unzha_rake_lp,exceptions,22
+unzha_rake_lp,hold_slack_ns,0.083776
+unzha_rake_lp,max_delays_ns,35
+unzha_rake_lp,period_ns,11.837
+unzha_rake_lp,power_mw,70.8806
+unzha_rake_lp,setup_slack_ns,0.148452
+unzha_rake_lp,synth_cells,37698
+unzha_rake_lp,timed_endpoints,58231
+unzha_rake_lp,wire_length_um,3.03548e+06
