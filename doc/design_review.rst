@@ -248,7 +248,7 @@ unless stated otherwise.
          and gave fab_clk's own tree no budget.                                cap first. fab_clk's tree is measured, not derived.
    P5    A port whose gate closes after an access rests with that    moderate  Each gate also opens on the cycle after an access, so the   every case of the locked bench on the
          access registered (csb low) while its clock is held low,              port registers its deselect before its clock stops, as it   revision's RTL, sign-off gatesim and power
-         for about 21 cycles on a delay RAM, a state that the                  did on every idle edge in release 1.2. This costs about     (run lp2 and the release run)
+         for about 21 cycles on a delay RAM, a state that the                  did on every idle edge in release 1.2. This costs about     (run release7)              
          typical Liberty does not describe.                                    0.5 mW of the SRAM saving.
    P6    12.4 mW of the planned saving rests on the SRAMs' typical-  moderate  The SRAM saving is marked as an estimate on that view,      sign-off power (macro class in the run
          only Liberty, and without it the plan reaches about 86 mW.            with the planned total with and without it. The limits'     record)
@@ -258,7 +258,7 @@ unless stated otherwise.
          alone.                                                                and each margin is the worst loss at any corner.
    P8    Several figures named no run.                               moderate  Every figure names its run (power12 for release 1.2's       the run records Power of release 1.2 and
                                                                                power, lptree and lphold for the trials on release 1.1's    Power recovery
-                                                                               netlist, lp2 and the release run for the revision) or is
+                                                                               netlist, lp1 to lp3 and release7 for the revision) or is 
                                                                                marked as a plan estimate.
    P9    The measures table planned 6 to 8 mW for the banks against  minor     The measures table gives 5.9 mW, and the text names the     run record Power recovery (saving by unit)
          the bank table's 5.86 mW, and said that the enable                    banks that keep their conditions.

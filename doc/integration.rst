@@ -509,3 +509,113 @@ section Four-finger derivative). Status polling is otherwise release 1.2's.
 
 A malformed FINGER packet writes no finger and sends no reply. It is counted
 in bits 15:0 of word 4 of the first status reply whose read follows it.
+
+Low-power revision (release 1.4)
+--------------------------------
+
+Release 1.4 is release 1.2 with lower power (unzha_rake block specification,
+section Power). It has release 1.2's function on every cycle, and it keeps the
+top cell unzha_rake, its ports, their timing, the resets, the test sequence,
+the constraints of both modes and the outline, so it drops into release 1.2's
+place. This section gives what differs for chip integration. Its figures come
+from the layout of run release7, with 49,242 placed cells (without taps, fill
+and macros) and 617,796 um2 of cell area, and each table names the report it
+was read from. As in release 1.2, the figures that rest on the SRAM macros'
+typical view are estimates (section Estimates).
+
+Power
+~~~~~
+
+.. table:: Power on the bench's workload (sign-off power check, run release7)
+
+   =======================================  ===============  ===============
+   Figure                                   Release 1.4      Release 1.2
+                                                             (run release4)
+   =======================================  ===============  ===============
+   cells and the macros' Liberty power      40.88 mW         62.47 mW
+   SRAM power added by the limits           30.0 mW          30.0 mW
+   block power                              70.88 mW         92.47 mW
+   =======================================  ===============  ===============
+
+Power is sign-off's check at tt_025C_1v80 on the workload case, UMTS, with
+core_clk at 84.48 MHz, mod_clk at 58.3 MHz and fab_clk at 50 MHz, extracted
+parasitics and no glitch power. Power at the GSM rate was not measured. The
+SRAM macros' own figure (0.96 mW against 13.33 mW) rests on their typical
+view, which charges every clock edge the same energy, and the revision clocks
+each used SRAM port only on the cycles that select it and the one after.
+
+Outline, pins and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die, rows, macro places and signal pins are release 1.2's: the flow sizes
+the rows for release 1.2's outline and puts every signal pin back on the box
+that release 1.2's routed DEF gives it. The 103 signal pins of run release7's
+routed DEF have the names, layers, shapes, places and orientations of release
+1.2's, pin for pin (release 1.2's layout rebuilt at commit f021ded, with
+release 1.1's routed DEF of the recorded digest). The supply pins and the grid
+are built by the same script. The eight scan chains hold 1,326 or 1,327 flops
+with four lockup latches (release 1.2: 1,327 to 1,332), with the same ports
+and protocol. In shift scan_en opens every clock gate, the new ones too, so
+every register and SRAM port takes each scan_clk edge as in release 1.2.
+
+Clocks
+~~~~~~
+
+The clock pins and switches are release 1.2's. The insertion delay is
+measured as in release 1.2, from the pin, with the 5% late derate, on
+parasitics extracted with the kit's maximum, nominal and minimum rules.
+
+.. table:: Functional clock trees of release 1.4 (clock report of run release7)
+
+   ========  =====  ============  =======================================  =========  ==========
+   Clock     Sinks  Corner        Insertion earliest / mean / latest (ns)  Skew (ns)  Limit (ns)
+   ========  =====  ============  =======================================  =========  ==========
+   core_clk  9,017  ss_100C_1v60  3.252 / 3.406 / 3.581                    0.329      4.0 / 0.6
+   core_clk  9,017  tt_025C_1v80  1.813 / 1.897 / 1.981                    0.169      4.0 / 0.6
+   core_clk  9,017  ff_n40C_1v95  1.227 / 1.289 / 1.347                    0.119      4.0 / 0.6
+   mod_clk   1,123  ss_100C_1v60  1.836 / 1.957 / 2.014                    0.178      3.0 / 0.5
+   mod_clk   1,123  tt_025C_1v80  1.023 / 1.079 / 1.120                    0.097      3.0 / 0.5
+   mod_clk   1,123  ff_n40C_1v95  0.694 / 0.732 / 0.760                    0.066      3.0 / 0.5
+   fab_clk   486    ss_100C_1v60  2.269 / 2.390 / 2.497                    0.229      3.5 / 0.6
+   fab_clk   486    tt_025C_1v80  1.238 / 1.324 / 1.392                    0.153      3.5 / 0.6
+   fab_clk   486    ff_n40C_1v95  0.825 / 0.890 / 0.945                    0.120      3.5 / 0.6
+   ========  =====  ============  =======================================  =========  ==========
+
+Every tree is within the specification's limits at each corner. A chip that
+balances its own trees to the block should take these mean arrivals rather
+than release 1.2's: at ss the mean is 0.064 ns earlier on core_clk and
+0.276 ns earlier on fab_clk, whose tree the project's script now builds, and
+on mod_clk within 0.003 ns at every corner.
+
+.. table:: scan_clk in shift, mean arrival over each tree of release 1.4 (hand-over report of run release7)
+
+   ============  ========  ========  ========  ============================
+   Corner        core_clk  mod_clk   fab_clk   Between the earliest and
+                 (ns)      (ns)      (ns)      latest sink (ns)
+   ============  ========  ========  ========  ============================
+   ss_100C_1v60  5.881     5.883     5.754     0.422
+   tt_025C_1v80  3.259     3.237     3.171     0.257
+   ff_n40C_1v95  2.171     2.134     2.108     0.186
+   ============  ========  ========  ========  ============================
+
+As in release 1.2, the scan_in and scan_out budgets of the shift constraints
+count from the mean scan_clk arrival at the port flops.
+
+Timing and supply
+~~~~~~~~~~~~~~~~~
+
+Setup slack at ss is +0.148 ns and hold slack +0.084 ns (at ff), against
+release 1.2's +0.336 and +0.110 ns, on sign-off's timing. The hand-over report
+of the revision (``runs/handover_lp.rst``) gives the hold on every crossing
+and chain join at every corner: the worst crossing holds +0.163 ns and the
+worst join +0.200 ns, at ff in shift. The revision has 418 hold buffers, 0.36%
+of its cell area. Sign-off's static drop is 0.21% (3.81 mV) on VDD and 0.21%
+(3.76 mV) on VSS, at finger 1's delay RAM, an estimate with 5 mW for each
+SRAM, against 3%.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make lp-handoff`` writes the revision's views to ``build/lp/handoff``, with
+release 1.2's file names and top cell (section Hand-off of the README lists
+them), so that they replace release 1.2's one for one.

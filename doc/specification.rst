@@ -1185,7 +1185,10 @@ registers, at its period (84.48 MHz) and lets the others run at the bench's
 rates, 58.27 MHz for mod_clk (the modulator rate of the workload case) and
 50 MHz for fab_clk. The limits add 5.0 mW for each SRAM macro, 30 mW in all,
 so the measures act on the 62.47 mW of cells and macro Liberty power that
-release 1.2 draws (run record Power of release 1.2, run power12).
+release 1.2 draws (run record Power of release 1.2, run power12). The
+revision's layout draws 70.88 mW in all, 40.88 mW of it in cells and macro
+Liberty power (run release7); the run record Power recovery gives each
+measure's measured saving beside the plan below.
 
 The revision's RTL is release 1.2's, the status counter ECO's patched copy,
 with one patch of power measures that the build applies to a copy. Release
@@ -1336,6 +1339,22 @@ gate gets a gated leaf like the others. Each tree's stage table with the
 gates in place, measured on the revision's layout, is in the run record
 Power recovery.
 
+A gated SRAM port's leaf drives one macro pin, so the leaf slew keeps it at
+clkbuf_2 or stronger, and the branch above it is a chain of H-tree nodes that
+the balance has already made clkinv_2. Such a port reached its pin up to
+0.6 ns ahead of core_clk's latest sink at the tree stage, and after routing
+the registers' long leaf wires grew by more than the macros' short ones:
+core_clk's skew came to 0.66 ns in run lp2 and 0.74 ns in run lp3a, over the
+0.6 ns limit. Each gated SRAM port therefore takes a clkbuf_2 between its
+gate and its leaf, unless that puts its pin past the tree's latest sink on
+the estimated wires. That cell drives one leaf input within the node slew, so
+the balance can slow it through clkbuf_1 and the delay buffers, at the tree
+stage and again on the extracted wires of the ECO stage. Its path is tap,
+gate, that cell and the leaf, one stage more than a gated register's. In run
+lp3 the six core_clk ports took one each, fab_clk's read port none (it was
+within the tree's span already), and core_clk's skew after the ECO stage was
+0.320 ns, with the macros' pins from 3.444 to 3.683 ns.
+
 Hold repair
 ~~~~~~~~~~~
 
@@ -1357,18 +1376,30 @@ revision's count and share are measured by endpoint kind in the run record.
 Outline, cells and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision's synthesis has about 950 cells fewer than release 1.2's, since
-the gated banks lose their multiplexers and 41 gates and 7 select registers
-come in. Its 451,977 um2 of cells at 45% would give 593 rows rather than
-release 1.2's 595, but at 595 rows the revision's cells and macros fill 44.55%
-of the core, within the floorplan check's one point of 45%. The revision
-therefore keeps release 1.2's outline, rows and signal pins, each pin on
-release 1.2's box.
+The revision's synthesis has 37,698 cells (sign-off's count, run release7)
+against release 1.2's 37,656 (run release4): the gated banks lose their
+multiplexers, and the 41 gates, the 7 select registers and the enables' logic
+come in. Its 457,985 um2 of cells and the macros' 1,425,753 um2 at 45% would
+give a core 0.7% smaller than release 1.2's; in release 1.2's
+core they fill 44.70% at the floorplan, within the floorplan check's one
+point of 45%. The revision therefore keeps release 1.2's outline, rows and
+signal pins, each pin on release 1.2's box.
 
 The equivalence tool proves the revision's synthesis against its RTL, every
-compare point. Against release 1.2's RTL it cannot relate the gated clock
-pins of the SRAM macros, so that comparison rests on the locked bench, on
-which every case gives release 1.2's outputs on the same cycles.
+compare point. It also compares the revision with release 1.2's patched RTL
+both ways (``make lp-equivalence-release``): each RTL is synthesized with its
+registers and clock gates kept, and each synthesis is proved against the
+other design's RTL, with the library's clock gates taken as the enables of
+their registers, scan_en and test_mode held at 0, registers free to be
+related by behaviour rather than one to one, and the release of a
+synchronized reset taken to come after the clock edge that releases it. The
+SRAMs are compared at their pins, but the clock pins of the seven used ports
+differ by design and are cut from both designs. So the proof covers every
+register, output and SRAM data, address, select and write-enable pin, and
+not the clock edges that each port receives: that the gated ports see an
+edge on every cycle that selects them, and on the cycle after, rests on the
+locked bench, on which every case gives release 1.2's outputs on the same
+cycles, and on the gates' enables in the RTL.
 
 Not taken
 ~~~~~~~~~

@@ -11,6 +11,9 @@ replies to the modem fabric as AXI4-Stream packets. It runs at 84.48 MHz
 clock gating, in about 38,000 cells and six SRAM macros. Its four-finger
 derivative, unzha_rake_f4, is built from the same sources for modules that
 need more multipath diversity, with seven SRAM macros in an outline of its own.
+Its low-power revision, release 1.4, keeps release 1.2's function, pins and
+outline and draws about a quarter less power on the UMTS workload, for
+modules whose receive power sets their budget.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -29,74 +32,101 @@ and `tools/`. The runs and their records are in `runs/`.
 
 ## Status
 
+Release 1.4 is commit 5159dab, the low-power revision of release 1.2, built
+and judged by run release7: one `make lp-signoff` on a clean checkout beside
+the locked limits, with an empty build folder and 8 threads, in 65 minutes
+(record "Power recovery" in `runs/`). It keeps release 1.2's function on every
+case of the locked bench, its top cell, ports, pins, clocks, modes and
+outline, and draws **70.88 mW** on the bench's workload against release
+1.2's 92.47 mW, within its goal of 83.0 mW. It is **not signed off**: its
+configuration (`signoff/unzha_rake_lp.toml`) gave **SIGNOFF OPEN** in the
+recorded run, 28 checks passing and the mutant check open, and **SIGNOFF
+FAIL** in the release run on that item alone. Sign-off's mutant draw on the
+revision's RTL catches 13 of 20 control mutants against a bar of 14; the row
+stands on the pending list (`tb/pending`), with each survivor's cause in the
+record. Every other check of both runs, every target, every own check of its
+layout and the hand-off readback passed, and the same run showed the stage
+records of releases 1.2 and 1.3 unchanged (`make release-records`).
+
 Release 1.3 is commit 364313c, the four-finger derivative unzha_rake_f4,
 built and judged by run release5: one `make f4-signoff` on a clean checkout
 beside the locked limits, with an empty build folder and 8 threads, in
-145 minutes. Its layout's routed DEF has the digest of run f4a's, the
-first full layout of the derivative. Its own configuration
-(`signoff/unzha_rake_f4.toml`, with the derivative's locked limits) gave
-**SIGNOFF PASS** in the recorded run (29 checks) and **SIGNOFF PASS** in
-the release run (30), with nothing pending. Every own check of its
-layout passed, the four-finger bench passed, and the hand-off views were
-written and read back. The same run compared release 1.2's stage records with
-its release commit (`make release-records`): every record rule expands as it
-did and none of the files they name has changed, so release 1.2 still builds
-exactly. Its clean `make signoff` was not repeated; its layout and ECO were
-rebuilt at commit c8f97fe, with release 1.1's routed DEF equal to run
-release2's and every layout check of the ECO passing. The figures below are those of run
-release5 (record "Four-finger derivative" in `runs/`).
-
-| Target (specification) | Limit | unzha_rake_f4, run release5 |
-|---|---|---|
-| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.257 ns (func) |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.127 ns worst |
-| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.881 / +0.444 / +0.274 ns (shift, ss / tt / ff), joins +0.943 / +0.465 / +0.276 ns |
-| hold buffers | under 8% of cell area | 6.72% |
-| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.802 / 0.528 ns |
-| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.015 / 0.212 ns |
-| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.849 / 0.190 ns |
-| static IR drop, 5 mW per SRAM | 3% per rail | 0.33% (5.85 mV), an estimate |
-| die area (derivative's goal) | at most 4,840,000 um2 at 1.6:1 | 2,780.70 by 1,738.08 um, 4,833,079 um2 |
-| utilization at the floorplan | 45% | 44.74% (50.63% after routing) |
-| throughput | <= 22 core cycles per chip | 21.999 (bench workload) |
-| cells | about 38,000 (limit 76,000) | 41,326 at synthesis |
-| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass |
-| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 18 of 18 bench items (12 runs), lines 97.8%, branches 98.0%, mutants 100% / 70% |
-| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,488 and 1,489 flops with 4 lockup latches; every capture matches |
-| global route overflow | aim for 0 | 1 track on 1 edge |
+145 minutes. Its own configuration (`signoff/unzha_rake_f4.toml`, with the
+derivative's locked limits) gave **SIGNOFF PASS** in the recorded run (29
+checks) and **SIGNOFF PASS** in the release run (30), with nothing pending.
+Every own check of its layout passed, the four-finger bench passed, and the
+hand-off views were written and read back (record "Four-finger derivative").
 
 Release 1.2 is commit b8966f6, built and judged by run release4 with
-`make signoff`, whose figures follow. Release 1.1's sign-off gave **SIGNOFF
-PASS** in the recorded run (29 checks) and the release run (30), and the ECO's
-configuration (`signoff/unzha_rake_eco.toml`) **SIGNOFF PASS** in the recorded
-run (30) and the release run (31). The figures are those of the ECO's layout
-in run release4.
+`make signoff`. Release 1.1's sign-off gave **SIGNOFF PASS** in the recorded
+run (29 checks) and the release run (30), and the ECO's configuration
+(`signoff/unzha_rake_eco.toml`) **SIGNOFF PASS** in the recorded run (30) and
+the release run (31). Its figures are those of the ECO's layout in run
+release4. Its clean `make signoff` was not repeated since; its layout and ECO
+were rebuilt at commit c8f97fe, with release 1.1's routed DEF equal to run
+release2's and every layout check of the ECO passing.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.336 ns (func), all 45 slack items pass | release4, ECO |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.110 ns worst | release4, ECO |
-| hold on cross-domain and chain-join paths | slack >= 0 | crossings +0.926 / +0.500 / +0.275 ns (shift, ss / tt / ff), joins +0.940 / +0.445 / +0.267 ns | hand-over report, release4, ECO |
-| hold buffers | under 8% of cell area | 6.00% | hand-over report, release4, ECO |
-| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.656 / 0.342 ns | report-clocks, release4, ECO |
-| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.021 / 0.167 ns | report-clocks, release4, ECO |
-| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.695 / 0.141 ns | report-clocks, release4, ECO |
-| static IR drop, 5 mW per SRAM | 3% per rail | 0.28% (5.0 mV), an estimate | release4, ECO |
-| outline | 1.6:1, at most 4,310,000 um2 | 2,624.3 by 1,640.2 um, 4,304,272 um2 (release 1.1's) | release4, ECO |
-| utilization at the floorplan | 45% | 44.7% (50.6% after the ECO) | release4 |
-| throughput | <= 22 core cycles per chip | 21.999 | release4, ECO (bench workload) |
-| cells | about 38,000 (limit 76,000) | 37,656 at the patched synthesis | release4, ECO |
-| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass; register clock pins within 150 ps at tt | release4, ECO |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, antennas pass | release4, ECO |
-| bench, coverage, mutants | all runs pass, 90%, 85% / 70% | 18 of 18 bench items (12 runs), lines 97.2%, branches 97.2%, mutants 86.7% / 70% | release4, ECO |
-| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,327 to 1,332 flops with 4 lockup latches; every capture matches | release4, ECO |
-| ECO: start cells moved, resized | 0, 0 (plan) | 0, 0 | release4, ECO frozen |
-| ECO: cells added, removed | at most 220, 100 (plan) | 210, 83 | release4, ECO frozen |
-| ECO: nets rerouted | at most 450 (plan) | 447 | release4, ECO frozen |
+| Target (specification) | Limit | Release 1.4, run release7 | Release 1.3 (unzha_rake_f4), run release5 | Release 1.2, run release4 |
+|---|---|---|---|---|
+| power on the bench's workload, with 5 mW per SRAM | goal of release 1.4: at most 83.0 mW | **70.881 mW** | 101.708 mW | 92.474 mW |
+| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.148 ns | +0.257 ns | +0.336 ns |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.084 ns | +0.127 ns | +0.110 ns |
+| hold on cross-domain paths (shift, ss / tt / ff) | slack >= 0 | +0.797 / +0.326 / +0.163 ns | +0.881 / +0.444 / +0.274 ns | +0.926 / +0.500 / +0.275 ns |
+| hold on chain joins (ss / tt / ff) | slack >= 0 | +0.816 / +0.364 / +0.200 ns | +0.943 / +0.465 / +0.276 ns | +0.940 / +0.445 / +0.267 ns |
+| hold buffers | under 8% of cell area | 418, 0.36% | 9,925, 6.72% | 8,219, 6.00% |
+| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.581 / 0.329 ns | 3.802 / 0.528 ns | 3.656 / 0.342 ns |
+| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.014 / 0.178 ns | 2.015 / 0.212 ns | 2.021 / 0.167 ns |
+| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.497 / 0.229 ns | 2.849 / 0.190 ns | 2.695 / 0.141 ns |
+| static IR drop, 5 mW per SRAM | 3% per rail | 0.21% (3.81 mV), an estimate | 0.33% (5.85 mV), an estimate | 0.28% (5.0 mV), an estimate |
+| outline | 1.6:1; 4,310,000 um2 (4,840,000 for unzha_rake_f4) | release 1.2's | 2,780.70 by 1,738.08 um, 4,833,079 um2 | 2,624.3 by 1,640.2 um, 4,304,272 um2 |
+| utilization at the floorplan | 45% | 44.70% (49.56% after routing) | 44.74% (50.63%) | 44.7% (50.6%) |
+| throughput | <= 22 core cycles per chip | 21.999 | 21.999 | 21.999 |
+| cells at synthesis, sign-off's count | about 38,000 (limit 76,000) | 37,698 | 41,319 | 37,656 |
+| slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass | all items pass | all items pass |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+| bench items (12 runs) | all pass | 18 of 18 | 18 of 18 | 18 of 18 |
+| coverage, lines / branches | 90% | 97.4% / 97.4% | 97.8% / 98.0% | 97.2% / 97.2% |
+| mutants, all / control | 85% / 70% | 90% / **65% (13 of 20), pending** | 100% / 70% | 86.7% / 70% |
+| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,326 and 1,327 flops, 4 lockup latches; pass | 8 chains of 1,488 and 1,489; pass | 8 chains of 1,327 to 1,332; pass |
+| global route overflow | aim for 0 | 1 track on 1 edge | 1 track on 1 edge | 1 track on 1 edge (release 1.1), 0 in the ECO's route |
+
+Release 1.2's ECO also met its plan: no start cell moved or resized, 210
+cells added and 83 removed (at most 220 and 100) and 447 nets rerouted (at
+most 450). In release 1.4 sign-off's rtl check left 367 of 32,241 compare
+points on random cycles; that count is a figure of one run, since the points
+that the check decides within its time depend on the machine's load.
 
 Open or weak:
 
+- Release 1.4 is not signed off: sign-off's mutant draw on its RTL catches 13
+  of 20 control mutants, one below the bar. Of the seven survivors, four are
+  on the lines of unit benches that kill mutants there (`make
+  check-survivors-lp`), one leaves a cycle between words on m_axis, which the
+  interface allows, one is the weighting's product gate enable, equivalent by
+  an argument that no proof has checked, and one, finger 1's drop held at 1
+  as the condition that clears its deferred start, has no bench that kills
+  it (record "Power recovery", Pending).
+- Release 1.4's RTL is proved equal to release 1.2's both ways with the seven
+  used SRAM ports' clock pins cut from both designs, so that each gated port
+  sees an edge on every cycle that selects it, and on the cycle after, rests
+  on the locked bench and the gates' enables in the RTL. The proof's own
+  test shows a difference at an output, but on a deeper mutant (the block
+  power gate opened on every square) both proofs ended INCONCLUSIVE rather
+  than showing the difference. The revision's routed netlist is compared
+  with its synthesis and RTL only by sign-off's equiv and rtl checks, as
+  release 1.2's is.
+- Release 1.4's power was measured on the UMTS workload only; power at the
+  GSM rate is not measured. Its SRAM saving (12.4 mW) rests on the macros'
+  typical-only Liberty view, and glitch power is left out by sign-off.
+- Release 1.4's setup slack is +0.148 ns against release 1.2's +0.336 ns; the
+  worst path, from the sample FIFO into the half-band filter, carries five
+  hold buffers for a short path into the same register. core_clk's latest
+  sink is now a gated SRAM port whose pad stage the stage budget does not
+  have, paid from its branch's weaker H-tree levels (3.581 ns against the
+  budget's 4.00 ns). Cells sized down after routing were not tried.
+- Release 1.4's global route ends with 1 track of overflow on 1 edge; runs
+  lp1 and lp2, with earlier tree settings, reached 0. The router leaves no
+  marker.
 - In the derivative, every read register of the partial-sum RAMs and of the
   output FIFO RAM's port 1 stands behind repeaters, 500 to 1,160 um from its
   pins, against the specification's rule of about 100 um (section Memories).
@@ -168,6 +198,21 @@ Open or weak:
 
 ## Releases
 
+Release 1.4 is commit 5159dab (run release7, record "Power recovery" in
+`runs/`): the low-power revision of release 1.2, with the used SRAM ports'
+clocks gated on the cycles that select them and the one after, 34 register
+banks behind clock gates, leaf buffers sized by their load, fab_clk's tree
+built by the project's script, a pad cell before each gated SRAM port's leaf
+and hold repair margins derived from their causes (specification, section
+Power). Its RTL is release 1.2's patched RTL with the patch in `lp/`, applied
+to a copy by the build, and its layout runs release 1.2's stage scripts with
+settings of its own, so that releases 1.2 and 1.3 build as they did. `make
+lp-signoff` builds and judges it. It draws 70.88 mW on the workload against
+92.47 mW, with 418 hold buffers against 8,219, and is not signed off while
+its mutant item stays open.
+
+![Routed layout of release 1.4](doc/images/lp/layout.png)
+
 Release 1.3 is commit 364313c (run release5, record "Four-finger derivative"
 in `runs/`): the derivative unzha_rake_f4, release 1.2's function with four
 fingers and seven SRAM macros, signed off at release 1.2's targets in its own
@@ -210,7 +255,8 @@ that item stood open. It remains buildable from its commit.
 and reads each back once, `make eco-handoff` does the same from the ECO's
 database, which is the hand-off of release 1.2, and `make f4-handoff` from the
 derivative's database into `build/f4/handoff/`, with unzha_rake_f4 as the top
-cell of every view: the merged GDS, a LEF abstract, Liberty timing views
+cell of every view, and `make lp-handoff` from release 1.4's database into
+`build/lp/handoff/`, with unzha_rake as the top cell: the merged GDS, a LEF abstract, Liberty timing views
 and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with
 scan and its chain list, the constraints of both modes with every value
 resolved, the routed database and DEF, and the hold report. `MANIFEST.txt`
@@ -226,15 +272,16 @@ hand-over report in `runs/`.
 | `rtl/` | Verilog, one module per file; `unzha_rake.v` is the top level |
 | `tb/`, `tests/cases/` | the self-checking testbench and its cases (scripts, stimulus, expected packets) |
 | `model/` | the bit-true reference model, which writes the cases (`python3 model/generate_cases.py`) |
-| `tests/` | the clock switch, four-state reset, scan shift, scan capture and output FIFO crossing simulations, and the unit benches of the output FIFO's fab clear and the channel filter's mode change |
+| `tests/` | the clock switch, four-state reset, scan shift, scan capture and output FIFO crossing simulations, the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change, and the power report's sample |
 | `constraints/` | `func.sdc` and `shift.sdc`, by clock and interface |
 | `flow/` | the layout stages (OpenROAD Tcl), their settings and the pictures |
 | `scripts/` | the project's own checks and reports: floorplan and scan, reset paths, clocks, hold, hand-off readback |
-| `signoff/` | the sign-off configurations of release 1.1, of the status counter ECO and of the four-finger derivative, and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.1, of the status counter ECO, of the four-finger derivative and of the low-power revision, and the locked limits |
 | `f4/` | the derivative's top (a patch of release 1.2's top), its model and bench patches and its design file |
+| `lp/` | the low-power revision's patch of release 1.2's patched RTL and its design file |
 | `eco/` | the status counter patch (RTL, model, bench and cases), the ECO's design file, its unit bench and the digest of release 1.1's routed DEF |
 | `tools/` | everything that names the team's synthesis, layout, equivalence and simulation tools |
-| `runs/` | the table of layout runs, a record of each run that decided something, the hand-over report and `signoff.csv` |
+| `runs/` | the table of layout runs, a record of each run that decided something, the hand-over reports, the power reports in `runs/power/` and `signoff.csv` |
 | `doc/` | specification, interface, design review, integration notes, pictures |
 
 ## Tools
@@ -249,7 +296,7 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, every bench case and the own checks, then the patched bench, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs) |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL. It took 602 s from a clean checkout of commit f021ded with an empty home folder, beside a sign-off run |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis to the merged GDS through the ECO stage, with timing and clock reports of each stage |
 | `make signoff` | release 1.1's layout and its recorded and release sign-off runs, the check that it was rebuilt exactly, then the patched copy, its synthesis, the ECO, the ECO's recorded and release sign-off runs, the own checks of the patched RTL and of the ECO's layout, and the hand-off views of the ECO's database |
@@ -260,6 +307,12 @@ macros under `$PDK_ROOT`.
 | `make handoff` | the hand-off views, each read back once |
 | `make f4-signoff` | the four-finger derivative's release: its layout and pictures, its cases, its recorded and release sign-off runs, its own checks and bench, its hand-off views and the comparison of release 1.2's stage records |
 | `make f4-layout`, `make f4-checks`, `make f4-sim-all`, `make f4-handoff` | the derivative's layout in `build/f4/flow`, its own checks, its bench and its hand-off views |
+| `make lp-signoff` | release 1.4, the low-power revision: its layout and pictures, the locked bench on its RTL, its recorded and release sign-off runs, its own checks with the equivalence against release 1.2's RTL, its hand-off views in `build/lp/handoff` and the comparison of the stage records of releases 1.2 and 1.3 |
+| `make lp-layout`, `make lp-checks`, `make lp-sim-all`, `make lp-handoff`, `make lp-ci` | the revision's layout in `build/lp/flow`, its own checks, every case of the locked bench on its RTL, its hand-off views and sign-off's bench of its RTL |
+| `make lp-equivalence-release`, `make lp-equivalence-release-mutant` | the revision's RTL against release 1.2's patched RTL both ways, and that proof's test on an output that differs |
+| `make check-survivors-lp` | the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change, with their mutants, on the revision's RTL |
+| `make power-report`, `make power-compare`, `make check-power-report` | sign-off's instance power table summed by unit and class, two such reports compared, and the report's own test |
+| `make hold-loads`, `make check-hold-loads` | the hold buffers of a netlist counted by the pin that each chain ends on, and its own test |
 | `make release-records`, `make check-release-records` | the stage records of releases 1.2 and 1.3 against their release commits, without a rebuild, and the check's own test on a clone with an added unit bench and with a changed input of each release |
 
 `build/` holds every result and is never committed; a fresh checkout
