@@ -45,6 +45,7 @@ table give the cause and fix of each run that decided something.
    lp3a      e9cc99c   3        ECO        +0.255    0         +0.119    1         0 (router)    618,169
    lp3       1526c4f+  3        ECO        +0.260    0         +0.118    1         0 (router)    617,796
    release7  5159dab   3        ECO        +0.148    0         +0.084    1         0             617,796
+   f4c       6e2c268   4        ECO        +0.257    0         +0.127    1         0             731,941
    ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
@@ -65,7 +66,8 @@ figures, and f4b1 to f4b3 (read register strips, stopped at global route, GR)
 the flow's estimates from the global route, with their cell area not
 recorded. The runs from lpt1 on are the low-power revision (release 1.4):
 lpt1, a first layout of a draft of its patch, and release7 give sign-off's
-figures, lp1 to lp3 the flow's.
+figures, lp1 to lp3 the flow's. f4c is ``make f4-signoff`` again on a clean
+checkout, with sign-off's figures.
 
 .. table:: Records
 

@@ -56,6 +56,10 @@ derivative's locked limits) gave **SIGNOFF PASS** in the recorded run (29
 checks) and **SIGNOFF PASS** in the release run (30), with nothing pending.
 Every own check of its layout passed, the four-finger bench passed, and the
 hand-off views were written and read back (record "Four-finger derivative").
+`make f4-signoff` ran again from a clean checkout of commit 6e2c268 (run f4c,
+74 minutes, exit 0): sign-off's figures of run release5, **SIGNOFF PASS** in
+the recorded and the release run, every own check and the hand-off readback
+passing, and the stage records of releases 1.2 and 1.3 unchanged.
 
 Release 1.2 is commit b8966f6, built and judged by run release4 with
 `make signoff`. Release 1.1's sign-off gave **SIGNOFF PASS** in the recorded
@@ -64,7 +68,9 @@ run (29 checks) and the release run (30), and the ECO's configuration
 the release run (31). Its figures are those of the ECO's layout in run
 release4. Its clean `make signoff` was not repeated since; its layout and ECO
 were rebuilt at commit c8f97fe, with release 1.1's routed DEF equal to run
-release2's and every layout check of the ECO passing.
+release2's and every layout check of the ECO passing, and again at commit
+f021ded, with release 1.1's routed DEF of the recorded digest, to count its
+hold buffers by end pin (record "Power recovery").
 
 | Target (specification) | Limit | Release 1.4, run release7 | Release 1.3 (unzha_rake_f4), run release5 | Release 1.2, run release4 |
 |---|---|---|---|---|
@@ -309,7 +315,7 @@ macros under `$PDK_ROOT`.
 | `make f4-layout`, `make f4-checks`, `make f4-sim-all`, `make f4-handoff` | the derivative's layout in `build/f4/flow`, its own checks, its bench and its hand-off views |
 | `make lp-signoff` | release 1.4, the low-power revision: its layout and pictures, the locked bench on its RTL, its recorded and release sign-off runs, its own checks with the equivalence against release 1.2's RTL, its hand-off views in `build/lp/handoff` and the comparison of the stage records of releases 1.2 and 1.3 |
 | `make lp-layout`, `make lp-checks`, `make lp-sim-all`, `make lp-handoff`, `make lp-ci` | the revision's layout in `build/lp/flow`, its own checks, every case of the locked bench on its RTL, its hand-off views and sign-off's bench of its RTL |
-| `make lp-equivalence-release`, `make lp-equivalence-release-mutant` | the revision's RTL against release 1.2's patched RTL both ways, and that proof's test on an output that differs |
+| `make lp-equivalence-release`, `make lp-equivalence-release-mutant`, `make lp-equivalence-release-deep-mutant` | the revision's RTL against release 1.2's patched RTL both ways, and that proof's tests: an output that differs, which both proofs must show, and the block power gate opened on every square, on which the step must fail (both proofs end INCONCLUSIVE) |
 | `make check-survivors-lp` | the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change, with their mutants, on the revision's RTL |
 | `make power-report`, `make power-compare`, `make check-power-report` | sign-off's instance power table summed by unit and class, two such reports compared, and the report's own test |
 | `make hold-loads`, `make check-hold-loads` | the hold buffers of a netlist counted by the pin that each chain ends on, and its own test |
