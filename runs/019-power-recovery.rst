@@ -388,3 +388,8 @@ sign-off's bench leave alive:
   product gate survivor, equivalent by an argument that no proof has checked.
 
 The unit benches run on the revision's RTL with ``make check-survivors-lp``.
+Sign-off's bench may take twelve runs that share 40 s, and the locked bench
+selects a case by name alone. In sign-off's simulator (``make
+lp-sim-verilator``, with another run on the machine) delay_change alone took
+38.7 s and finger_start 33.0 s, so neither fits beside the other cases, and
+the item stays pending.
