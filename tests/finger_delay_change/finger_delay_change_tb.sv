@@ -121,6 +121,10 @@ module finger_delay_change_tb;
     bit            index_known = 1'b0;
     int            index_expected = 0;
     bit            start_behind_results = 1'b0;
+    int            deferred_frame = 0;
+    longint        run_start_cycle = -1;
+    bit            index_after_deferred = 1'b0;
+    bit            deferred_check_due = 1'b0;
     result_t       due [$];
 
     int starts = 0;
@@ -138,15 +142,21 @@ module finger_delay_change_tb;
     int results_taken = 0;
     int state_checks = 0;
     int index_checks = 0;
+    int deferred_starts = 0;
+    int deferred_checked = 0;
 
     function automatic void frame_start(input bit new_run);
         frame_before = frame_now;
         frame_now = chip_frame;
         if (new_run) begin
             chips_run = 0;
-            if (due.size() != 0) begin
-                index_known = 1'b0;
+            run_start_cycle = cycle_count;
+            index_after_deferred = 1'b0;
+            // a start while results after this cycle are due keeps the index up to the last one's accept
+            if (due.size() != 0 && due[$].cycle > cycle_count) begin
+                deferred_starts++;
                 start_behind_results = 1'b1;
+                deferred_frame = chip_frame;
             end else begin
                 index_known = 1'b1;
                 index_expected = wrap(96 * chip_frame, 128);
@@ -225,6 +235,7 @@ module finger_delay_change_tb;
         if (count == 0) begin
             empty_loads++;
             index_known = 1'b1;
+            index_after_deferred = 1'b0;
             index_expected = wrap(load_symbol + 1, 128);
         end else begin
             due[$].last = 1'b1;
@@ -238,13 +249,18 @@ module finger_delay_change_tb;
         while (due.size() != 0 && due[0].cycle <= cycle) begin
             result = due.pop_front();
             results_taken++;
+            // a start in the cycle of the last accept keeps its own index
             if (result.last) begin
                 if (start_behind_results) begin
                     start_behind_results = 1'b0;
-                    index_known = 1'b0;
-                end else begin
+                    index_known = 1'b1;
+                    index_expected = wrap(96 * deferred_frame, 128);
+                    index_after_deferred = 1'b1;
+                    deferred_check_due = deferred_frame != 0;
+                end else if (run_start_cycle != cycle) begin
                     index_known = 1'b1;
                     index_expected = wrap(result.symbol + 1, 128);
+                    index_after_deferred = 1'b0;
                 end
             end
         end
@@ -269,6 +285,7 @@ module finger_delay_change_tb;
             load_due = 1'b0;
             index_known = 1'b0;
             start_behind_results = 1'b0;
+            deferred_check_due = 1'b0;
         end else if (model_state == RUNNING) begin
             held_writes++;
             held = 1'b1;
@@ -289,6 +306,7 @@ module finger_delay_change_tb;
             load_due = 1'b0;
             index_known = 1'b0;
             start_behind_results = 1'b0;
+            deferred_check_due = 1'b0;
             due.delete();
         end else begin
             if (chip_strobe) begin
@@ -344,8 +362,12 @@ module finger_delay_change_tb;
 
             if (index_known) begin
                 index_checks++;
+                if (deferred_check_due)
+                    deferred_checked++;
+                deferred_check_due = 1'b0;
                 if (next_index !== index_expected)
-                    report($sformatf("next index %0d where %0d is expected", next_index, index_expected));
+                    report($sformatf("next index %0d where %0d is expected%s", next_index, index_expected,
+                                     index_after_deferred ? " after a deferred start" : ""));
             end
         end
     end
@@ -460,10 +482,18 @@ module finger_delay_change_tb;
         offset_value = model_delay + FRAME_CHIPS - distance;
     endtask
 
-    // with the finger off, a frame offset puts the reference a few chips ahead of a frame start
-    task automatic place_reference(input int chip_delay);
+    // With the finger off, a frame offset puts the reference a few chips ahead of a frame start.
+    // Given a frame phase, offsets to the last chip of a frame first count frames up to it.
+    task automatic place_reference(input int chip_delay, input int phase = -1);
+        int offset;
+        offset = wrap(chip_delay - 8 - $urandom % 32, FRAME_CHIPS);
+        while (phase >= 0 && wrap(frame_count + (offset > chip_delay ? 1 : 0), 4) != phase) begin
+            offset_due = 1'b1;
+            offset_value = FRAME_CHIPS - 1;
+            run_chips(2);
+        end
         offset_due = 1'b1;
-        offset_value = wrap(chip_delay - 8 - $urandom % 32, FRAME_CHIPS);
+        offset_value = offset;
         run_chips(2);
     endtask
 
@@ -482,9 +512,10 @@ module finger_delay_change_tb;
         rst_n <= 1'b1;
         run_chips(20);
 
-        // first start from waiting
+        // first start from waiting, three frames before the restart, whose deferred index needs a
+        // nonzero frame phase
         first_delay = random_delay($urandom % 430);
-        place_reference(first_delay >> 2);
+        place_reference(first_delay >> 2, wrap(2 + $urandom % 3, 4));
         write_finger(1'b1, first_delay, $urandom % 8192);
         run_until(starts, 1, "the first start");
         run_until(chips_run, RAM_CHIPS + 48 + $urandom % 500, "the first symbols");
@@ -543,16 +574,18 @@ module finger_delay_change_tb;
         run_until(chips_run, RAM_CHIPS + 48 + $urandom % 200, "the symbols after the drop");
         run_chips(8);
 
-        if (starts < 3 || stops_behind_results < 1 || restarts_behind_results < 1 || continued_frames < 1 || drops_with_results < 1)
-            report($sformatf("bench: %0d starts, %0d stops and %0d restarts behind results, %0d frames continued, %0d drops with results",
-                             starts, stops_behind_results, restarts_behind_results, continued_frames, drops_with_results));
+        if (starts < 3 || stops_behind_results < 1 || restarts_behind_results < 1 || continued_frames < 1 || drops_with_results < 1
+            || deferred_checked < 1)
+            report($sformatf("bench: %0d starts, %0d stops and %0d restarts behind results, %0d frames continued, %0d drops with results, %0d deferred starts checked at a nonzero frame phase",
+                             starts, stops_behind_results, restarts_behind_results, continued_frames, drops_with_results,
+                             deferred_checked));
 
         $display("%0d chips, %0d starts from waiting, %0d stops and %0d restarts at once, %0d and %0d of them behind results, %0d frames continued",
                  chips, starts, stops, restarts, stops_behind_results, restarts_behind_results, continued_frames);
         $display("%0d held writes, %0d drops, %0d of them with %0d results still to send", held_writes, drops,
                  drops_with_results, results_dropped);
-        $display("%0d loads, %0d with no code, %0d results taken, %0d cycles checked, %0d next index checks, %0d errors",
-                 loads, empty_loads, results_taken, state_checks, index_checks, error_count);
+        $display("%0d loads, %0d with no code, %0d results taken, %0d cycles checked, %0d next index checks, %0d deferred starts, %0d of them checked at a nonzero frame phase, %0d errors",
+                 loads, empty_loads, results_taken, state_checks, index_checks, deferred_starts, deferred_checked, error_count);
         if (error_count == 0)
             $display("FINGER DELAY CHANGE PASS");
         else
