@@ -78,3 +78,4 @@ lp-sim-verilator: $(LP_SIM_DIR)/verilator/Vunzha_rake_tb
 
 lp-ci: $(LP_SOURCE)/derived.txt
 	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_BUILD)/signoff_bench --only lock,design,bench
+	$(MAKE) --no-print-directory check-survivors-lp check-mutant-proofs check-mutant-proofs-self-test
