@@ -72,6 +72,7 @@ include tools/flow.mk
 -include tools/lp_sim.mk
 -include tools/lp_checks.mk
 -include tools/lp_equivalence.mk
+-include tools/mutant_proofs.mk
 
 flow: place-detail timing pictures
 
