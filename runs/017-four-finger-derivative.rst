@@ -246,7 +246,10 @@ survivors:
    99      the channel filter's odd entry counted in    ``make check-channel-filter-mode-mutant``: 392 of
            GSM too                                      1,201 UMTS entries lost after a GSM stream
    106     the product clock gate held open in step 5   equivalent by argument: nothing reloads the product's
-                                                        inputs in step 5; an induction proof timed out
+                                                        inputs in step 5; an induction proof timed out. Proved
+                                                        since with scan_en low by ``make check-mutant-proofs``
+                                                        on the derivative's RTL (90 of 90 compare points),
+                                                        with the multiplier as the factors' concatenation
    91      m_axis_tready held at 0 inside the output    allowed: it leaves a cycle between words on m_axis,
            port                                         and the interface fixes no word rate there
    ======  ===========================================  =====================================================

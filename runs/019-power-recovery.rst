@@ -373,7 +373,11 @@ sign-off's bench leave alive:
 - #92, m_axis_tready held at 0 inside the output port, leaves a cycle between
   words on m_axis, which the interface allows.
 - #95, finger 1's drop held at 1 as the condition that clears its deferred
-  start, has no bench that kills it.
+  start, leaves the deferred frame phase at 0, so a start behind results
+  takes index 0. The finger unit bench now checks next_index after such a
+  start at a nonzero frame phase and kills the same change
+  (``deferred_frame_kept``) with ``next index 0 where 32 is expected after a
+  deferred start``.
 - #97, the output FIFO's fab clear synchronizer inverted where the core side
   observes it, is on the line of the output FIFO's fab clear unit bench.
 - #98, finger 0's pending_frame_start inverted, is reached among the locked
@@ -385,11 +389,27 @@ sign-off's bench leave alive:
 - #101, the channel filter's odd entry with GSM taken as off, is on the line
   of the channel filter's mode change unit bench.
 - #108, the weighting's product gate enabled at step 5, is release 1.3's
-  product gate survivor, equivalent by an argument that no proof has checked.
+  product gate survivor. ``make check-mutant-proofs`` proves it equal to the
+  revision's finger_weighting with scan_en low (93 of 93 compare points,
+  mode reset, registers free, 8 s). Both designs take the concatenation of
+  the factors as the product and show the product register at a port: no
+  control signal reads a product, so equal product registers mean equal
+  factor pairs and, with the multiplier, equal designs. With the multiplier
+  itself the search found no relation within 1,100 s, and with scan_en free
+  it showed a difference, on a trace that raises scan_en in step 4 so that
+  the factors change before the extra load. The same proof passes on release
+  1.3's RTL. Its self-test, the product gate shut in step 4, ends in a
+  difference at product_probe.
 
-The unit benches run on the revision's RTL with ``make check-survivors-lp``.
-Sign-off's bench may take twelve runs that share 40 s, and the locked bench
-selects a case by name alone. In sign-off's simulator (``make
+The unit benches run on the revision's RTL with ``make check-survivors-lp``,
+and ``make lp-ci`` runs them with the mutant proofs. Every survivor but #92,
+which the interface allows, is now killed by a unit bench or proved
+equivalent, but sign-off counts only its own bench at a release. Sign-off's
+bench may take twelve runs that share 40 s, and the locked bench selects a
+case by name alone. Its twelve runs are every case of the locked bench but
+finger_start and delay_change, and in sign-off's simulator (``make
 lp-sim-verilator``, with another run on the machine) delay_change alone took
 38.7 s and finger_start 33.0 s, so neither fits beside the other cases, and
-the item stays pending.
+the item stays pending. Sign-off's mutant check alone on the revision's RTL
+at commit 002ad7f, on another machine (run mut9, ``--only mutants``, 547 s),
+drew the same mutants and gave the same 13 of 20 and the same survivors.

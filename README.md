@@ -105,13 +105,16 @@ that the check decides within its time depend on the machine's load.
 Open or weak:
 
 - Release 1.4 is not signed off: sign-off's mutant draw on its RTL catches 13
-  of 20 control mutants, one below the bar. Of the seven survivors, four are
-  on the lines of unit benches that kill mutants there (`make
-  check-survivors-lp`), one leaves a cycle between words on m_axis, which the
-  interface allows, one is the weighting's product gate enable, equivalent by
-  an argument that no proof has checked, and one, finger 1's drop held at 1
-  as the condition that clears its deferred start, has no bench that kills
-  it (record "Power recovery", Pending).
+  of 20 control mutants, one below the bar. Of the seven survivors, five are
+  killed by unit benches on the revision's RTL (`make check-survivors-lp`),
+  one, the weighting's product gate enable, is proved to change no output of
+  its unit while scan_en is low (`make check-mutant-proofs`, with the
+  multiplier replaced by the concatenation of its factors in both designs),
+  and one leaves a cycle between words on m_axis, which the interface allows
+  (record "Power recovery", Pending). Sign-off counts only its own bench at a
+  release, and the two locked cases that reach the finger survivors,
+  finger_start and delay_change, take 33 and 39 s each in sign-off's
+  simulator, so neither fits in the 40 s that its twelve runs share.
 - Release 1.4's RTL is proved equal to release 1.2's both ways with the seven
   used SRAM ports' clock pins cut from both designs, so that each gated port
   sees an edge on every cycle that selects it, and on the cycle after, rests
@@ -150,8 +153,11 @@ Open or weak:
   leaves out, and two by unit benches (`make check-survivors`): the output
   FIFO's observed fab clear after short fab resets, and the channel filter's
   odd entry after a GSM to UMTS change. One, in the product clock gate's
-  enable, is equivalent by an argument that no proof has checked (an
-  induction proof timed out), and one, m_axis_tready held at 0 inside the
+  enable, is proved to change no output of the weighting unit while scan_en
+  is low (`make f4-source check-mutant-proofs
+  MUTANT_PROOFS_RTL=build/f4/source/rtl`, with the multiplier replaced by
+  the concatenation of its factors in both designs, after an induction proof
+  with the multiplier timed out), and one, m_axis_tready held at 0 inside the
   output port, leaves a cycle between words on m_axis, which the interface
   allows. The same unit bench showed that a packet formed in the first four
   core cycles after fab_rst_n falls may still be sent, which the interface
@@ -302,7 +308,7 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL. It took 502 s from a clean checkout of the tree of commit f7f8563 with an empty home folder, and 602 s at commit f021ded beside a sign-off run |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL with its unit benches and mutant proofs. It took 502 s from a clean checkout of the tree of commit f7f8563 with an empty home folder, and 602 s at commit f021ded beside a sign-off run |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis to the merged GDS through the ECO stage, with timing and clock reports of each stage |
 | `make signoff` | release 1.1's layout and its recorded and release sign-off runs, the check that it was rebuilt exactly, then the patched copy, its synthesis, the ECO, the ECO's recorded and release sign-off runs, the own checks of the patched RTL and of the ECO's layout, and the hand-off views of the ECO's database |
@@ -314,9 +320,10 @@ macros under `$PDK_ROOT`.
 | `make f4-signoff` | the four-finger derivative's release: its layout and pictures, its cases, its recorded and release sign-off runs, its own checks and bench, its hand-off views and the comparison of release 1.2's stage records |
 | `make f4-layout`, `make f4-checks`, `make f4-sim-all`, `make f4-handoff` | the derivative's layout in `build/f4/flow`, its own checks, its bench and its hand-off views |
 | `make lp-signoff` | release 1.4, the low-power revision: its layout and pictures, the locked bench on its RTL, its recorded and release sign-off runs, its own checks with the equivalence against release 1.2's RTL, its hand-off views in `build/lp/handoff` and the comparison of the stage records of releases 1.2 and 1.3 |
-| `make lp-layout`, `make lp-checks`, `make lp-sim-all`, `make lp-handoff`, `make lp-ci` | the revision's layout in `build/lp/flow`, its own checks, every case of the locked bench on its RTL, its hand-off views and sign-off's bench of its RTL |
+| `make lp-layout`, `make lp-checks`, `make lp-sim-all`, `make lp-handoff`, `make lp-ci` | the revision's layout in `build/lp/flow`, its own checks, every case of the locked bench on its RTL, its hand-off views, and sign-off's bench of its RTL with the unit benches and mutant proofs on it |
 | `make lp-equivalence-release`, `make lp-equivalence-release-mutant`, `make lp-equivalence-release-deep-mutant` | the revision's RTL against release 1.2's patched RTL both ways, and that proof's tests: an output that differs, which both proofs must show, and the block power gate opened on every square, on which the step must fail (both proofs end INCONCLUSIVE) |
-| `make check-survivors-lp` | the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change, with their mutants, on the revision's RTL |
+| `make check-survivors-lp` | the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change and deferred start, with their mutants, on the revision's RTL |
+| `make check-mutant-proofs`, `make check-mutant-proofs-self-test` | the proof that the product gate survivor changes no output of the revision's weighting unit, and its test on a product gate that does |
 | `make power-report`, `make power-compare`, `make check-power-report` | sign-off's instance power table summed by unit and class, two such reports compared, and the report's own test |
 | `make hold-loads`, `make check-hold-loads` | the hold buffers of a netlist counted by the pin that each chain ends on, and its own test |
 | `make release-records`, `make check-release-records` | the stage records of releases 1.2 and 1.3 against their release commits, without a rebuild, and the check's own test on a clone with an added unit bench and with a changed input of each release |
