@@ -413,3 +413,9 @@ lp-sim-verilator``, with another run on the machine) delay_change alone took
 the item stays pending. Sign-off's mutant check alone on the revision's RTL
 at commit 002ad7f, on another machine (run mut9, ``--only mutants``, 547 s),
 drew the same mutants and gave the same 13 of 20 and the same survivors.
+
+Two weaknesses of the finger unit bench remain. Its three seeds restart the
+finger behind results at frame phases 3, 1 and 3, so a deferred frame phase
+with bit 0 stuck at 1 would pass. None of them starts a finger on the cycle
+of the last result's accept, where the finger takes the start's own index,
+so that branch of the bench's model is not exercised.
