@@ -8,7 +8,7 @@ SURVIVORS_TIMEOUT ?= 120
 SURVIVORS_MUTANT_SEED ?= 1
 FAB_CLEAR_SEEDS ?= 1 2 3
 FILTER_MODE_SEEDS ?= 1 2 3
-FINGER_DELAY_CHANGE_SEEDS ?= 1 2 3
+FINGER_DELAY_CHANGE_SEEDS ?= 1 2 3 4
 
 # The revision's output FIFO and its RAM wrapper have a test_enable input, which the output FIFO
 # bench ties low when the RTL has it.
