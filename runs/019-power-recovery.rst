@@ -414,8 +414,8 @@ the item stays pending. Sign-off's mutant check alone on the revision's RTL
 at commit 002ad7f, on another machine (run mut9, ``--only mutants``, 547 s),
 drew the same mutants and gave the same 13 of 20 and the same survivors.
 
-Two weaknesses of the finger unit bench remain. Its three seeds restart the
-finger behind results at frame phases 3, 1 and 3, so a deferred frame phase
-with bit 0 stuck at 1 would pass. None of them starts a finger on the cycle
-of the last result's accept, where the finger takes the start's own index,
-so that branch of the bench's model is not exercised.
+The finger unit bench's four seeds restart the finger behind results at
+frame phases 3, 1, 3 and 2, so each bit of the deferred frame phase is seen
+at 0 and at 1 (seed 4 fails on bit 0 stuck at 1). None of them starts a
+finger on the cycle of the last result's accept, where the finger takes the
+start's own index, so that branch of the bench's model is not exercised.
