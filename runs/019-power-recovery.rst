@@ -414,6 +414,15 @@ the item stays pending. Sign-off's mutant check alone on the revision's RTL
 at commit 002ad7f, on another machine (run mut9, ``--only mutants``, 547 s),
 drew the same mutants and gave the same 13 of 20 and the same survivors.
 
+Run lpc repeated ``make lp-signoff`` from a clean checkout of commit
+5e97499 on another machine, with 8 threads, in 131 minutes. Its routed DEF
+has run release7's digest (sha256 e3640dc9bb3671b6...), and sign-off gave the
+same figures (70.881 mW, setup +0.148 ns, hold +0.084 ns), SIGNOFF OPEN in
+the recorded run and SIGNOFF FAIL in the release run on the mutant item
+alone. Its rtl check again left 367 of 32,241 compare points on random
+cycles. Every own check, the unit benches with the deferred start mutant,
+the hand-off readback of 15 files and the release records passed.
+
 The finger unit bench's four seeds restart the finger behind results at
 frame phases 3, 1, 3 and 2, so each bit of the deferred frame phase is seen
 at 0 and at 1 (seed 4 fails on bit 0 stuck at 1). None of them starts a

@@ -46,6 +46,7 @@ table give the cause and fix of each run that decided something.
    lp3       1526c4f+  3        ECO        +0.260    0         +0.118    1         0 (router)    617,796
    release7  5159dab   3        ECO        +0.148    0         +0.084    1         0             617,796
    f4c       6e2c268   4        ECO        +0.257    0         +0.127    1         0             731,941
+   lpc       5e97499   3        ECO        +0.148    0         +0.084    1         0             617,796
    ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the

@@ -46,7 +46,11 @@ revision's RTL catches 13 of 20 control mutants against a bar of 14; the row
 stands on the pending list (`tb/pending`), with each survivor's cause in the
 record. Every other check of both runs, every target, every own check of its
 layout and the hand-off readback passed, and the same run showed the stage
-records of releases 1.2 and 1.3 unchanged (`make release-records`).
+records of releases 1.2 and 1.3 unchanged (`make release-records`). `make lp-signoff` ran again from a clean
+checkout of commit 5e97499 on another machine (run lpc, 131 minutes, exit 2
+on the mutant item alone): its routed DEF is identical to run release7's,
+sign-off gave the same figures and verdicts, and every own check, the
+hand-off readback of 15 files and the release records passed.
 
 Release 1.3 is commit 364313c, the four-finger derivative unzha_rake_f4,
 built and judged by run release5: one `make f4-signoff` on a clean checkout
