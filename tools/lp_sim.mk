@@ -73,9 +73,16 @@ lp-sim-verilator: $(LP_SIM_DIR)/verilator/Vunzha_rake_tb
 	echo "$$failed of $(words $(LP_SIM_CASES)) cases failed"; \
 	test $$failed -eq 0
 
-# the locked bench on the revision's RTL, as sign-off runs it
-.PHONY: lp-ci
+# the locked bench on the revision's RTL, as sign-off runs it, then in Poppy the cases that its
+# twelve runs leave out (the long status_saturation aside)
+.PHONY: lp-ci lp-sim-outside
 
 lp-ci: $(LP_SOURCE)/derived.txt
 	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_BUILD)/signoff_bench --only lock,design,bench
+	$(MAKE) --no-print-directory lp-sim-outside
 	$(MAKE) --no-print-directory check-survivors-lp check-mutant-proofs check-mutant-proofs-self-test
+
+# a make of its own, so that the case list is read once the source is written
+lp-sim-outside: $(LP_SOURCE)/derived.txt
+	$(MAKE) --no-print-directory lp-sim-all \
+		LP_SIM_CASES="$(filter-out $(call bench_run_cases,lp/design.json) $(LP_LONG_CASES),$(LP_ALL_CASES))"
