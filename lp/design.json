@@ -88,7 +88,7 @@
       "+case=gsm +cases=build/lp/source/tests/cases",
       "+case=resets +cases=build/lp/source/tests/cases",
       "+case=backpressure +cases=build/lp/source/tests/cases",
-      "+case=frame_offset +cases=build/lp/source/tests/cases",
+      "+case=delay_change +cases=build/lp/source/tests/cases",
       "+case=gain_levels +cases=build/lp/source/tests/cases",
       "+case=malformed +cases=build/lp/source/tests/cases",
       "+case=finger_restart +cases=build/lp/source/tests/cases",
