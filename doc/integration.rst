@@ -518,7 +518,8 @@ section Power). It has release 1.2's function on every cycle, and it keeps the
 top cell unzha_rake, its ports, their timing, the resets, the test sequence,
 the constraints of both modes and the outline, so it drops into release 1.2's
 place. This section gives what differs for chip integration. Its figures come
-from the layout of run release7, with 49,242 placed cells (without taps, fill
+from the layout of run release7, which the release run release8 rebuilt byte
+for byte and signed off, with 49,242 placed cells (without taps, fill
 and macros) and 617,796 um2 of cell area, and each table names the report it
 was read from. As in release 1.2, the figures that rest on the SRAM macros'
 typical view are estimates (section Estimates).

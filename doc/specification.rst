@@ -1401,6 +1401,21 @@ edge on every cycle that selects them, and on the cycle after, rests on the
 locked bench, on which every case gives release 1.2's outputs on the same
 cycles, and on the gates' enables in the RTL.
 
+Sign-off's bench
+~~~~~~~~~~~~~~~~
+
+Sign-off runs at most twelve cases of the locked bench on the revision's RTL.
+They are release 1.2's twelve with delay_change in place of frame_offset:
+sign-off's mutant draw on the revision's RTL takes two control mutants in a
+finger's deferred restart, which among the locked cases only the long cases
+delay_change and finger_start reach, and of the twelve, frame_offset is the
+run whose function the others exercise most (each UMTS case writes the frame
+offset, finger_restart rewrites it during a run and malformed sends offsets
+out of range) and which catches no drawn mutant that another run misses.
+``make ci`` runs frame_offset and finger_start on the revision's RTL in the
+simulator, and ``make lp-signoff`` runs every case. The choice and its
+trials are in the run record Power recovery.
+
 Not taken
 ~~~~~~~~~
 

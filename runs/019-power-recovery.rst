@@ -1,5 +1,5 @@
-Power recovery (run release7)
-=============================
+Power recovery (runs release7 and release8)
+===========================================
 
 Release 1.4 is the low-power revision of release 1.2 (specification, section
 Power): release 1.2's function on every cycle, its top cell, ports, pins,
@@ -8,6 +8,24 @@ banks behind clock gates, leaf buffers sized by their load, fab_clk's tree
 built by the project's script and hold repair margins derived from their
 causes. Its sign-off configuration (``signoff/unzha_rake_lp.toml``) adds the
 goal power_mw at most 83.0 to the locked limits.
+
+Release 1.4 is signed off by run release8, one ``make lp-signoff`` on a clean
+checkout of commit 5d2b8aa beside the locked limits, with an empty build
+folder, an empty home folder and 8 threads, in 49 minutes (exit 0). Its routed
+DEF has run release7's digest (sha256 e3640dc9bb3671b6...), and sign-off gave
+release7's figures (70.881 mW, setup +0.148 ns, hold +0.084 ns, 37,698 cells)
+with **SIGNOFF PASS** in the recorded run (29 checks) and in the release run
+(30), nothing pending. The recorded run left ``runs/signoff.csv`` as it was,
+since its figures equal the row already there. Its mutant check caught 27 of
+30 mutants and 15 of 20 control mutants, coverage reached 99.15% of lines
+and 98.69% of branches, and the rtl check left 367 of 32,241 compare points
+on random cycles in both runs. The only change from release7 is the set of
+sign-off's bench runs (section Sign-off's bench of the revision, below).
+Every own check passed: the 14 cases and the long saturation case on the
+revision's RTL, both equivalence steps, the simulations, the unit benches and
+their mutants, scan capture and shift, the floorplan check, the hold, clock,
+hand-over and worst path reports and the utilization. The hand-off readback
+of 15 files and the release records of releases 1.2 and 1.3 passed.
 
 Run release7 is one ``make lp-signoff`` on a clean checkout of commit
 5159dab beside the locked limits, with an empty build folder, an empty home
@@ -18,9 +36,9 @@ lp3, the working-tree layout of the same flow, byte for byte.
 
 - Sign-off, recorded run: **SIGNOFF OPEN**, 28 checks passed and one open:
   mutants, whose control class caught 13 of 20 mutants against a bar of 14
-  (pending row ``unzha_rake_lp:mutants:control``, below). Power 70.881 mW
-  against the goal of 83.0 mW, setup +0.148 ns, hold +0.084 ns. The rows are
-  in ``runs/signoff.csv``.
+  (then pending row ``unzha_rake_lp:mutants:control``; section Sign-off's
+  bench of the revision). Power 70.881 mW against the goal of 83.0 mW, setup
+  +0.148 ns, hold +0.084 ns. The rows are in ``runs/signoff.csv``.
 - Sign-off, release run: **SIGNOFF FAIL**, 29 checks passed and one failed:
   mutants, the same open item, which a release run does not accept.
 - Own checks: every one passed. The bench on the revision's RTL (14
@@ -361,29 +379,27 @@ runs UMTS only. Glitch power is left out by sign-off's check. The SRAM
 saving rests on the macros' typical-only Liberty view, which charges every
 clock edge the same energy (specification, section Power).
 
-Pending
--------
+Sign-off's bench of the revision
+--------------------------------
 
-Sign-off's mutant run on the revision's RTL catches 13 of 20 control
-mutants, one below its bar of 14 (pending row
-``unzha_rake_lp:mutants:control``). The draw on the revision's RTL differs
-from release 1.2's and takes seven control mutants that the twelve runs of
-sign-off's bench leave alive:
+Sign-off's mutant run of run release7 caught 13 of 20 control mutants on the
+revision's RTL, one below its bar of 14. The draw on the revision's RTL
+differs from release 1.2's and took seven control mutants that release 1.2's
+twelve sign-off runs leave alive:
 
 - #92, m_axis_tready held at 0 inside the output port, leaves a cycle between
   words on m_axis, which the interface allows.
 - #95, finger 1's drop held at 1 as the condition that clears its deferred
   start, leaves the deferred frame phase at 0, so a start behind results
-  takes index 0. The finger unit bench now checks next_index after such a
-  start at a nonzero frame phase and kills the same change
+  takes index 0. The finger unit bench checks next_index after such a start
+  at a nonzero frame phase and kills the same change
   (``deferred_frame_kept``) with ``next index 0 where 32 is expected after a
   deferred start``.
 - #97, the output FIFO's fab clear synchronizer inverted where the core side
   observes it, is on the line of the output FIFO's fab clear unit bench.
 - #98, finger 0's pending_frame_start inverted, is reached among the locked
-  bench's cases only by delay_change, outside sign-off's twelve runs and
-  their 40 s; the finger unit bench kills the same inversion where the
-  restart reads it.
+  bench's cases only by delay_change; the finger unit bench kills the same
+  inversion where the restart reads it.
 - #99, a running finger's frame continuation held off, is the finger unit
   bench's continue mutant.
 - #101, the channel filter's odd entry with GSM taken as off, is on the line
@@ -401,18 +417,60 @@ sign-off's bench leave alive:
   1.3's RTL. Its self-test, the product gate shut in step 4, ends in a
   difference at product_probe.
 
-The unit benches run on the revision's RTL with ``make check-survivors-lp``,
-and ``make lp-ci`` runs them with the mutant proofs. Every survivor but #92,
-which the interface allows, is now killed by a unit bench or proved
-equivalent, but sign-off counts only its own bench at a release. Sign-off's
-bench may take twelve runs that share 40 s, and the locked bench selects a
-case by name alone. Its twelve runs are every case of the locked bench but
-finger_start and delay_change, and in sign-off's simulator (``make
-lp-sim-verilator``, with another run on the machine) delay_change alone took
-38.7 s and finger_start 33.0 s, so neither fits beside the other cases, and
-the item stays pending. Sign-off's mutant check alone on the revision's RTL
-at commit 002ad7f, on another machine (run mut9, ``--only mutants``, 547 s),
-drew the same mutants and gave the same 13 of 20 and the same survivors.
+Sign-off's bench takes at most twelve runs, which it asks to keep under 40 s
+together and notes when they are not, and the locked bench selects a case by
+name alone. An earlier version of this record kept both long cases out, on
+times of 38.7 s for delay_change and 33.0 s for finger_start taken in
+``make lp-sim-verilator`` while a sign-off run shared the machine. Alone, in
+sign-off's own bench check, delay_change took 17.1 s and finger_start 16.1 s
+of processor time, and release 1.2's twelve runs 10.4 s in all (run mut10,
+sign-off's bench, coverage and mutant checks on the revision's RTL at commit
+a6d8408, 7 cores, with another such run beside it). One of them fits.
+
+Run mut10 names, for each caught mutant, the first run that failed on it:
+malformed, smoke, gsm, backpressure, status_counters or finger_restart. The
+other six, workload, fast_modulator, aligned_fingers, resets, frame_offset
+and gain_levels, caught none first, so leaving one of them out loses no
+catch. The trials, each sign-off's checks named on a copy of the
+configuration that differed only in its runs:
+
+.. table:: Sign-off's runs of the revision's RTL, on this machine
+
+   ======  ================================  =====================================  ==================================
+   Run     Runs                              Checks                                 Result
+   ======  ================================  =====================================  ==================================
+   mut10   release 1.2's twelve              bench, coverage, mutants               all 27 of 30, control 13 of 20;
+                                                                                    lines 97.36%, branches 97.37%;
+                                                                                    10.4 s
+   mut11   smoke out, delay_change in        bench, coverage, mutants               26 of 30, 15 of 20: #95 and #98
+                                                                                    caught, but #21 (the clock
+                                                                                    switch's test enable inverted)
+                                                                                    lives, since smoke alone raises
+                                                                                    test_mode; 27.4 s
+   cov10   each of fast_modulator,           bench, coverage (five runs side by     lines 99.15%, branches 98.69% in
+           aligned_fingers, resets,          side)                                  each
+           frame_offset and gain_levels
+           out in turn, delay_change in
+   mut12   frame_offset out, delay_change    bench, coverage, mutants               27 of 30, 15 of 20: #95 and #98
+           in                                                                       caught by delay_change; lines
+                                                                                    99.15%, branches 98.69%; 24.6 s
+   gs12    as mut12                          gatesim on the synthesis (the routed   every run passes from the three
+                                             netlist did not exist yet)             random starts and all ones;
+                                                                                    delay_change 45 s a start
+   ======  ================================  =====================================  ==================================
+
+frame_offset is the one left out: every UMTS case writes the frame offset,
+finger_restart rewrites it during a run and malformed sends offsets out of
+range, while the other four are the only runs of the faster modulator, of
+three fingers a symbol apart, of resets during traffic and of a step in the
+received level, and workload gives the power and the throughput figures.
+``lp/design.json`` now lists delay_change in frame_offset's place, and the
+pending row is removed. ``make ci`` runs frame_offset and finger_start on the
+revision's RTL in the simulator (``lp-sim-outside``), and ``make
+lp-signoff`` runs every case. The remaining control survivors are #92, #97,
+#99, #101 and #108, each answered as above; the unit benches run on the
+revision's RTL with ``make check-survivors-lp``, and ``make lp-ci`` runs them
+with the mutant proofs.
 
 Run lpc repeated ``make lp-signoff`` from a clean checkout of commit
 5e97499 on another machine, with 8 threads, in 131 minutes. Its routed DEF

@@ -47,6 +47,7 @@ table give the cause and fix of each run that decided something.
    release7  5159dab   3        ECO        +0.148    0         +0.084    1         0             617,796
    f4c       6e2c268   4        ECO        +0.257    0         +0.127    1         0             731,941
    lpc       5e97499   3        ECO        +0.148    0         +0.084    1         0             617,796
+   release8  5d2b8aa   3        ECO        +0.148    0         +0.084    1         0             617,796
    ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
@@ -66,9 +67,11 @@ rules; the figures of the whole sign-off run are in its record. The runs with
 figures, and f4b1 to f4b3 (read register strips, stopped at global route, GR)
 the flow's estimates from the global route, with their cell area not
 recorded. The runs from lpt1 on are the low-power revision (release 1.4):
-lpt1, a first layout of a draft of its patch, and release7 give sign-off's
-figures, lp1 to lp3 the flow's. f4c is ``make f4-signoff`` again on a clean
-checkout, with sign-off's figures.
+lpt1, a first layout of a draft of its patch, release7 and release8 give
+sign-off's figures, lp1 to lp3 the flow's. f4c and lpc are ``make
+f4-signoff`` and ``make lp-signoff`` again on a clean checkout, with
+sign-off's figures. release8 is release 1.4's release run, whose layout is
+release7's, byte for byte, with delay_change among sign-off's bench runs.
 
 .. table:: Records
 
@@ -93,8 +96,8 @@ checkout, with sign-off's figures.
    016-status-counter-eco.rst            status counters per reply as an ECO on release 1.1, release 1.2
    017-four-finger-derivative.rst        unzha_rake_f4 with four fingers and seven macros, release 1.3
    018-power-of-release-1.2.rst          release 1.2's power by unit, class and clock activity
-   019-power-recovery.rst                the low-power revision against release 1.2, release 1.4
+   019-power-recovery.rst                the low-power revision against release 1.2; sign-off's bench of it, release 1.4
    handover.rst                          hold on every crossing and chain join, for hand-over
    handover_f4.rst                       the same for unzha_rake_f4 (run release5)
-   handover_lp.rst                       the same for the low-power revision (run release7)
+   handover_lp.rst                       the same for the low-power revision (run release8)
    ====================================  =======================================================

@@ -32,25 +32,25 @@ and `tools/`. The runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.4 is commit 5159dab, the low-power revision of release 1.2, built
-and judged by run release7: one `make lp-signoff` on a clean checkout beside
-the locked limits, with an empty build folder and 8 threads, in 65 minutes
-(record "Power recovery" in `runs/`). It keeps release 1.2's function on every
-case of the locked bench, its top cell, ports, pins, clocks, modes and
-outline, and draws **70.88 mW** on the bench's workload against release
-1.2's 92.47 mW, within its goal of 83.0 mW. It is **not signed off**: its
-configuration (`signoff/unzha_rake_lp.toml`) gave **SIGNOFF OPEN** in the
-recorded run, 28 checks passing and the mutant check open, and **SIGNOFF
-FAIL** in the release run on that item alone. Sign-off's mutant draw on the
-revision's RTL catches 13 of 20 control mutants against a bar of 14; the row
-stands on the pending list (`tb/pending`), with each survivor's cause in the
-record. Every other check of both runs, every target, every own check of its
-layout and the hand-off readback passed, and the same run showed the stage
-records of releases 1.2 and 1.3 unchanged (`make release-records`). `make lp-signoff` ran again from a clean
-checkout of commit 5e97499 on another machine (run lpc, 131 minutes, exit 2
-on the mutant item alone): its routed DEF is identical to run release7's,
-sign-off gave the same figures and verdicts, and every own check, the
-hand-off readback of 15 files and the release records passed.
+Release 1.4 is commit 5d2b8aa, the low-power revision of release 1.2, built
+and judged by run release8: one `make lp-signoff` on a clean checkout beside
+the locked limits, with an empty build folder, an empty home folder and 8
+threads, in 49 minutes (record "Power recovery" in `runs/`). It keeps
+release 1.2's function on every case of the locked bench, its top cell,
+ports, pins, clocks, modes and outline, and draws **70.88 mW** on the bench's
+workload against release 1.2's 92.47 mW, within its goal of 83.0 mW. Its
+configuration (`signoff/unzha_rake_lp.toml`) gave **SIGNOFF PASS** in the
+recorded run (29 checks) and **SIGNOFF PASS** in the release run
+(30), with nothing pending. Every own check of its layout, the
+hand-off readback of 15 files and the stage records of releases 1.2 and 1.3
+(`make release-records`) passed. Its routed DEF is byte for byte that of run
+release7 (commit 5159dab), and sign-off's figures are release7's: the
+inputs of sign-off differ only in its bench runs, where delay_change now takes
+frame_offset's place among the twelve runs, so that the mutant check catches
+15 of 20 control mutants where release7 caught 13 and stayed open (record
+"Power recovery", section Sign-off's bench of the revision). Run lpc, the
+same target at commit 5e97499 on another machine, had also given release7's
+DEF and figures with the mutant item open.
 
 Release 1.3 is commit 364313c, the four-finger derivative unzha_rake_f4,
 built and judged by run release5: one `make f4-signoff` on a clean checkout
@@ -76,7 +76,7 @@ release2's and every layout check of the ECO passing, and again at commit
 f021ded, with release 1.1's routed DEF of the recorded digest, to count its
 hold buffers by end pin (record "Power recovery").
 
-| Target (specification) | Limit | Release 1.4, run release7 | Release 1.3 (unzha_rake_f4), run release5 | Release 1.2, run release4 |
+| Target (specification) | Limit | Release 1.4, run release8 | Release 1.3 (unzha_rake_f4), run release5 | Release 1.2, run release4 |
 |---|---|---|---|---|
 | power on the bench's workload, with 5 mW per SRAM | goal of release 1.4: at most 83.0 mW | **70.881 mW** | 101.708 mW | 92.474 mW |
 | setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.148 ns | +0.257 ns | +0.336 ns |
@@ -95,30 +95,28 @@ hold buffers by end pin (record "Power recovery").
 | slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass | all items pass | all items pass |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | bench items (12 runs) | all pass | 18 of 18 | 18 of 18 | 18 of 18 |
-| coverage, lines / branches | 90% | 97.4% / 97.4% | 97.8% / 98.0% | 97.2% / 97.2% |
-| mutants, all / control | 85% / 70% | 90% / **65% (13 of 20), pending** | 100% / 70% | 86.7% / 70% |
+| coverage, lines / branches | 90% | 99.1% / 98.7% | 97.8% / 98.0% | 97.2% / 97.2% |
+| mutants, all / control | 85% / 70% | 90% / 75% | 100% / 70% | 86.7% / 70% |
 | scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,326 and 1,327 flops, 4 lockup latches; pass | 8 chains of 1,488 and 1,489; pass | 8 chains of 1,327 to 1,332; pass |
 | global route overflow | aim for 0 | 1 track on 1 edge | 1 track on 1 edge | 1 track on 1 edge (release 1.1), 0 in the ECO's route |
 
 Release 1.2's ECO also met its plan: no start cell moved or resized, 210
 cells added and 83 removed (at most 220 and 100) and 447 nets rerouted (at
 most 450). In release 1.4 sign-off's rtl check left 367 of 32,241 compare
-points on random cycles; that count is a figure of one run, since the points
-that the check decides within its time depend on the machine's load.
+points on random cycles in the recorded run of release8, as in release7 and
+lpc; that count is a figure of each run, since the points that the check
+decides within its time depend on the machine's load.
 
 Open or weak:
 
-- Release 1.4 is not signed off: sign-off's mutant draw on its RTL catches 13
-  of 20 control mutants, one below the bar. Of the seven survivors, five are
-  killed by unit benches on the revision's RTL (`make check-survivors-lp`),
-  one, the weighting's product gate enable, is proved to change no output of
-  its unit while scan_en is low (`make check-mutant-proofs`, with the
-  multiplier replaced by the concatenation of its factors in both designs),
-  and one leaves a cycle between words on m_axis, which the interface allows
-  (record "Power recovery", Pending). Sign-off counts only its own bench at a
-  release, and the two locked cases that reach the finger survivors,
-  finger_start and delay_change, take 33 and 39 s each in sign-off's
-  simulator, so neither fits in the 40 s that its twelve runs share.
+- Release 1.4's sign-off bench leaves out frame_offset, which `make ci` and
+  `make lp-signoff` run on its RTL in the simulator; five control mutants of
+  its draw survive sign-off's bench, each killed by a unit bench on the
+  revision's RTL (`make check-survivors-lp`), proved to change no output of
+  its unit while scan_en is low (`make check-mutant-proofs`, the weighting's
+  product gate enable, with the multiplier replaced by the concatenation of
+  its factors in both designs), or allowed by the interface (a cycle between
+  words on m_axis) (record "Power recovery").
 - Release 1.4's RTL is proved equal to release 1.2's both ways with the seven
   used SRAM ports' clock pins cut from both designs, so that each gated port
   sees an edge on every cycle that selects it, and on the cycle after, rests
@@ -214,7 +212,7 @@ Open or weak:
 
 ## Releases
 
-Release 1.4 is commit 5159dab (run release7, record "Power recovery" in
+Release 1.4 is commit 5d2b8aa (run release8, record "Power recovery" in
 `runs/`): the low-power revision of release 1.2, with the used SRAM ports'
 clocks gated on the cycles that select them and the one after, 34 register
 banks behind clock gates, leaf buffers sized by their load, fab_clk's tree
@@ -224,8 +222,8 @@ Power). Its RTL is release 1.2's patched RTL with the patch in `lp/`, applied
 to a copy by the build, and its layout runs release 1.2's stage scripts with
 settings of its own, so that releases 1.2 and 1.3 build as they did. `make
 lp-signoff` builds and judges it. It draws 70.88 mW on the workload against
-92.47 mW, with 418 hold buffers against 8,219, and is not signed off while
-its mutant item stays open.
+92.47 mW, with 418 hold buffers against 8,219, and is signed off by run
+release8.
 
 ![Routed layout of release 1.4](doc/images/lp/layout.png)
 
@@ -312,7 +310,7 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL with its unit benches and mutant proofs. It took 502 s from a clean checkout of the tree of commit f7f8563 with an empty home folder, 602 s at commit f021ded beside a sign-off run, and 1,012 s from a clean checkout of commit 5e97499 with an empty home folder on another machine, where sign-off's mutant check alone took 364 s |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL, the cases its twelve runs leave out, and its unit benches and mutant proofs. It took 502 s from a clean checkout of the tree of commit f7f8563 with an empty home folder, 602 s at commit f021ded beside a sign-off run, and 1,012 s from a clean checkout of commit 5e97499 with an empty home folder on another machine, where sign-off's mutant check alone took 364 s |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis to the merged GDS through the ECO stage, with timing and clock reports of each stage |
 | `make signoff` | release 1.1's layout and its recorded and release sign-off runs, the check that it was rebuilt exactly, then the patched copy, its synthesis, the ECO, the ECO's recorded and release sign-off runs, the own checks of the patched RTL and of the ECO's layout, and the hand-off views of the ECO's database |
@@ -324,7 +322,7 @@ macros under `$PDK_ROOT`.
 | `make f4-signoff` | the four-finger derivative's release: its layout and pictures, its cases, its recorded and release sign-off runs, its own checks and bench, its hand-off views and the comparison of release 1.2's stage records |
 | `make f4-layout`, `make f4-checks`, `make f4-sim-all`, `make f4-handoff` | the derivative's layout in `build/f4/flow`, its own checks, its bench and its hand-off views |
 | `make lp-signoff` | release 1.4, the low-power revision: its layout and pictures, the locked bench on its RTL, its recorded and release sign-off runs, its own checks with the equivalence against release 1.2's RTL, its hand-off views in `build/lp/handoff` and the comparison of the stage records of releases 1.2 and 1.3 |
-| `make lp-layout`, `make lp-checks`, `make lp-sim-all`, `make lp-handoff`, `make lp-ci` | the revision's layout in `build/lp/flow`, its own checks, every case of the locked bench on its RTL, its hand-off views, and sign-off's bench of its RTL with the unit benches and mutant proofs on it |
+| `make lp-layout`, `make lp-checks`, `make lp-sim-all`, `make lp-handoff`, `make lp-ci` | the revision's layout in `build/lp/flow`, its own checks, every case of the locked bench on its RTL, its hand-off views, and sign-off's bench of its RTL with the cases its runs leave out (`make lp-sim-outside`), the unit benches and mutant proofs on it |
 | `make lp-equivalence-release`, `make lp-equivalence-release-mutant`, `make lp-equivalence-release-deep-mutant` | the revision's RTL against release 1.2's patched RTL both ways, and that proof's tests: an output that differs, which both proofs must show, and the block power gate opened on every square, on which the step must fail (both proofs end INCONCLUSIVE) |
 | `make check-survivors-lp` | the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change and deferred start, with their mutants, on the revision's RTL |
 | `make check-mutant-proofs`, `make check-mutant-proofs-self-test` | the proof that the product gate survivor changes no output of the revision's weighting unit, and its test on a product gate that does |
