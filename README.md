@@ -310,7 +310,7 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL, the cases its twelve runs leave out, and its unit benches and mutant proofs. It took 502 s from a clean checkout of the tree of commit f7f8563 with an empty home folder, 602 s at commit f021ded beside a sign-off run, and 1,012 s from a clean checkout of commit 5e97499 with an empty home folder on another machine, where sign-off's mutant check alone took 364 s |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL, the cases its twelve runs leave out, and its unit benches and mutant proofs. It took 502 s from a clean checkout of the tree of commit f7f8563 with an empty home folder, 602 s at commit f021ded beside a sign-off run, 1,012 s from a clean checkout of commit 5e97499 with an empty home folder on another machine, where sign-off's mutant check alone took 364 s, and 542 s from a clean checkout of commit 145f3aa with an empty home folder, alone on the machine that ran release8 |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis to the merged GDS through the ECO stage, with timing and clock reports of each stage |
 | `make signoff` | release 1.1's layout and its recorded and release sign-off runs, the check that it was rebuilt exactly, then the patched copy, its synthesis, the ECO, the ECO's recorded and release sign-off runs, the own checks of the patched RTL and of the ECO's layout, and the hand-off views of the ECO's database |
