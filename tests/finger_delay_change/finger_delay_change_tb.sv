@@ -125,6 +125,9 @@ module finger_delay_change_tb;
     longint        run_start_cycle = -1;
     bit            index_after_deferred = 1'b0;
     bit            deferred_check_due = 1'b0;
+    bit            index_after_coincident = 1'b0;
+    bit            coincident_check_due = 1'b0;
+    int            coincident_other = 0;
     result_t       due [$];
 
     int starts = 0;
@@ -144,6 +147,8 @@ module finger_delay_change_tb;
     int index_checks = 0;
     int deferred_starts = 0;
     int deferred_checked = 0;
+    int coincident_starts = 0;
+    int coincident_checked = 0;
 
     function automatic void frame_start(input bit new_run);
         frame_before = frame_now;
@@ -152,6 +157,7 @@ module finger_delay_change_tb;
             chips_run = 0;
             run_start_cycle = cycle_count;
             index_after_deferred = 1'b0;
+            index_after_coincident = 1'b0;
             // a start while results after this cycle are due keeps the index up to the last one's accept
             if (due.size() != 0 && due[$].cycle > cycle_count) begin
                 deferred_starts++;
@@ -160,6 +166,12 @@ module finger_delay_change_tb;
             end else begin
                 index_known = 1'b1;
                 index_expected = wrap(96 * chip_frame, 128);
+                // a start in the cycle of the last accept, whose own index wins over the result's
+                if (due.size() != 0 && due[$].cycle == cycle_count) begin
+                    coincident_starts++;
+                    index_after_coincident = 1'b1;
+                    coincident_check_due = 1'b1;
+                end
             end
         end
     endfunction
@@ -236,6 +248,7 @@ module finger_delay_change_tb;
             empty_loads++;
             index_known = 1'b1;
             index_after_deferred = 1'b0;
+            index_after_coincident = 1'b0;
             index_expected = wrap(load_symbol + 1, 128);
         end else begin
             due[$].last = 1'b1;
@@ -261,6 +274,9 @@ module finger_delay_change_tb;
                     index_known = 1'b1;
                     index_expected = wrap(result.symbol + 1, 128);
                     index_after_deferred = 1'b0;
+                    index_after_coincident = 1'b0;
+                end else begin
+                    coincident_other = wrap(result.symbol + 1, 128);
                 end
             end
         end
@@ -286,6 +302,7 @@ module finger_delay_change_tb;
             index_known = 1'b0;
             start_behind_results = 1'b0;
             deferred_check_due = 1'b0;
+            coincident_check_due = 1'b0;
         end else if (model_state == RUNNING) begin
             held_writes++;
             held = 1'b1;
@@ -307,6 +324,7 @@ module finger_delay_change_tb;
             index_known = 1'b0;
             start_behind_results = 1'b0;
             deferred_check_due = 1'b0;
+            coincident_check_due = 1'b0;
             due.delete();
         end else begin
             if (chip_strobe) begin
@@ -365,9 +383,14 @@ module finger_delay_change_tb;
                 if (deferred_check_due)
                     deferred_checked++;
                 deferred_check_due = 1'b0;
+                // counted only where the last result's index would differ from the start's
+                if (coincident_check_due && coincident_other != index_expected)
+                    coincident_checked++;
+                coincident_check_due = 1'b0;
                 if (next_index !== index_expected)
                     report($sformatf("next index %0d where %0d is expected%s", next_index, index_expected,
-                                     index_after_deferred ? " after a deferred start" : ""));
+                                     index_after_deferred ? " after a deferred start"
+                                     : index_after_coincident ? " after a start on the cycle of the last accept" : ""));
             end
         end
     end
@@ -379,6 +402,9 @@ module finger_delay_change_tb;
     int  offset_value = 0;
     bit  full_masks = 1'b0;
     int  chips = 0;
+    int  fixed_period = 0;
+    bit  fixed_mask_on = 1'b0;
+    logic [15:1] fixed_mask = 15'd0;
 
     function automatic logic [15:1] random_mask();
         int choice;
@@ -399,6 +425,8 @@ module finger_delay_change_tb;
         int write_cycle;
 
         period = 21 + $urandom % 3;
+        if (fixed_period != 0)
+            period = fixed_period;
         write_cycle = 3 + $urandom % 13;
         if (offset_due) begin
             reference_chip = offset_value;
@@ -440,6 +468,8 @@ module finger_delay_change_tb;
 
             if ($urandom % 16 == 0)
                 code_enable <= random_mask();
+            if (fixed_mask_on)
+                code_enable <= fixed_mask;
         end
     endtask
 
@@ -506,6 +536,7 @@ module finger_delay_change_tb;
         int second_delay;
         int third_delay;
         int fourth_delay;
+        int fifth_delay;
         int held_target;
 
         repeat (8) @(posedge clk);
@@ -574,18 +605,36 @@ module finger_delay_change_tb;
         run_until(chips_run, RAM_CHIPS + 48 + $urandom % 200, "the symbols after the drop");
         run_chips(8);
 
-        if (starts < 3 || stops_behind_results < 1 || restarts_behind_results < 1 || continued_frames < 1 || drops_with_results < 1
-            || deferred_checked < 1)
-            report($sformatf("bench: %0d starts, %0d stops and %0d restarts behind results, %0d frames continued, %0d drops with results, %0d deferred starts checked at a nonzero frame phase",
+        // A held write one chip later stops the finger at its old frame start and starts it on the
+        // next chip. With chips of 22 cycles and five codes, the last result of the frame's last
+        // symbol is taken 45 cycles after that symbol's load strobe, in the start's own cycle.
+        fifth_delay = random_delay((fourth_delay >> 2) + 1);
+        write_finger(1'b1, fifth_delay, $urandom % 8192);
+        run_chips(20 + $urandom % 100);
+        jump_near_frame_start();
+        fixed_period = 22;
+        fixed_mask = 15'h001f << ($urandom % 11);
+        fixed_mask_on = 1'b1;
+        run_until(stops, 2, "the stop ahead of the start on the last accept's cycle");
+        run_until(starts, 4, "the start on the last accept's cycle");
+        fixed_period = 0;
+        fixed_mask_on = 1'b0;
+        run_until(chips_run, RAM_CHIPS + 48, "the symbols after the start on the last accept's cycle");
+        run_chips(8);
+
+        if (starts < 4 || stops_behind_results < 2 || restarts_behind_results < 1 || continued_frames < 1 || drops_with_results < 1
+            || deferred_checked < 1 || coincident_checked < 1)
+            report($sformatf("bench: %0d starts, %0d stops and %0d restarts behind results, %0d frames continued, %0d drops with results, %0d deferred starts checked at a nonzero frame phase, %0d starts on the last accept's cycle checked",
                              starts, stops_behind_results, restarts_behind_results, continued_frames, drops_with_results,
-                             deferred_checked));
+                             deferred_checked, coincident_checked));
 
         $display("%0d chips, %0d starts from waiting, %0d stops and %0d restarts at once, %0d and %0d of them behind results, %0d frames continued",
                  chips, starts, stops, restarts, stops_behind_results, restarts_behind_results, continued_frames);
         $display("%0d held writes, %0d drops, %0d of them with %0d results still to send", held_writes, drops,
                  drops_with_results, results_dropped);
-        $display("%0d loads, %0d with no code, %0d results taken, %0d cycles checked, %0d next index checks, %0d deferred starts, %0d of them checked at a nonzero frame phase, %0d errors",
-                 loads, empty_loads, results_taken, state_checks, index_checks, deferred_starts, deferred_checked, error_count);
+        $display("%0d loads, %0d with no code, %0d results taken, %0d cycles checked, %0d next index checks, %0d deferred starts, %0d of them checked at a nonzero frame phase, %0d starts on the last accept's cycle, %0d of them checked, %0d errors",
+                 loads, empty_loads, results_taken, state_checks, index_checks, deferred_starts, deferred_checked,
+                 coincident_starts, coincident_checked, error_count);
         if (error_count == 0)
             $display("FINGER DELAY CHANGE PASS");
         else
