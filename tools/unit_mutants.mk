@@ -22,7 +22,8 @@ SURVIVORS_SIM := timeout $(SURVIVORS_TIMEOUT) poppy sim --timescale 1ns/1ps \
 	--threads $(SURVIVORS_THREADS) --build-threads $(SURVIVORS_THREADS)
 
 FINGER_MUTANT_TARGETS := check-finger-delay-change-mutant-restart check-finger-delay-change-mutant-drop \
-	check-finger-delay-change-mutant-continue check-finger-delay-change-mutant-deferred
+	check-finger-delay-change-mutant-continue check-finger-delay-change-mutant-deferred \
+	check-finger-delay-change-mutant-coincident
 
 # The third survivor, m_axis_tready stuck at 0 in axis_output's in_ready, only leaves a cycle
 # between words on m_axis. The interface fixes no word rate there, so it has no bench.
@@ -130,6 +131,7 @@ FINGER_RESTART_ERROR := finger state is running where waiting is expected
 FINGER_DROP_ERROR := is offered by a disabled finger
 FINGER_INDEX_ERROR := index [0-9]* where
 FINGER_DEFERRED_ERROR := is expected after a deferred start
+FINGER_COINCIDENT_ERROR := is expected after a start on the cycle of the last accept
 
 check-output-fifo-fab-clear: $(SURVIVORS_DIR)/output_fifo_fab_clear/files.f
 	$(call survivor_bench,output_fifo_fab_clear,output_fifo_fab_clear_tb,OUTPUT FIFO FAB CLEAR,$(FAB_CLEAR_SEEDS),$(FAB_CLEAR_SUMMARY))
@@ -157,6 +159,9 @@ check-finger-delay-change-mutant-continue: $(SURVIVORS_DIR)/finger_delay_change/
 
 check-finger-delay-change-mutant-deferred: $(SURVIVORS_DIR)/finger_delay_change/files.f
 	$(call survivor_mutant,finger_delay_change,finger_delay_change_tb,FINGER DELAY CHANGE,$(SURVIVORS_RTL)/finger.v,deferred_frame_kept,$(FINGER_DEFERRED_ERROR))
+
+check-finger-delay-change-mutant-coincident: $(SURVIVORS_DIR)/finger_delay_change/files.f
+	$(call survivor_mutant,finger_delay_change,finger_delay_change_tb,FINGER DELAY CHANGE,$(SURVIVORS_RTL)/finger.v,coincident_start_deferred,$(FINGER_COINCIDENT_ERROR))
 
 check-finger-delay-change-mutants:
 	@failed=""; \
