@@ -483,6 +483,15 @@ the hand-off readback of 15 files and the release records passed.
 
 The finger unit bench's four seeds restart the finger behind results at
 frame phases 3, 1, 3 and 2, so each bit of the deferred frame phase is seen
-at 0 and at 1 (seed 4 fails on bit 0 stuck at 1). None of them starts a
-finger on the cycle of the last result's accept, where the finger takes the
-start's own index, so that branch of the bench's model is not exercised.
+at 0 and at 1 (seed 4 fails on bit 0 stuck at 1). A last phase of the bench
+starts the finger on the cycle of the last result's accept, where the finger
+takes the start's own index: a held write one chip later stops the finger at
+its old frame start and starts it on the next chip, and with chips of 22
+cycles and five codes the frame's last result is taken 45 cycles after its
+load strobe, in the start's cycle. Each of the four seeds reaches that start
+and checks the index where the last result's would differ, on release 1.1's
+and the revision's RTL. Its mutant, a start on that cycle deferred as if
+results were still due (``coincident_start_deferred``), fails with ``next
+index 63 where 96 is expected after a start on the cycle of the last
+accept``; ``make check-survivors`` and ``make check-survivors-lp`` pass 10 of
+10 checks each at commit 188d1f5.

@@ -324,7 +324,7 @@ macros under `$PDK_ROOT`.
 | `make lp-signoff` | release 1.4, the low-power revision: its layout and pictures, the locked bench on its RTL, its recorded and release sign-off runs, its own checks with the equivalence against release 1.2's RTL, its hand-off views in `build/lp/handoff` and the comparison of the stage records of releases 1.2 and 1.3 |
 | `make lp-layout`, `make lp-checks`, `make lp-sim-all`, `make lp-handoff`, `make lp-ci` | the revision's layout in `build/lp/flow`, its own checks, every case of the locked bench on its RTL, its hand-off views, and sign-off's bench of its RTL with the cases its runs leave out (`make lp-sim-outside`), the unit benches and mutant proofs on it |
 | `make lp-equivalence-release`, `make lp-equivalence-release-mutant`, `make lp-equivalence-release-deep-mutant` | the revision's RTL against release 1.2's patched RTL both ways, and that proof's tests: an output that differs, which both proofs must show, and the block power gate opened on every square, on which the step must fail (both proofs end INCONCLUSIVE) |
-| `make check-survivors-lp` | the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change and deferred start, with their mutants, on the revision's RTL |
+| `make check-survivors-lp` | the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change, deferred start and start on the last result's accept, with their mutants, on the revision's RTL |
 | `make check-mutant-proofs`, `make check-mutant-proofs-self-test` | the proof that the product gate survivor changes no output of the revision's weighting unit, and its test on a product gate that does |
 | `make power-report`, `make power-compare`, `make check-power-report` | sign-off's instance power table summed by unit and class, two such reports compared, and the report's own test |
 | `make hold-loads`, `make check-hold-loads` | the hold buffers of a netlist counted by the pin that each chain ends on, and its own test |
