@@ -73,6 +73,7 @@ include tools/flow.mk
 -include tools/lp_checks.mk
 -include tools/lp_equivalence.mk
 -include tools/mutant_proofs.mk
+-include tools/power_case.mk
 
 flow: place-detail timing pictures
 
