@@ -540,10 +540,15 @@ Power
 
 Power is sign-off's check at tt_025C_1v80 on the workload case, UMTS, with
 core_clk at 84.48 MHz, mod_clk at 58.3 MHz and fab_clk at 50 MHz, extracted
-parasitics and no glitch power. Power at the GSM rate was not measured. The
-SRAM macros' own figure (0.96 mW against 13.33 mW) rests on their typical
-view, which charges every clock edge the same energy, and the revision clocks
-each used SRAM port only on the cycles that select it and the one after.
+parasitics and no glitch power. In GSM, on the bench's gsm case (mod_clk at
+26 MHz), the project's estimate from the simulator's activity on the routed
+netlist is 54.0 mW, 24.0 mW of it in cells and the macros' Liberty power,
+against 76.5 mW for release 1.2; the same estimate on the workload is
+0.45 mW above sign-off's figure (run record Power recovery, section Power at
+the GSM rate). The SRAM macros' own figure (0.96 mW against 13.33 mW) rests
+on their typical view, which charges every clock edge the same energy, and
+the revision clocks each used SRAM port only on the cycles that select it and
+the one after.
 
 Outline, pins and scan
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1214,10 +1214,13 @@ four-finger derivative's do, so release 1.2 still builds exactly.
 
 The SRAM figure is an estimate on the macros' typical-only Liberty, which
 charges every clock edge the same energy. The plan reaches about 74 mW with
-it and about 86 mW without it. Power at the GSM rate is not measured, since
-the locked bench's workload is UMTS. In GSM the fingers and the combiner are
+it and about 86 mW without it. Sign-off's power check runs the locked
+bench's workload, which is UMTS. In GSM the fingers and the combiner are
 idle, so the SRAM and bank gates save more there, while the GSM buffer's one
-gate clocks all 512 bits on each of its loads.
+gate clocks all 512 bits on each of its loads. The project's own estimate on
+the gsm case (run record Power recovery, section Power at the GSM rate) gives
+54.0 mW for the revision against 76.5 mW for release 1.2, each with the
+limits' 30 mW for the SRAMs.
 
 SRAM clocks
 ~~~~~~~~~~~

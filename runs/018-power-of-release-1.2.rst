@@ -68,14 +68,14 @@ multiplexer in front of them. 307 stand behind a clock gate already.
 
 .. table:: Registers by band (run power12)
 
-   =============================  ======  ========  ============  ============
-   Class                          Clock   Over 3 uW  1 to 3 uW     Under 1 uW
-   =============================  ======  ========  ============  ============
-   with a load enable             free    2,166      576           0
-   with a load enable             gated   0          0             307
-   without enable                 gated   0          416           5,858
-   without enable                 free    1,148      152           0
-   =============================  ======  ========  ============  ============
+   =============================  ======  =========  ===========  ============
+   Class                          Clock   Over 3 uW  1 to 3 uW    Under 1 uW
+   =============================  ======  =========  ===========  ============
+   with a load enable             free    2,166      576          0
+   with a load enable             gated   0          0            307
+   without enable                 gated   0          416          5,858
+   without enable                 free    1,148      152          0
+   =============================  ======  =========  ===========  ============
 
 The largest banks clocked on every cycle behind an enable are the stream
 arbiter's GSM buffer (16 words of 32 bits, 2.14 mW, never loaded in the
@@ -115,5 +115,8 @@ channel filter's long nets, in switching power.
 Not measured
 ------------
 
-Power at the GSM rate was not measured: the locked bench's workload runs
-UMTS only. Glitch power is left out by sign-off's check, as its note says.
+Power at the GSM rate was not measured in this run: the locked bench's
+workload runs UMTS only. The record Power recovery (section Power at the GSM
+rate, run r12g) later estimated it on the bench's gsm case at 76.5 mW with
+the limits' 30 mW for the SRAMs. Glitch power is left out by sign-off's
+check, as its note says.

@@ -371,13 +371,66 @@ fab_clk's own tree costs 0.05 mW against the builder's (the plan gave
 balanced leaf. Cells sized down after routing were not tried: the goal was
 met by 12.1 mW without them.
 
+Power at the GSM rate
+---------------------
+
+Sign-off's power check runs only the workload case, which is UMTS. ``make
+lp-power-case POWER_CASE=gsm`` and ``make eco-power-case POWER_CASE=gsm``
+give a routed layout's power on the locked bench's gsm case as the project's
+estimate: the simulator runs the case on the routed netlist, with the kit's
+cell models, unit delays and a random start, and writes its activity;
+OpenROAD reads that with the hand-off's typical SPEF at tt_025C_1v80 and
+gives each instance's power (``scripts/power_instances.tcl``); and the power
+report sums it by unit and class. The case runs mod_clk at 26 MHz (38.46 ns),
+core_clk at 84.48 MHz and fab_clk at 50 MHz for 290 us, its configuration
+included, and the figure is the average over the whole run, as sign-off's is
+over the workload's. Release 1.4 is run release8's layout (run lpg);
+release 1.2 is its ECO layout rebuilt at commit 99226e1 by ``make layout
+eco-synth eco-layout eco-layout-checks eco-handoff``, with release 1.1's
+routed DEF equal to run release2's (``make release-identity``; run r12g).
+
+The same steps on the workload case set the method beside sign-off's check:
+41.329 mW of cells and macro Liberty power for release 1.4 against
+sign-off's 40.881 mW, and 63.066 mW for release 1.2 against 62.474 mW (run
+power12). The 0.45 and 0.59 mW more are internal power of registers, clock
+gates and tree cells; the switching power of every class agrees within
+0.05 mW.
+
+.. table:: Power on the gsm and workload cases, cells and macro Liberty power, without the limits' 30 mW for the SRAMs
+
+   =====================  ===========  ===========  ==============================================
+   Case, method           Release 1.2  Release 1.4  Difference
+   =====================  ===========  ===========  ==============================================
+   workload, sign-off     62.474 mW    40.881 mW    -21.593 mW (runs power12 and release7)
+   workload, own          63.066 mW    41.329 mW    -21.737 mW
+   gsm, own               46.468 mW    23.998 mW    -22.471 mW: SRAM clocks -13.07, banks behind
+                                                    gates (registers with an enable) -6.56, tree
+                                                    leaves -3.19, added gates and upper tree
+                                                    levels and the rest +0.35
+   =====================  ===========  ===========  ==============================================
+
+With the limits' 5.0 mW for each SRAM, release 1.4 draws 54.0 mW in GSM
+against release 1.2's 76.5 mW. In GSM the fingers and the combiner are idle:
+the gated SRAM ports draw 0.26 mW against 13.32 mW, and the fingers, the
+combiner, the configuration decoder and the chip timer, their SRAMs
+included, 2.98 mW against 14.45 mW. The channel filter, whose FIR and half-band registers run at the
+GSM sample rate, draws 7.7 mW of the 24.0, and core_clk's tree 8.3 mW. The
+reports are ``runs/power/release_1.4_gsm.txt`` and
+``runs/power/release_1.2_gsm.txt``, with their classes
+(``*_gsm_classes.tsv``) and the comparisons ``release_1.2_to_1.4_gsm.txt``,
+``release_1.4_workload_to_gsm.txt`` and, for the method,
+``release_1.2_signoff_to_own_workload.txt`` and
+``release_1.4_signoff_to_own_workload.txt``, all written by those targets
+and ``make power-compare``. The simulator's unit delays let some glitches
+through, which sign-off's check, with no delays, leaves out; the agreement
+of the switching power on the workload bounds their share there.
+
 Not measured
 ------------
 
-Power at the GSM rate was not measured, since the locked bench's workload
-runs UMTS only. Glitch power is left out by sign-off's check. The SRAM
-saving rests on the macros' typical-only Liberty view, which charges every
-clock edge the same energy (specification, section Power).
+Glitch power is left out by sign-off's check. The SRAM saving rests on the
+macros' typical-only Liberty view, which charges every clock edge the same
+energy (specification, section Power).
 
 Sign-off's bench of the revision
 --------------------------------

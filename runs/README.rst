@@ -48,6 +48,7 @@ table give the cause and fix of each run that decided something.
    f4c       6e2c268   4        ECO        +0.257    0         +0.127    1         0             731,941
    lpc       5e97499   3        ECO        +0.148    0         +0.084    1         0             617,796
    release8  5d2b8aa   3        ECO        +0.148    0         +0.084    1         0             617,796
+   r12g      99226e1   3        ECO 1.2    +0.079    n/r       +0.115    n/r       0 (router)    n/r
    ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
@@ -72,6 +73,9 @@ sign-off's figures, lp1 to lp3 the flow's. f4c and lpc are ``make
 f4-signoff`` and ``make lp-signoff`` again on a clean checkout, with
 sign-off's figures. release8 is release 1.4's release run, whose layout is
 release7's, byte for byte, with delay_change among sign-off's bench runs.
+r12g rebuilt release 1.2's ECO layout for the power estimate on the GSM case
+(record "Power recovery"), with the ECO stage's own slack at maximum and
+minimum RC; no sign-off ran on it.
 
 .. table:: Records
 

@@ -126,8 +126,11 @@ Open or weak:
   than showing the difference. The revision's routed netlist is compared
   with its synthesis and RTL only by sign-off's equiv and rtl checks, as
   release 1.2's is.
-- Release 1.4's power was measured on the UMTS workload only; power at the
-  GSM rate is not measured. Its SRAM saving (12.4 mW) rests on the macros'
+- Release 1.4's sign-off power is the UMTS workload's. In GSM the project's
+  own estimate on the bench's gsm case, from the simulator's activity on the
+  routed netlist, gives 54.0 mW against release 1.2's 76.5 mW (`make
+  lp-power-case POWER_CASE=gsm`, 0.45 mW above sign-off on the workload);
+  sign-off has not judged it. Its SRAM saving (12.4 mW) rests on the macros'
   typical-only Liberty view, and glitch power is left out by sign-off.
 - Release 1.4's setup slack is +0.148 ns against release 1.2's +0.336 ns; the
   worst path, from the sample FIFO into the half-band filter, carries five
@@ -327,6 +330,7 @@ macros under `$PDK_ROOT`.
 | `make check-survivors-lp` | the unit benches of the output FIFO's fab clear, the channel filter's mode change and a finger's delay change, deferred start and start on the last result's accept, with their mutants, on the revision's RTL |
 | `make check-mutant-proofs`, `make check-mutant-proofs-self-test` | the proof that the product gate survivor changes no output of the revision's weighting unit, and its test on a product gate that does |
 | `make power-report`, `make power-compare`, `make check-power-report` | sign-off's instance power table summed by unit and class, two such reports compared, and the report's own test |
+| `make lp-power-case`, `make eco-power-case` (`POWER_CASE=gsm`) | the power of release 1.4's or release 1.2's routed layout on one case of the locked bench, from the simulator's activity on the routed netlist, as the project's estimate for the GSM case that sign-off's power check does not run |
 | `make hold-loads`, `make check-hold-loads` | the hold buffers of a netlist counted by the pin that each chain ends on, and its own test |
 | `make release-records`, `make check-release-records` | the stage records of releases 1.2 and 1.3 against their release commits, without a rebuild, and the check's own test on a clone with an added unit bench and with a changed input of each release |
 
