@@ -60,17 +60,11 @@ module async_fifo #(
         end
     end
 
-    // entries are cleared too, so that rd_data is never unknown
-    integer slot;
-
-    always @(posedge wr_clk or negedge wr_rst_n) begin
-        if (!wr_rst_n) begin
-            for (slot = 0; slot < 8; slot = slot + 1) begin
-                entry[slot] <= {WIDTH{1'b0}};
-            end
-        end else if (write) begin
+    // Entries have no reset. A word that the read side takes before the other side's reset
+    // reaches it then never changes under it.
+    always @(posedge wr_clk) begin
+        if (write)
             entry[write_binary[2:0]] <= wr_data;
-        end
     end
 
     assign wr_full = full;

@@ -63,7 +63,6 @@ module unzha_rake #(
     wire sample_fifo_rst_n_pin;
     wire sample_fifo_wr_rst_n;
     wire sample_fifo_rd_rst_n;
-    wire config_fifo_rst_n_pin;
     wire config_fifo_wr_rst_n;
     wire config_fifo_rd_rst_n;
 
@@ -88,9 +87,9 @@ module unzha_rake #(
         .rst_n_out (fab_rst_n_sync)
     );
 
-    // a reset of either side empties a crossing FIFO
+    // The sample FIFO's write side is cleared at once by either pin. Nothing in mod_clk outside it
+    // reads it, and so it is emptied even while mod_clk is stopped.
     assign sample_fifo_rst_n_pin = mod_rst_n & core_rst_n;
-    assign config_fifo_rst_n_pin = fab_rst_n & core_rst_n;
 
     reset_sync u_sample_fifo_wr_reset_sync (
         .clk       (mod_clk_root),
@@ -99,26 +98,69 @@ module unzha_rake #(
         .rst_n_out (sample_fifo_wr_rst_n)
     );
 
-    reset_sync u_sample_fifo_rd_reset_sync (
+    // another domain's reset on this side's clock
+    // A reset synchronizer holds even a short pulse, and two flops behind it clear the FIFO side on
+    // an edge of that side's clock, so that logic which reads the side and is not reset with it
+    // sees one value at each edge. s_axis_tready still falls at once with core_rst_n.
+    wire mod_rst_n_core;
+    wire fab_rst_n_core;
+    wire core_rst_n_fab;
+    wire mod_clear_core;
+    wire fab_clear_core;
+    wire core_clear_fab;
+
+    reset_sync u_mod_reset_core_sync (
         .clk       (core_clk_root),
-        .rst_n_in  (sample_fifo_rst_n_pin),
+        .rst_n_in  (mod_rst_n),
         .test_mode (test_mode),
-        .rst_n_out (sample_fifo_rd_rst_n)
+        .rst_n_out (mod_rst_n_core)
     );
 
-    reset_sync u_config_fifo_wr_reset_sync (
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_mod_clear_core_sync (
+        .clk   (core_clk_root),
+        .rst_n (1'b1),
+        .d     (~mod_rst_n_core),
+        .q     (mod_clear_core)
+    );
+
+    reset_sync u_fab_reset_core_sync (
+        .clk       (core_clk_root),
+        .rst_n_in  (fab_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (fab_rst_n_core)
+    );
+
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_fab_clear_core_sync (
+        .clk   (core_clk_root),
+        .rst_n (1'b1),
+        .d     (~fab_rst_n_core),
+        .q     (fab_clear_core)
+    );
+
+    reset_sync u_core_reset_fab_sync (
         .clk       (fab_clk_root),
-        .rst_n_in  (config_fifo_rst_n_pin),
+        .rst_n_in  (core_rst_n),
         .test_mode (test_mode),
-        .rst_n_out (config_fifo_wr_rst_n)
+        .rst_n_out (core_rst_n_fab)
     );
 
-    reset_sync u_config_fifo_rd_reset_sync (
-        .clk       (core_clk_root),
-        .rst_n_in  (config_fifo_rst_n_pin),
-        .test_mode (test_mode),
-        .rst_n_out (config_fifo_rd_rst_n)
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_core_clear_fab_sync (
+        .clk   (fab_clk_root),
+        .rst_n (1'b1),
+        .d     (~core_rst_n_fab),
+        .q     (core_clear_fab)
     );
+
+    // in test_mode the pins alone reset the FIFO sides
+    assign sample_fifo_rd_rst_n = core_rst_n_sync & (test_mode | ~mod_clear_core);
+    assign config_fifo_wr_rst_n = fab_rst_n_sync & (test_mode | ~core_clear_fab);
+    assign config_fifo_rd_rst_n = core_rst_n_sync & (test_mode | ~fab_clear_core);
 
     // configuration
     wire                       gsm_mode;
@@ -376,7 +418,8 @@ module unzha_rake #(
     axis_input u_axis_input (
         .clk           (fab_clk_root),
         .rst_n         (fab_rst_n_sync),
-        .core_rst_n    (config_fifo_wr_rst_n),
+        .core_rst_n    (core_rst_n_fab),
+        .core_clear    (core_clear_fab),
         .reply_waiting (reply_waiting_fab),
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tvalid (s_axis_tvalid),
