@@ -31,6 +31,8 @@ module channel_filter_mode_tb;
     wire         core_rst_n_sync;
     wire         fifo_wr_rst_n;
     wire         fifo_rd_rst_n;
+    wire         mod_rst_n_core;
+    wire         mod_clear_core;
     wire         fifo_full;
     wire         sample_valid;
     wire         sample_ready;
@@ -57,12 +59,23 @@ module channel_filter_mode_tb;
         .rst_n_out (fifo_wr_rst_n)
     );
 
-    reset_sync u_fifo_rd_reset_sync (
+    reset_sync u_mod_reset_core_sync (
         .clk       (core_clk),
-        .rst_n_in  (fifo_rst_n_pin),
+        .rst_n_in  (mod_rst_n),
         .test_mode (1'b0),
-        .rst_n_out (fifo_rd_rst_n)
+        .rst_n_out (mod_rst_n_core)
     );
+
+    sync_2ff #(
+        .WIDTH (1)
+    ) u_mod_clear_core_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (~mod_rst_n_core),
+        .q     (mod_clear_core)
+    );
+
+    assign fifo_rd_rst_n = core_rst_n_sync & ~mod_clear_core;
 
     // the sample FIFO's full flag is open at the top level, so a write that finds it high is lost
     async_fifo #(
