@@ -83,14 +83,15 @@ dict set regions fabric [list [expr {$fifo_right + $macro_halo}] $band_bottom $c
 
 # members
 set members {
-    modulator     {u_front_decimator.* u_sample_fifo.* u_sample_fifo_wr_reset_sync.* u_sample_fifo_rd_reset_sync.*
-                   u_mod_reset_sync.* u_gsm_mode_sync.*}
+    modulator     {u_front_decimator.* u_sample_fifo.* u_sample_fifo_wr_reset_sync.* u_mod_reset_core_sync.*
+                   u_mod_clear_core_sync.* u_mod_reset_sync.* u_gsm_mode_sync.*}
     filter        {u_channel_filter.*}
     combiner      {u_combiner.* u_chip_timer.* u_stream_arbiter.*}
     decoder       {u_config_decoder.*}
     output        {u_output_fifo.*}
-    configuration {u_config_fifo.* u_config_fifo_rd_reset_sync.* u_config_fifo_wr_reset_sync.*}
-    fabric        {u_axis_input.* u_axis_output.* u_fab_reset_sync.* u_reply_waiting_sync.*}
+    configuration {u_config_fifo.* u_fab_reset_core_sync.* u_fab_clear_core_sync.*}
+    fabric        {u_axis_input.* u_axis_output.* u_fab_reset_sync.* u_core_reset_fab_sync.* u_core_clear_fab_sync.*
+                   u_reply_waiting_sync.*}
 }
 foreach name [dict keys $regions] {
     if {[regexp {^finger(\d+)$} $name -> index]} { dict set members $name [list "g_finger\\\[$index\\\].*"] }

@@ -1,9 +1,17 @@
 # unzha_rake_f4: the four-finger derivative with seven SRAM macros
 # Read after flow/settings.tcl by every stage of the derivative (flow/derivative.tcl). What is not
-# set here is release 1.1's setting. The outline follows from the same 45% utilization at 1.6:1, and
-# the macro rows, regions and scan chains from the same scripts, which place the delay RAMs of the
-# first half of the fingers and the even RAM north and the rest and the odd RAM south.
+# set here is release 1.1's setting. The outline was sized by the same 45% utilization at 1.6:1 for
+# release 1.3's synthesis and is kept with its pins, and the macro rows, regions and scan chains
+# come from the same scripts, which place the delay RAMs of the first half of the fingers and the
+# even RAM north and the rest and the odd RAM south.
 set design unzha_rake_f4
+
+# outline and pins
+set release_name "release 1.3"
+set release_cell_area 503306.5
+set release_utilization_tolerance 1.0
+source flow/unzha_rake_f4_pins.tcl
+source flow/release_outline.tcl
 
 # regions
 # With two delay RAMs in the south row, the odd RAM lies below the output FIFO RAM and the south
