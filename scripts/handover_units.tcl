@@ -35,9 +35,9 @@ set reset_syncs {
     {{mod} u_mod_reset_sync mod_clk {mod_rst_n}}
     {{fab} u_fab_reset_sync fab_clk {fab_rst_n}}
     {{sample FIFO write side} u_sample_fifo_wr_reset_sync mod_clk {mod_rst_n core_rst_n}}
-    {{sample FIFO read side} u_sample_fifo_rd_reset_sync core_clk {mod_rst_n core_rst_n}}
-    {{configuration FIFO write side} u_config_fifo_wr_reset_sync fab_clk {fab_rst_n core_rst_n}}
-    {{configuration FIFO read side} u_config_fifo_rd_reset_sync core_clk {fab_rst_n core_rst_n}}
+    {{mod reset in core_clk} u_mod_reset_core_sync core_clk {mod_rst_n}}
+    {{fab reset in core_clk} u_fab_reset_core_sync core_clk {fab_rst_n}}
+    {{core reset in fab_clk} u_core_reset_fab_sync fab_clk {core_rst_n}}
     {{output FIFO core side} u_output_fifo.u_core_reset_sync core_clk {core_rst_n}}
     {{output FIFO fab reset in core_clk} u_output_fifo.u_fab_reset_core_sync core_clk {fab_rst_n}}
     {{output FIFO fab side} u_output_fifo.u_fab_reset_sync fab_clk {fab_rst_n}}
