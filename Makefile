@@ -8,8 +8,8 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 export DESIGN NUM_FINGERS THREADS RTL_FILES FLOW_BUILD
 
-# Status counter ECO: release 1.1's RTL, model and bench stay as they are, and the patches in eco/
-# are applied in order to a copy, which builds, simulates and synthesizes on its own.
+# Release 1.2: the status counter patches in eco/ are applied in order to a copy of the RTL, model
+# and bench, which builds, simulates and synthesizes on its own.
 ECO_BUILD ?= build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
@@ -60,7 +60,6 @@ include tools/flow.mk
 -include tools/cic_gate.mk
 -include flow/pictures.mk
 -include tools/eco.mk
--include tools/eco_layout.mk
 -include tools/eco_sim.mk
 -include tools/eco_checks.mk
 -include tools/derivative.mk
@@ -247,31 +246,21 @@ handoff-check:
 		echo "FAIL hand-off readback, exit $$status after $$seconds s, see $(HANDOFF_DIR)/MANIFEST.txt"; false; \
 	fi
 
-# the README's picture of the released layout, the status counter ECO's
+# the README's picture of release 1.2's layout
 doc/images/layout.png: $(ECO_FLOW)/9_eco/$(DESIGN).def flow/picture.tcl
 	mkdir -p doc/images
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/readme_picture.log 2>&1
 
-# The whole sign-off: release 1.1's layout and its sign-off runs, then the status counter ECO on
-# that layout, its sign-off runs (recorded, then release), the own checks on the ECO's layout and
-# the hand-off views from the ECO's database. Every part runs even when an earlier one fails, and
-# the target fails at the end if any part did.
+# The whole sign-off of release 1.2: the status counter patch's copy, its synthesis and layout, its
+# sign-off runs (recorded, then release), its own checks and bench, and the hand-off views from its
+# database. Every part runs even when an earlier one fails, and the target fails at the end if any
+# part did.
 SIGNOFF_OUT := build/signoff
 
-signoff: layout
-	@mkdir -p $(SIGNOFF_OUT)
+signoff:
 	@status=0; \
-	for run in run release; do \
-		option=$$(if [ $$run = run ]; then echo --record; else echo --release; fi); \
-		echo "signoff run $(SIGNOFF_CONFIG) $$option, log $(SIGNOFF_OUT)/$$run.log"; \
-		signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $$option --out $(SIGNOFF_OUT)/$$run > $(SIGNOFF_OUT)/$$run.log 2>&1 \
-			|| status=1; \
-		grep -e '^PASS' -e '^FAIL' -e '^SIGNOFF' $(SIGNOFF_OUT)/$$run.log \
-			|| { echo "failed: no verdict in $(SIGNOFF_OUT)/$$run.log"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory release-identity || status=1; \
-	$(MAKE) --no-print-directory eco-source eco-synth eco-layout || status=1; \
+	$(MAKE) --no-print-directory eco-source eco-layout eco-pictures || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks eco-bench-checks || status=1; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \

@@ -15,7 +15,7 @@ F4_RTL = $(sort $(wildcard $(F4_SOURCE)/rtl/*.v))
 # the sub-make of each derivative stage: its design, build folder, RTL and settings
 F4_ARGS = DESIGN=$(F4_DESIGN) FLOW_BUILD=$(F4_FLOW) NUM_FINGERS= THREADS=$(THREADS) \
 	RTL_FILES="$$(ls $(F4_SOURCE)/rtl/*.v | tr '\n' ' ')" \
-	FLOW_SETTINGS="$(FLOW_SETTINGS) flow/derivative.tcl flow/derivative_run.sh $(F4_SETTINGS)" \
+	FLOW_SETTINGS="$(FLOW_SETTINGS) flow/derivative.tcl flow/derivative_run.sh $(F4_SETTINGS) flow/unzha_rake_f4_pins.tcl flow/release_outline.tcl" \
 	LAYPNR_RUN="flow/derivative_run.sh $(LAYPNR_RUN)" DERIVATIVE_SETTINGS=$(F4_SETTINGS) \
 	FLOORPLAN_CHECK_RUN="flow/derivative_run.sh openroad -exit -no_splash -threads $(THREADS)"
 

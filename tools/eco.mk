@@ -1,25 +1,50 @@
-# status counter ECO: synthesis of the patched copy by gatesyn, equivalence of the ECO's routed
-# netlist with the patched RTL by eqcheck, and the checks, sign-off runs and hand-off of the ECO
+# Release 1.2: the status counter patch's copy, synthesized by gatesyn and laid out whole by the
+# release's stage scripts with release 1.1's outline and pins, its equivalence with the patched RTL
+# by eqcheck, and its checks, sign-off runs and hand-off
 
 ECO_FLOW := $(ECO_BUILD)/flow
 ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_NETLIST := $(ECO_FLOW)/9_eco/$(DESIGN).v
 ECO_EQUIVALENCE := $(ECO_BUILD)/equivalence
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_SETTINGS := flow/unzha_rake_eco.tcl
 
-.PHONY: eco-synth eco-equivalence eco-layout-checks eco-reset-x eco-checks eco-signoff eco-handoff eco-ci eco-bench-checks
+# the sub-make of each stage of release 1.2: its build folder, RTL and settings
+ECO_ARGS = DESIGN=unzha_rake FLOW_BUILD=$(ECO_FLOW) NUM_FINGERS= THREADS=$(THREADS) \
+	RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | tr '\n' ' ')" \
+	FLOW_SETTINGS="$(FLOW_SETTINGS) flow/derivative.tcl flow/derivative_run.sh $(ECO_SETTINGS) flow/unzha_rake_pins.tcl flow/release_outline.tcl" \
+	LAYPNR_RUN="flow/derivative_run.sh $(LAYPNR_RUN)" DERIVATIVE_SETTINGS=$(ECO_SETTINGS) \
+	FLOORPLAN_CHECK_RUN="flow/derivative_run.sh openroad -exit -no_splash -threads $(THREADS)"
 
-# the patched RTL, synthesized by the release's own script into a build folder of its own
+.PHONY: eco-synth eco-layout eco-run eco-pictures eco-equivalence eco-layout-checks eco-reset-x eco-checks eco-signoff \
+	eco-handoff eco-ci eco-bench-checks
+
+# the patched RTL, synthesized by the release's own script through the settings wrapper
 eco-synth: $(ECO_SOURCE)/patched.txt
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.v | tr '\n' ' ')"
+	DERIVATIVE_SETTINGS=$(ECO_SETTINGS) $(MAKE) --no-print-directory synth $(ECO_ARGS) \
+		GATESYN="flow/derivative_run.sh $(GATESYN)" GATESYN_VERSION="$(GATESYN_VERSION)"
+
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory layout $(ECO_ARGS)
+
+# The routed netlist is made by eco-layout alone, so that a check never starts the layout.
+$(ECO_NETLIST):
+	@test -f $@ || { echo "failed: $@ is missing (make eco-layout)"; exit 1; }
+
+# any target of the release's flow, made for release 1.2: make eco-run WHAT="route stage-reports"
+eco-run: eco-synth
+	$(MAKE) --no-print-directory $(WHAT) $(ECO_ARGS)
+
+eco-pictures: eco-synth
+	$(MAKE) --no-print-directory pictures $(ECO_FLOW)/layout.png $(ECO_ARGS)
 
 # The patched RTL's synthesis against the patched RTL, every compare point proven, as the release's
 # step proves its placed netlist. eqcheck found no relation between the routed netlist's registers
 # and the RTL's, nor the synthesis's, since the copies of the clock gates in the trees have no
-# partner there (INCONCLUSIVE, exit 2), so the ECO's routed netlist is not proven by this step.
+# partner there (INCONCLUSIVE, exit 2), so the routed netlist is not proven by this step.
 eco-equivalence: $(ECO_EQUIVALENCE)/verdict.txt
 
-$(ECO_EQUIVALENCE)/verdict.txt: $(ECO_FLOW)/1_synth/$(DESIGN).v $(ECO_SOURCE)/patched.txt \
+$(ECO_EQUIVALENCE)/verdict.txt: $(ECO_FLOW)/1_synth/$(DESIGN).v $(ECO_SOURCE)/patched.txt $(VIEW_FILES) \
 		tools/equivalence_job.tcl tools/equivalence_points.tcl scripts/drop_ports.tcl
 	rm -rf $(ECO_EQUIVALENCE)
 	mkdir -p $(ECO_EQUIVALENCE)/inputs
@@ -37,31 +62,13 @@ $(ECO_EQUIVALENCE)/verdict.txt: $(ECO_FLOW)/1_synth/$(DESIGN).v $(ECO_SOURCE)/pa
 		if [ $$status -eq 0 ] && [ $$counted -eq 0 ]; then cp $(ECO_EQUIVALENCE)/points.txt $@; \
 		else echo "failed: eqcheck exit $$status, see $(ECO_EQUIVALENCE)/points.txt and eqcheck.out"; exit 1; fi
 
-# The layout checks of the release, run on the ECO's layout with the chains that the ECO wrote. The
-# added registers make one chain four flops longer, so the chains may differ by five. Placed
-# netlist, floorplan and views are release 1.1's, which the ECO keeps.
-ECO_LAYOUT_ARGS := LAYOUT_BUILD=$(ECO_FLOW) CHECK_DIR=$(ECO_CHECKS) LAYOUT_VIEWS=$(VIEWS) \
-	SCAN_CHAINS=$(ECO_FLOW)/9_eco/scan_chains.txt SCAN_BALANCE=5 PLACED_NETLIST=$(PLACE_DETAIL_DIR)/$(DESIGN).v \
-	FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def STITCHED_NETLIST=$(PLACE_GLOBAL_DIR)/$(DESIGN).v
+# the layout checks of the release, run on release 1.2's layout
+ECO_LAYOUT_ARGS := LAYOUT_BUILD=$(ECO_FLOW) CHECK_DIR=$(ECO_CHECKS)
 
-eco-layout-checks: $(ECO_NETLIST) $(ECO_FLOW)/9_eco/clocks_shift.txt $(ECO_FLOW)/6_cts/clock_shift.log
+eco-layout-checks: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -k layout-checks $(ECO_LAYOUT_ARGS)
 
-# The hand-over report reads the shift balance of the tree stage and the flow's shift clock report of
-# the routed layout. The ECO keeps release 1.1's trees, so their stage record and log are its own,
-# and the clock report is made again on the ECO's database.
-$(ECO_FLOW)/6_cts/clock_shift.log: $(CTS_DIR)/clock_shift.log $(CTS_DIR)/inputs.sha256
-	mkdir -p $(@D)
-	cp $(CTS_DIR)/clock_shift.log $(CTS_DIR)/inputs.sha256 $(@D)/
-
-$(ECO_FLOW)/9_eco/clocks_shift.txt: $(ECO_NETLIST) flow/clock_report.tcl flow/clock_nets.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
-	rm -f $@
-	FLOW_BUILD=$(ECO_FLOW) STAGE=9_eco MODE=shift $(LAYPNR_RUN) flow/clock_report.tcl > $(ECO_FLOW)/9_eco/clock_report_shift.log 2>&1 \
-		|| { tail -n 30 $(ECO_FLOW)/9_eco/clock_report_shift.log; echo "failed: flow/clock_report.tcl, see $(ECO_FLOW)/9_eco/clock_report_shift.log"; exit 1; }
-	! grep -n '^\[WARNING STA-' $(ECO_FLOW)/9_eco/clock_report_shift.log | grep -v 'STA-1140' \
-		|| { echo "failed: timer warnings in $(ECO_FLOW)/9_eco/clock_report_shift.log"; exit 1; }
-
-# four-state reset on the patched RTL and on the ECO's netlist
+# four-state reset on the patched RTL and on the routed netlist
 eco-reset-x: $(ECO_SOURCE)/patched.txt $(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-reset-x CHECK_DIR=$(ECO_CHECKS) CHECK_NETLIST=$(ECO_NETLIST) \
 		CHECK_RTL="$$(ls $(ECO_SOURCE)/rtl/*.v | tr '\n' ' ')"
@@ -71,7 +78,7 @@ eco-checks: eco-equivalence eco-reset-x eco-layout-checks
 # the patched bench, its long case and the unit bench of the counters with its mutants
 eco-bench-checks: eco-sim-all eco-sim-long check-status-counters check-status-counters-mutants
 
-# the ECO's sign-off: the recorded run, then the release run
+# release 1.2's sign-off: the recorded run, then the release run
 eco-signoff: $(ECO_NETLIST)
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
@@ -85,10 +92,10 @@ eco-signoff: $(ECO_NETLIST)
 	done; \
 	exit $$status
 
-# hand-off views from the ECO's database
+# hand-off views from release 1.2's database
 eco-handoff: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory handoff HANDOFF_DEF=$(ECO_FLOW)/9_eco/$(DESIGN).def \
-		HANDOFF_GDS=$(ECO_FLOW)/10_gds/$(DESIGN).gds HANDOFF_CHAINS=$(ECO_FLOW)/9_eco/scan_chains.txt \
+		HANDOFF_GDS=$(ECO_FLOW)/10_gds/$(DESIGN).gds HANDOFF_CHAINS=$(ECO_FLOW)/4_place_global/scan_chains.txt \
 		HANDOFF_HOLD_REPORT=$(ECO_CHECKS)/hold_report.txt
 
 # the patched bench beside the frozen one, for CI

@@ -26,17 +26,10 @@ $(LP_SOURCE)/derived.txt: $(ECO_SOURCE)/patched.txt $(LP_PATCHES)
 	done
 	cat /dev/null $(foreach patch,$(LP_PATCHES),$(LP_SOURCE)/$(notdir $(patch)).log) > $@
 
-# Release 1.2's die and signal pins, which the revision's floorplan keeps after the pin script. The
-# table is remade from release 1.2's routed DEF on request only, so that a build of the revision
-# never starts release 1.2's layout.
-.PHONY: lp-pins
-
-lp-pins:
-	tclsh scripts/def_pins.tcl $(ECO_FLOW)/9_eco/unzha_rake.def flow/unzha_rake_lp_pins.tcl release_pins \
-		"release 1.2's die and signal pins, from its routed DEF"
 
 # the sub-make of each stage of the revision: its build folder, RTL and settings
-LP_SETTINGS_FILES := $(LP_SETTINGS) flow/unzha_rake_lp_pins.tcl flow/unzha_rake_lp_tree.tcl flow/unzha_rake_lp_hold.tcl
+LP_SETTINGS_FILES := $(LP_SETTINGS) flow/unzha_rake_pins.tcl flow/release_outline.tcl flow/unzha_rake_lp_tree.tcl \
+	flow/unzha_rake_lp_hold.tcl
 LP_ARGS = DESIGN=unzha_rake FLOW_BUILD=$(LP_FLOW) NUM_FINGERS= THREADS=$(THREADS) \
 	RTL_FILES="$$(ls $(LP_SOURCE)/rtl/*.v | tr '\n' ' ')" \
 	FLOW_SETTINGS="$(FLOW_SETTINGS) flow/derivative.tcl flow/derivative_run.sh $(LP_SETTINGS_FILES)" \
