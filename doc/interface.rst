@@ -71,8 +71,22 @@ words, with s_axis_tlast on its last word (the header itself when L is 0).
    ======  ============  ===  ==========================  ==================================================
 
 Payload bits not listed are ignored. MODE, FRAME_OFFSET, FINGER and STATUS
-act when their last word arrives with tlast. COEFFICIENTS writes each
-coefficient as its word arrives, and the FIR uses it from its next output.
+act when the decoder takes their last word, the one with tlast. COEFFICIENTS
+writes each coefficient when the decoder takes its word, and the FIR uses it
+from its next output.
+
+A word reaches the decoder through the configuration FIFO. Its write pointer
+passes two core_clk flops and then the read side's not-empty flag, and the
+first core_clk edge after the handshake on s_axis can miss the pointer when it
+comes too soon after that fab_clk edge. The decoder therefore takes the word
+at the latest on the fifth core_clk edge after the handshake, at every phase
+of the two clocks, and on the fourth when the first edge catches the pointer.
+MODE's fields change and a STATUS request's reply starts on that edge. The
+writes of FRAME_OFFSET, FINGER and COEFFICIENTS reach the chip timer, the
+finger and the FIR one edge later, at the latest on the sixth. While a status
+reply waits, the decoder takes no word. It takes the first word behind the
+reply on the edge after the one at which the reply's last word is taken for
+the output FIFO, and then one word on each edge while words wait.
 
 A packet is malformed when its opcode is unknown, its length is not the one
 in the table, tlast comes before word L, tlast is missing on word L, or its
@@ -140,11 +154,16 @@ change to GSM.
          1 waiting, 2 running) for i below NUM_FINGERS, the other bits 0
    ====  =====================================================================
 
+Each word is formed, and so read, in the cycle in which the word before it is
+taken for the output FIFO (the header for word 1). The words of one reply
+therefore come from different cycles, and word 5 can show a finger running
+while word 2 still gives the chip before its frame start.
+
 Status counters
 ---------------
 
-The two counts of word 4 are read in the cycle in which word 4 is formed,
-which is when the reply's word 3 is taken for the output FIFO. This is after
+The two counts of word 4 are read in the cycle in which word 4 is formed, as
+section Output packets gives for every word of a reply. This is after
 the STATUS request has been decoded and once the reply has room in the output
 FIFO. Both counters restart from the events of that cycle, so each reply
 carries the events since the previous reply's read, or since the core reset.
@@ -259,6 +278,8 @@ Where requests meet
    packets                               being written
    a FINGER write to a running finger    takes effect at the finger's next frame start under its old
                                          settings, after which it restarts (specification, Fingers)
+   a FINGER write to a waiting finger    takes effect at once, and the finger waits for its frame
+                                         start under the new settings (specification, Fingers)
    a full output FIFO                    symbol and sample packets dropped whole and counted, replies
                                          wait with s_axis_tready low
    coefficients written during traffic   each takes effect at the next FIR output, so outputs near

@@ -161,7 +161,8 @@ Channel filter
 ~~~~~~~~~~~~~~
 
 In UMTS the second half-band filter applies the same taps and rule to the FIFO
-entries, counted from 0 after the core reset. In GSM it is bypassed and the FIFO entries go straight to the FIR.
+entries, counted from 0 after the core reset over UMTS entries only. In GSM it
+is bypassed and the FIFO entries go straight to the FIR.
 
 The FIR has 63 symmetric taps c_0 .. c_62 with c_k = c_(62-k), set from 32
 coefficient registers C[0] .. C[31] (12-bit, C[31] is the centre tap c_31).
@@ -196,10 +197,10 @@ complete block, as an unsigned 32-bit value (0 before the first block ends).
 Chip timing
 ~~~~~~~~~~~
 
-In UMTS the FIR outputs are numbered n = 0, 1, 2 ... from the core reset, and
-outputs 4k to 4k+3 are the four samples of chip k. The sample phase of output
-n is n mod 4. The chip strobe follows output 4k+3. In GSM there is no chip
-strobe.
+In UMTS the FIR outputs are numbered n = 0, 1, 2 ... from the core reset over
+UMTS outputs only, and outputs 4k to 4k+3 are the four samples of chip k. The
+sample phase of output n is n mod 4. The chip strobe follows output 4k+3. In
+GSM there is no chip strobe.
 
 The timer gives each chip a reference chip index r (0 to 38,399) and keeps a
 16-bit reference frame count F. After the core reset the first chip has
@@ -225,11 +226,14 @@ written (one core cycle per step, at most 8,191 cycles), so a code must be
 written at least 8,192 core cycles before the frame start at which it is to be
 used.
 
-A write of delay or code to an enabled finger is held pending. At the finger's
+A write of delay or code to a running finger is held pending. At the finger's
 next frame start under its old settings the finger stops: it sends the result
 buffer already loaded, then no more, and waits under the new settings. If the
-new settings give a frame start on that same chip, it starts again at once.
-Disabling a finger stops it at once and drops its result buffer.
+new settings give a frame start on that same chip, it starts again at once. A
+write to a waiting finger takes effect at once. The finger waits under the new
+settings from the write on, and the 8,192 cycles of a new code count to its
+frame start under them. Disabling a finger stops it at once and drops its
+result buffer.
 
 Descrambling uses the downlink Gold code n of TS 25.211/25.213 (section 5.2.2
 of 25.213). The x register holds x(0..17) with x(0) = 1 and the rest 0, and is
@@ -342,7 +346,8 @@ j) and the word address is {(j >> 1) mod 32, c}, so word 0 of each group of 16
 is unused. I is in bits 31:16 and Q in bits 15:0.
 
 Each finger tells the combiner whether it is counted and the next symbol
-index n_f that it will deliver. A running finger is counted. It delivers all
+index n_f that it will deliver. A finger is counted while it runs and, after
+it stops, until its loaded result buffer is sent. It delivers all
 enabled codes of symbol k and then sets n_f = (k + 1) mod 128, at once if no
 code is enabled. When it starts running, n_f is the index of the first symbol
 of its frame, 96 (F_f mod 4) mod 128.
@@ -365,7 +370,9 @@ within 34 symbols of q.
 
 Both RAMs are cleared in 512 cycles after every core reset, and again when the
 last counted finger stops being counted, so that a later start finds no
-stale sums. Results that arrive during a clear are dropped.
+stale sums. Periods that had passed every counted finger by then are read out
+first, and both RAMs are cleared after them. Results that arrive during a clear
+are dropped.
 
 Port 0 of both RAMs alternates between a read slot and a write slot, cycle by
 cycle, so the combiner starts at most one read-modify-write every two cycles,
