@@ -93,14 +93,14 @@ f4-rtl-checks:
 	$(MAKE) --no-print-directory -k check-clock-switch check-reset-x-rtl check-output-fifo-crossing \
 		check-output-fifo-first-write check-output-fifo-resets $(F4_CHECK_ARGS) CHECK_DIR=$(F4_CHECKS)
 
-# four-state reset and reset paths on the synthesis and on the routed netlist
+# four-state reset, reset paths and reset domains on the synthesis and on the routed netlist
 f4-synth-netlist-checks:
-	$(MAKE) --no-print-directory -k check-reset-x-netlist check-reset-paths $(F4_CHECK_ARGS) \
-		CHECK_DIR=$(F4_CHECKS) CHECK_NETLIST=$(F4_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -k check-reset-x-netlist check-reset-paths check-reset-domains \
+		$(F4_CHECK_ARGS) CHECK_DIR=$(F4_CHECKS) CHECK_NETLIST=$(F4_SYNTH_NETLIST)
 
 f4-routed-netlist-checks:
-	$(MAKE) --no-print-directory -k check-reset-x-netlist check-reset-paths $(F4_CHECK_ARGS) \
-		CHECK_DIR=$(F4_CHECKS)/routed_netlist CHECK_NETLIST=$(F4_ROUTED_NETLIST)
+	$(MAKE) --no-print-directory -k check-reset-x-netlist check-reset-paths check-reset-domains \
+		$(F4_CHECK_ARGS) CHECK_DIR=$(F4_CHECKS)/routed_netlist CHECK_NETLIST=$(F4_ROUTED_NETLIST)
 
 f4-scan-capture-placed:
 	$(MAKE) --no-print-directory check-scan-capture-placed $(F4_CHECK_ARGS) CHECK_DIR=$(F4_CHECKS)

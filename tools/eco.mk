@@ -16,8 +16,8 @@ ECO_ARGS = DESIGN=unzha_rake FLOW_BUILD=$(ECO_FLOW) NUM_FINGERS= THREADS=$(THREA
 	LAYPNR_RUN="flow/derivative_run.sh $(LAYPNR_RUN)" DERIVATIVE_SETTINGS=$(ECO_SETTINGS) \
 	FLOORPLAN_CHECK_RUN="flow/derivative_run.sh openroad -exit -no_splash -threads $(THREADS)"
 
-.PHONY: eco-synth eco-layout eco-run eco-pictures eco-equivalence eco-layout-checks eco-reset-x eco-checks eco-signoff \
-	eco-handoff eco-ci eco-bench-checks
+.PHONY: eco-synth eco-layout eco-run eco-pictures eco-equivalence eco-layout-checks eco-reset-x eco-reset-domains \
+	eco-checks eco-signoff eco-handoff eco-ci eco-bench-checks
 
 # the patched RTL, synthesized by the release's own script through the settings wrapper
 eco-synth: $(ECO_SOURCE)/patched.txt
@@ -73,7 +73,11 @@ eco-reset-x: $(ECO_SOURCE)/patched.txt $(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-reset-x CHECK_DIR=$(ECO_CHECKS) CHECK_NETLIST=$(ECO_NETLIST) \
 		CHECK_RTL="$$(ls $(ECO_SOURCE)/rtl/*.v | tr '\n' ' ')"
 
-eco-checks: eco-equivalence eco-reset-x eco-layout-checks
+# reset domains on the patched RTL's synthesis
+eco-reset-domains: $(ECO_FLOW)/1_synth/$(DESIGN).v
+	$(MAKE) --no-print-directory check-reset-domains CHECK_DIR=$(ECO_CHECKS) CHECK_NETLIST=$<
+
+eco-checks: eco-equivalence eco-reset-x eco-reset-domains eco-layout-checks
 
 # the patched bench, its long case and the unit bench of the counters with its mutants
 eco-bench-checks: eco-sim-all eco-sim-long check-status-counters check-status-counters-mutants

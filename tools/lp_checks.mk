@@ -71,14 +71,14 @@ lp-rtl-checks:
 	$(MAKE) --no-print-directory -k check-clock-switch check-reset-x-rtl check-output-fifo-crossing \
 		check-output-fifo-first-write check-output-fifo-resets $(LP_CHECK_ARGS) CHECK_DIR=$(LP_CHECKS)
 
-# four-state reset and reset paths on the synthesis and on the routed netlist
+# four-state reset, reset paths and reset domains on the synthesis and on the routed netlist
 lp-synth-netlist-checks:
-	$(MAKE) --no-print-directory -k check-reset-x-netlist check-reset-paths $(LP_CHECK_ARGS) \
-		CHECK_DIR=$(LP_CHECKS) CHECK_NETLIST=$(LP_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -k check-reset-x-netlist check-reset-paths check-reset-domains \
+		$(LP_CHECK_ARGS) CHECK_DIR=$(LP_CHECKS) CHECK_NETLIST=$(LP_SYNTH_NETLIST)
 
 lp-routed-netlist-checks:
-	$(MAKE) --no-print-directory -k check-reset-x-netlist check-reset-paths $(LP_CHECK_ARGS) \
-		CHECK_DIR=$(LP_CHECKS)/routed_netlist CHECK_NETLIST=$(LP_ROUTED_NETLIST)
+	$(MAKE) --no-print-directory -k check-reset-x-netlist check-reset-paths check-reset-domains \
+		$(LP_CHECK_ARGS) CHECK_DIR=$(LP_CHECKS)/routed_netlist CHECK_NETLIST=$(LP_ROUTED_NETLIST)
 
 lp-scan-capture-placed:
 	$(MAKE) --no-print-directory check-scan-capture-placed $(LP_CHECK_ARGS) CHECK_DIR=$(LP_CHECKS)
