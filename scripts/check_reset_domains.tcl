@@ -106,6 +106,25 @@ if {[catch {
         }
     }
     set netlist $::env(RESET_DOMAINS_NETLIST)
+
+    # reads that the design means to make, each a list of pin, source, endpoint and reason
+    set allowed {}
+    if {[info exists ::env(RESET_DOMAINS_ALLOWED)] && $::env(RESET_DOMAINS_ALLOWED) ne ""} {
+        if {![file readable $::env(RESET_DOMAINS_ALLOWED)]} {
+            fail "cannot read $::env(RESET_DOMAINS_ALLOWED)"
+        }
+        set file [open $::env(RESET_DOMAINS_ALLOWED)]
+        foreach line [split [read $file] \n] {
+            if {[string trim $line] eq "" || [string match #* [string trim $line]]} {
+                continue
+            }
+            if {[catch {llength $line} count] || $count != 4} {
+                fail "not a line of pin, source, endpoint and reason: $line"
+            }
+            lappend allowed $line
+        }
+        close $file
+    }
     set design [expr {[info exists ::env(DESIGN)] && $::env(DESIGN) ne "" ? $::env(DESIGN) : "unzha_rake"}]
     set kit $::env(PDK_ROOT)/sky130A/libs.ref
     set start [clock milliseconds]
@@ -484,6 +503,20 @@ if {[catch {
         }
     }
 
+    # reads that the design means to make; an entry that matches nothing is an error
+    set stale {}
+    foreach entry $allowed {
+        lassign $entry port source_name target reason
+        set key [list $port $source_name $target]
+        if {![dict exists $violations $key]} {
+            puts "stale: allowed read $port $source_name $target is not in the netlist"
+            lappend stale "$port $source_name $target"
+            continue
+        }
+        set violations [dict remove $violations $key]
+        puts "allowed: $port clears $source_name at once, read by $target: $reason"
+    }
+
     # report, grouped by pin, source prefix and endpoint prefix
     set groups [dict create]
     foreach key [dict keys $violations] {
@@ -541,6 +574,9 @@ if {[catch {
             domain's reset pin are read by registers of their own domain that the pin does not clear, by clock\
             gates of such registers or by output ports"
         exit 1
+    }
+    if {[llength $stale] > 0} {
+        fail "allowed read [lindex $stale 0] is not in the netlist (stale entries: [llength $stale])"
     }
     puts "RESET DOMAINS PASS: [plural [llength $sources] register] cleared at once by another domain's reset pin are read\
         only by registers cleared with them, registers without a clear, other domains or nothing"
