@@ -94,23 +94,26 @@ check-reset-paths: $(CHECK_NETLIST) scripts/check_reset_paths.tcl
 	$(call check_verdict,$(CHECK_DIR)/reset_paths/reset_paths.log,reset paths on $(CHECK_NETLIST),RESET PATHS PASS)
 
 # registers cleared at once by another domain's reset pin, against the logic that reads them
-check-reset-domains: $(CHECK_NETLIST) scripts/check_reset_domains.tcl
+RESET_DOMAINS_ALLOWED ?= tests/reset_domains/allowed.txt
+
+check-reset-domains: $(CHECK_NETLIST) scripts/check_reset_domains.tcl $(RESET_DOMAINS_ALLOWED)
 	@mkdir -p $(CHECK_DIR)/reset_domains
 	@start=$$(date +%s.%N); \
-	RESET_DOMAINS_NETLIST=$(CHECK_NETLIST) timeout $(CHECK_TIMEOUT) \
+	RESET_DOMAINS_NETLIST=$(CHECK_NETLIST) RESET_DOMAINS_ALLOWED=$(RESET_DOMAINS_ALLOWED) timeout $(CHECK_TIMEOUT) \
 		$(CHECK_STA) -no_init -no_splash -exit scripts/check_reset_domains.tcl \
 		> $(CHECK_DIR)/reset_domains/reset_domains.log 2>&1; \
 	status=$$?; \
-	grep -e '^registers: ' -e '^foreign: ' -e '^violation: ' -e '^summary: ' $(CHECK_DIR)/reset_domains/reset_domains.log; \
+	grep -e '^registers: ' -e '^foreign: ' -e '^allowed: ' -e '^violation: ' -e '^summary: ' $(CHECK_DIR)/reset_domains/reset_domains.log; \
 	$(call check_verdict,$(CHECK_DIR)/reset_domains/reset_domains.log,reset domains on $(CHECK_NETLIST),RESET DOMAINS PASS)
 
 # The check on its own netlists: each good_ one must pass, each bad_ one fail, and each error_ one,
 # like a netlist that does not exist, stop with an error. Every line a netlist gives as expected
 # must be in its log, and a bad_ netlist must expect a violation, so that it fails for its own fault.
+# A netlist's list of allowed reads, if any, is the file of its name ending in .allowed.
 RESET_DOMAINS_TESTS := $(sort $(wildcard tests/reset_domains/*.v))
 RESET_DOMAINS_SELF := $(CHECK_DIR)/reset_domains_self_test
 
-check-reset-domains-self-test: scripts/check_reset_domains.tcl $(RESET_DOMAINS_TESTS)
+check-reset-domains-self-test: scripts/check_reset_domains.tcl $(RESET_DOMAINS_TESTS) $(wildcard tests/reset_domains/*.allowed)
 	@mkdir -p $(RESET_DOMAINS_SELF)
 	@rm -f $(RESET_DOMAINS_SELF)/error_missing.v
 	@test -n "$(filter tests/reset_domains/good_%,$(RESET_DOMAINS_TESTS))" \
@@ -127,7 +130,8 @@ check-reset-domains-self-test: scripts/check_reset_domains.tcl $(RESET_DOMAINS_T
 		esac; \
 		log=$(RESET_DOMAINS_SELF)/$$name.log; \
 		start=$$(date +%s.%N); \
-		RESET_DOMAINS_NETLIST=$$netlist DESIGN=$$name timeout 60 \
+		allowed=$$(test -f $${netlist%.v}.allowed && echo $${netlist%.v}.allowed); \
+		RESET_DOMAINS_NETLIST=$$netlist RESET_DOMAINS_ALLOWED=$$allowed DESIGN=$$name timeout 60 \
 			$(CHECK_STA) -no_init -no_splash -exit scripts/check_reset_domains.tcl > $$log 2>&1; \
 		status=$$?; \
 		seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
