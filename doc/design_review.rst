@@ -11,7 +11,9 @@ Liberty tables and the plan's geometry, found C1 to C8. A reading of the four-
 finger derivative's plan by one reader, given the requirements, the
 specification and the plan, found D1 to D17, and a reading of the low-power
 revision's plan (specification, section Power) in the same way found P1 to
-P13. Each row gives the failing case,
+P13. X1 to X3, resets of one domain that cleared registers of another at once,
+were shown by simulations of the whole block in which one register was moved
+by the amount of such a split. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Runs named here are cases of the top-level testbench (tests/cases/)
 unless stated otherwise.
@@ -137,25 +139,45 @@ unless stated otherwise.
                                                                                                                                            case's timing
    E5    Whether the tail of a configuration packet cut by a core    moderate  It is not counted (interface, Resets).                      resets; status_counters (core reset
          reset counts as malformed was not stated.                                                                                         between read and commit)
-   E6    If the counters stood behind a clock gate enabled by their  moderate  Both counters are on the free core_clk with no clock gate   sign-off's equiv and rtl checks of the
-         increment, a clear at a read with no event would not be               (specification, Status counter ECO).                        ECO's layout; status_counters (replies
+   E6    If the counters stood behind a clock gate enabled by their  moderate  Both counters are on the free core_clk with no clock gate   sign-off's equiv and rtl checks of release
+         increment, a clear at a read with no event would not be               (specification, Status counters of release 1.2).            1.2's layout; status_counters (replies
          clocked.                                                                                                                          back to back, the second counts 0)
-   E7    The Clocks section balances the tree at the start of the    moderate  The status counter ECO runs no clock balancing; that stage  ECO sign-off, frozen (clock tree)
-         ECO stage, which would fail the ECO's [frozen] clock tree.            is release 1.1's last flow stage.
-   E8    Repairing the changed nets could resize a locked start      moderate  Repair buffers and sizes new cells only, and a goal holds   ECO sign-off, frozen and goals
-         cell, which then overlaps its neighbours.                             resized cells at 0.
-   E9    The goal figures named no source, the net count was not     moderate  Cone sizes are counted on both syntheses, the net goal is   ECO sign-off goals; run record Status
-         derived, and timing had no goal.                                      derived from them, and setup and hold are held to sign-     counter ECO
-                                                                               off.
+   E7    The Clocks section balances the tree at the start of the    moderate  The status counter ECO runs no clock balancing; that stage  ECO sign-off, frozen (clock tree), run
+         ECO stage, which would fail the ECO's [frozen] clock tree.            is release 1.1's last flow stage.                           release4; release 1.2 is now laid out
+                                                                                                                                           whole
+   E8    Repairing the changed nets could resize a locked start      moderate  Repair buffers and sizes new cells only, and a goal holds   ECO sign-off, frozen and goals, run
+         cell, which then overlaps its neighbours.                             resized cells at 0.                                         release4
+   E9    The goal figures named no source, the net count was not     moderate  Cone sizes are counted on both syntheses, the net goal is   ECO sign-off goals, run release4; run
+         derived, and timing had no goal.                                      derived from them, and setup and hold are held to           record Status counter ECO
+                                                                               sign-off.
    E10   The drop counter cannot reach 0xFFFF in the chip bench (23  moderate  A unit bench of the decoder and the arbiter saturates both  check-status-counters (saturation);
          million core cycles).                                                 counters.                                                   mutants that wrap or saturate at 0x7FFF
-   E11   Nothing checked that make rebuilds release 1.1's database   moderate  make signoff compares the rebuilt routed DEF with the       make signoff (release-identity)
-         exactly, which the ECO's [frozen] table compares against.             digest of run release2's.
+   E11   Nothing checked that make rebuilds release 1.1's database   moderate  make signoff compared the rebuilt routed DEF with the       make release-identity
+         exactly, which the ECO's [frozen] table compares against.             digest of run release2's while the ECO built release 1.2.
    E12   The Resets table returned every core register to reset      minor     The output FIFO's write side is named as the exception.     resets; four-state reset simulation
          while the output FIFO keeps its committed packets.
-   E13   The read was placed when word 4 is formed, which could      minor     The read is the cycle in which word 3 is taken; fillers     check-status-counters; ECO sign-off frozen
-         last several cycles, and fillers were not said to be left             are not counted.
+   E13   The read was placed when word 4 is formed, which could      minor     The read is the cycle in which word 3 is taken; fillers     check-status-counters; ECO sign-off
+         last several cycles, and fillers were not said to be left             are not counted.                                            frozen, run release4
          out of the ECO's cell counts.
+   X1    mod_rst_n falls just before the core_clk edge at which the  serious   mod_rst_n reaches the read side through a reset             check-reset-domains and its self-test;
+         channel filter takes the entry that completes a half-band             synchronizer and two flops on core_clk, so that the side    resets; channel_filter_mode unit bench
+         pair. The pin cleared the sample FIFO's read side at once,            is cleared on a core_clk edge. FIFO entries have no reset,
+         and the filter's count of promised inputs, reset by                   so a word that the filter takes before the clear never
+         core_rst_n alone, missed or kept the accept, so the filter            changes under it.
+         stopped for good or ran at two thirds of its rate.
+   X2    fab_rst_n falls just before the core_clk edge at which the  serious   fab_rst_n reaches the read side and the parser through a    check-reset-domains and its self-test;
+         decoder decodes a STATUS request. The pin cleared the                 reset synchronizer and two flops on core_clk, so that the   resets; status_counters
+         parser and the configuration FIFO's read side at once,                decoder's registers and its clock gates see one value at
+         reply_pending took the request and reply_valid did not,               each edge.
+         and s_axis_tready stayed low until a core reset. On a
+         packet's last word part of its fields acted.
+   X3    core_rst_n falls just after the fab_clk edge at which a     serious   The configuration FIFO's write side and the end of a        check-reset-domains, with s_axis_tready
+         packet's last word is handed over. in_packet and dropping,            dropped tail follow core_rst_n on fab_clk through a reset   and in_packet listed; resets
+         reset by fab_rst_n alone, split, the finished packet                  synchronizer and two flops, and dropping takes in_packet
+         counted as cut and the next packet was dropped uncounted.             then. s_axis_tready still falls at once, as the
+                                                                               interface's Resets section and the bench require, so
+                                                                               in_packet and the fabric can still disagree within a
+                                                                               flop's setup and hold window.
    D1    The plan balanced the far branch to within the main box's   moderate  The latest-sink budget is the main box's stage budget plus  report-clocks (latest core_clk sink at
          latest sink, but in release 1.2 it ended at 3.793 ns,                 the release's overshoot of the far branch, 3.89 + 0.02 =    ss), derivative sign-off clocks, runs f4a
          0.019 ns after the main box's 3.774 ns, so the budget's               3.91 ns, on an estimate of about 3.85 ns.                   and release5

@@ -159,11 +159,18 @@ Resets
 ------
 
 Each domain has its own asynchronous, active-low reset pin. A pin asserts the
-reset of the logic behind it at once, and each synchronizer behind it releases
-its side two cycles of its own clock after the pin rises (unzha_rake
-interface, section Resets). The clock of every synchronizer that a pin feeds
-must therefore run for the release. The sample and configuration FIFOs are
-reset, on both sides, by either of the two domains that they join.
+reset of its own domain at once, and the synchronizer behind it releases the
+domain two cycles of its clock after the pin rises. The sample and
+configuration FIFOs are reset, on both sides, by either of the two domains that
+they join. In the other domain a pin reaches the FIFO side through a reset
+synchronizer and two flops on that side's clock, so the side is cleared on an
+edge of its own clock, two or three cycles after the pin falls, and released
+four or five cycles after it rises (unzha_rake interface, section Resets). The
+sample FIFO's write side, which nothing else in mod_clk reads, is cleared by
+core_rst_n at once, so that it is emptied even while mod_clk is stopped, and
+s_axis_tready falls at once with core_rst_n. The clock of every synchronizer
+that a pin feeds must therefore run while the pin is low and for five cycles
+after it rises. core_rst_n must be held low for at least four fab_clk cycles.
 
 .. table:: Reset pins and their synchronizers (RTL top level)
 
@@ -171,11 +178,13 @@ reset, on both sides, by either of the two domains that they join.
    Pin         Resets                                            Released by synchronizers on
    ==========  ================================================  ===========================================
    core_rst_n  the core logic with its configuration, the        core_clk, mod_clk (sample FIFO write side),
-               sample and configuration FIFOs, the packet        fab_clk (configuration FIFO write side)
-               being written into the output FIFO
-   mod_rst_n   the front decimator and the sample FIFO           mod_clk, core_clk (sample FIFO read side)
+               sample and configuration FIFOs, the packet        fab_clk (configuration FIFO write side, with
+               being written into the output FIFO                two flops)
+   mod_rst_n   the front decimator and the sample FIFO           mod_clk, core_clk (sample FIFO read side, with
+                                                                 two flops)
    fab_rst_n   both stream ports, the output FIFO and the        fab_clk, core_clk (output FIFO write side,
-               configuration FIFO                                configuration FIFO read side)
+               configuration FIFO                                configuration FIFO read side and the
+                                                                 decoder's parser, each with two flops)
    ==========  ================================================  ===========================================
 
 After power-up the three pins are held low while the clocks start. The

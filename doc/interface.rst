@@ -228,6 +228,18 @@ Each reset pin asserts its domain's reset at once and releases it two cycles
 of the domain's clock after the pin rises. No port accepts a transfer while
 the logic behind it is in reset.
 
+In another domain a pin acts in step with that domain's clock. The sample
+FIFO's read side, the configuration FIFO's read side and the decoder's packet
+parser are cleared by mod_rst_n or fab_rst_n from the second or third core_clk
+edge after the pin falls until the fourth or fifth edge after it rises, and
+the configuration FIFO's write side is cleared by core_rst_n in the same way
+on fab_clk. Two signals are the exceptions. The sample FIFO's write side is
+cleared by core_rst_n at once, and s_axis_tready falls at once when core_rst_n
+falls. s_axis_tready rises again no earlier than the fifth fab_clk edge after
+core_rst_n rises. core_rst_n must be held low for at least four fab_clk cycles,
+with fab_clk running, so that the configuration FIFO's write side is cleared
+before its read side leaves the reset.
+
 .. table:: A reset of one domain alone
 
    ==========  =================================================================
@@ -243,14 +255,18 @@ the logic behind it is in reset.
                low during the reset, and the rest of a configuration packet
                cut by it is accepted and dropped up to its tlast, uncounted.
    mod_rst_n   The front decimator returns to its reset value and the sample
-               FIFO is emptied. The core keeps its state and waits for
-               samples. A GSM/UMTS change is made with mod_rst_n low.
+               FIFO is emptied. The channel filter can still take the words
+               written before the pin fell until the clear reaches the read
+               side. The core keeps its state and waits for samples. A
+               GSM/UMTS change is made with mod_rst_n low.
    fab_rst_n   Both ports return to their reset values, m_axis_tvalid and
                s_axis_tready are low, and the output FIFO is emptied. The packet
                that the core is writing is dropped. The configuration FIFO is
                emptied and the decoder waits for a header again, so the rest of
                a packet partly decoded is lost and the next packet is decoded
-               from its header. Coefficient words already decoded keep their
+               from its header. Words that reached the configuration FIFO
+               before the pin fell can still be decoded until the clear
+               reaches the decoder. Coefficient words already decoded keep their
                effect, and a packet already found malformed, at its header or a
                later word, stays counted. A status reply that has read its
                counts and is then dropped or emptied loses them and leaves a gap

@@ -590,6 +590,20 @@ two-stage reset synchronizer in its domain. In test_mode the synchronizers are
 bypassed so that the pins control the resets directly. What a reset of each
 domain alone does is given in the interface specification.
 
+A pin never clears a register of another clock domain at once when a register
+of that domain that it does not clear reads it. The sample FIFO's read side,
+and the configuration FIFO's read side with the decoder's parser, take the mod
+and fab resets from a reset synchronizer on core_clk and two flops behind it,
+whose output clears them on a core_clk edge. The configuration FIFO's write
+side takes the core reset in the same way on fab_clk. The reset synchronizer
+holds even a pulse shorter than a cycle until the flops have seen it. The
+sample FIFO's write side is cleared by core_rst_n at once, since nothing in
+mod_clk outside it reads it. The FIFO entries have no reset, so a word that
+the reading side takes before the clear reaches it never changes under it.
+s_axis_tready falls at once with core_rst_n, as the interface specification
+requires, and the input port's packet flag follows the port, while the end of
+a dropped tail and the FIFO write follow the core reset on fab_clk.
+
 Each clock root has a clock switch of two clock gates, one on the functional
 clock and one on scan_clk, whose outputs are ORed by a NOR gate and a clock
 inverter. The functional gate is
@@ -611,14 +625,14 @@ Chain joins). No chain ends on a synchronizer's first stage. Clock gates take
 scan_en on their test enable. The scan ports stand in the RTL, with scan_out
 tied low until insertion.
 
-Status counter ECO
-------------------
+Status counters of release 1.2
+------------------------------
 
 Release 1.2 changes the two counters of status reply word 4 and adds the read
-count to the reply's header (interface specification, Status counters), as an
-ECO on release 1.1's routed database. Release 1.1's RTL and scripts stay as
-they are, so that the flow still rebuilds its database exactly. The change is
-a patch in eco/ that is applied to a copy of the RTL, the model and the bench.
+count to the reply's header (interface specification, Status counters). The
+change is a patch in eco/ that is applied to a copy of the RTL, the model and
+the bench, and the copy is laid out whole by the release's stage scripts with
+release 1.1's outline and pins.
 
 The patch changes the next state of 36 registers and adds 4.
 
@@ -642,67 +656,9 @@ checks and the GSM buffer flag, in place of the two increments inside its
 state machine. Both counters are clocked by the free core_clk, with no clock
 gate. Every other register keeps its function.
 
-The ECO stage starts from release 1.1's routed database, the one its GDS comes
-from, as make rebuilds it. It compares the synthesis of the patched RTL with
-release 1.1's synthesis to confirm the changed registers, takes their
-next-state cones from the patched synthesis, and copies them into the
-database. Each new cone starts at register outputs, ports and macro pins that
-the database already holds, so that nothing is shared with the old logic. Hold
-and repair buffers on the registers' D nets stay, and the new cone drives
-their inputs. Cells of the old cones that are left with no load are removed.
-The changed registers, their scan connections and the clock tree are not
-touched, and the stage runs no clock balancing.
-
-The 4 added registers are scan flops of the kind that the scan swap gives
-their neighbours. Each takes its clock from the core_clk leaf net of a
-neighbouring decoder register, so it adds a sink to that leaf and no clock
-cell. They are inserted into the scan chain of that register, next to it, and
-the ECO writes the chains again. That chain becomes four flops longer than
-release 1.1's, so the chains differ in length by up to five flops. The scan
-shift and capture simulations run on the ECO's netlist with those chains.
-
-Each new cell is placed at the centre of the pins it connects to, and the
-detailed placer moves it to free sites nearby while every cell of the start
-database is locked. Fillers are taken out and put back around the change, and
-are not counted as cells added, removed or moved. Only the nets of new and
-removed cells, the registers' D nets and the nets that gain or lose a load are
-routed again, incrementally. Every other wire is held while the router runs,
-so that it cannot move a neighbour to make room. A held wire that covers every
-place for a via onto a pin to be reached, or comes within spacing of a new
-cell's metal, is left to the router, and so is one that the router reports in
-a violation. Slew, load and timing are repaired on the changed nets alone, by
-new buffers and by sizing new cells, so no start cell is resized.
-
-.. table:: ECO plan and goals
-
-   ==================================  =============  ===================================================
-   Figure                              Goal           Basis
-   ==================================  =============  ===================================================
-   cells added                         at most 220    about 150 cells in the cones of the changed and
-                                                      added registers in the patched synthesis, the 4
-                                                      registers, and repair buffers
-   cells removed                       at most 100    87 cells in release 1.1's cones of the counters,
-                                                      less those that other logic shares
-   cells moved                         0              every start cell is locked
-   cells resized                       0              repair sizes new cells only
-   nets rerouted                       at most 450    one output net for each added cell, the nets of
-                                                      removed cells, and the leaves' nets that gain or
-                                                      lose a load
-   setup, hold                         not negative   sign-off of the ECO's configuration, every mode
-                                                      and corner
-   ==================================  =============  ===================================================
-
-The cone sizes were counted on the synthesis of the patched RTL and on release
-1.1's synthesis (run release2) by tracing each register's D input back to
-register outputs, ports and macro pins. The drop counter cannot be brought to
-0xFFFF in the chip bench (one symbol packet every 352 core cycles gives 23
-million cycles), so its saturation is tested in a unit bench of the decoder
-and the arbiter.
-
-The ECO has its own sign-off configuration with the same limits. Its [frozen]
-table holds ports, pins, pin order, outline, clock tree and placement against
-release 1.1's routed database, and lists the removed cells and the added
-registers with their reason.
+The drop counter cannot be brought to 0xFFFF in the chip bench (one symbol
+packet every 352 core cycles gives 23 million cycles), so its saturation is
+tested in a unit bench of the decoder and the arbiter.
 
 Four-finger derivative
 ----------------------
@@ -715,12 +671,11 @@ against every target of release 1.2 (section Targets), none of them relaxed,
 with a die area of at most 4,840,000 um2 as a further goal.
 
 The derivative's RTL is release 1.2's hand-written RTL, the status counter
-ECO's patched copy, which the build copies with NUM_FINGERS set to 4 and the
-top module renamed. Both blocks therefore come from one source, and no line of
-RTL belongs to the derivative alone. The layout runs release 1.2's stage
-scripts, which read a settings file of the derivative's own after the
-release's settings. Release 1.2 therefore still builds exactly as it was
-signed off.
+patch's copy, which the build copies with NUM_FINGERS set to 4 and the top
+module renamed. Both blocks therefore come from one source, and no line of RTL
+belongs to the derivative alone. The layout runs release 1.2's stage scripts,
+which read a settings file of the derivative's own after the release's
+settings, and keeps the outline and pins of release 1.3's first layout.
 
 Function
 ~~~~~~~~
@@ -1197,11 +1152,10 @@ revision's layout draws 70.88 mW in all, 40.88 mW of it in cells and macro
 Liberty power (run release7); the run record Power recovery gives each
 measure's measured saving beside the plan below.
 
-The revision's RTL is release 1.2's, the status counter ECO's patched copy,
-with one patch of power measures that the build applies to a copy. Release
-1.1's and release 1.2's files stay as they are. Its layout runs release 1.2's
-stage scripts, which read the revision's settings after the release's, as the
-four-finger derivative's do, so release 1.2 still builds exactly.
+The revision's RTL is release 1.2's, the status counter patch's copy, with one
+patch of power measures that the build applies to a copy. Release 1.2's files
+stay as they are. Its layout runs release 1.2's stage scripts, which read the
+revision's settings after the release's, as the four-finger derivative's do.
 
 .. table:: Power measures, savings planned from run power12
 
