@@ -207,7 +207,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
          if masks[1] != 0xFFFFFFFF or masks[2] != 0xFFFFFFFF or masks[3] != 0xFFFFFFFF:
              report["undetermined"].append(f"status {tag:04x} masks {masks[1]:08x} {masks[2]:08x} {masks[3]:08x}")
  
-@@ -987,8 +1034,171 @@
+@@ -1010,8 +1057,171 @@
      return case
  
  
@@ -373,7 +373,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +    return case
 +
 +
- CASE_BUILDERS = [workload, fast_modulator, aligned_fingers, gsm, resets, backpressure, frame_offset,
+ CASE_BUILDERS = [workload, fast_modulator, aligned_fingers, gsm, gsm_gain, resets, backpressure, frame_offset,
 -                 gain_levels, malformed, finger_restart, finger_start, delay_change]
 +                 gain_levels, malformed, finger_restart, finger_start, delay_change, status_counters,
 +                 status_saturation]

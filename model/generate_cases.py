@@ -677,6 +677,29 @@ def gsm():
     return case
 
 
+def gsm_gain():
+    # GSM one gain step above the gsm case's, where samples clip at both rails and pass close below
+    # the clip level, then a fab reset with the configuration FIFO's write pointer away from 0 and a
+    # status request behind it
+    case = Case("gsm_gain")
+    outputs = 17 * 16 + 8
+    samples, baseband = stimulus.gmsk(24 * outputs + 12, 23, 3.0)
+    case.config(coefficient_packet(stimulus.gsm_coefficients()))
+    case.config(mode_packet(1, GSM_GAIN - 1, 0))
+    case.mod_period(GSM_PERIOD_PS)
+    case.expect("samples")
+    case.start_mod(samples, gsm=True)
+    case.epoch.gsm_reference = (baseband, 0)
+    case.wait_stream()
+    end_status(case, 1)
+    case.wait_ns(2000)
+    case.reset("fab", 400)
+    end_status(case, 2)
+    case.require("samples")
+    case.end()
+    return case
+
+
 def frame_offset():
     case = Case("frame_offset")
     fingers = [0, 21, 250]
@@ -987,7 +1010,7 @@ def resets():
     return case
 
 
-CASE_BUILDERS = [workload, fast_modulator, aligned_fingers, gsm, resets, backpressure, frame_offset,
+CASE_BUILDERS = [workload, fast_modulator, aligned_fingers, gsm, gsm_gain, resets, backpressure, frame_offset,
                  gain_levels, malformed, finger_restart, finger_start, delay_change]
 
 
