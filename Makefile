@@ -15,6 +15,8 @@ ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
 ECO_COPIED := rtl model tb tests
 ECO_RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*.v))
+# cases added after the patch, whose scripts the patched model writes anew in its own format
+ECO_NEW_CASES := gsm_gain
 
 # run-time views of the SRAM macros
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -305,6 +307,8 @@ $(ECO_SOURCE)/patched.txt: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f)
 		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch > $(ECO_SOURCE)/$$(basename $$patch).log 2>&1 \
 			|| { cat $(ECO_SOURCE)/$$(basename $$patch).log; echo "failed: $$patch does not apply"; exit 1; }; \
 	done
+	cd $(ECO_SOURCE) && python3 model/generate_cases.py $(ECO_NEW_CASES) > new_cases.log 2>&1 \
+		|| { tail -n 20 new_cases.log; echo "failed: cases $(ECO_NEW_CASES) of the patched model"; exit 1; }
 	cat $(ECO_SOURCE)/*.patch.log > $@
 
 FORCE:
