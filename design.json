@@ -88,11 +88,12 @@
       "+case=gsm",
       "+case=resets",
       "+case=backpressure",
-      "+case=frame_offset",
+      "+case=gsm_gain",
       "+case=gain_levels",
       "+case=malformed",
       "+case=finger_restart",
-      "+case=smoke"
+      "+case=smoke",
+      "+case=delay_change"
     ]
   },
   "spec": "doc/specification.rst",

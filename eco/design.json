@@ -83,12 +83,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +cases=build/eco/source/tests/cases",
-      "+case=fast_modulator +cases=build/eco/source/tests/cases",
+      "+case=gsm_gain +cases=build/eco/source/tests/cases",
       "+case=aligned_fingers +cases=build/eco/source/tests/cases",
       "+case=gsm +cases=build/eco/source/tests/cases",
       "+case=resets +cases=build/eco/source/tests/cases",
       "+case=backpressure +cases=build/eco/source/tests/cases",
-      "+case=frame_offset +cases=build/eco/source/tests/cases",
+      "+case=delay_change +cases=build/eco/source/tests/cases",
       "+case=gain_levels +cases=build/eco/source/tests/cases",
       "+case=malformed +cases=build/eco/source/tests/cases",
       "+case=finger_restart +cases=build/eco/source/tests/cases",

@@ -83,7 +83,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +cases=build/lp/source/tests/cases",
-      "+case=fast_modulator +cases=build/lp/source/tests/cases",
+      "+case=gsm_gain +cases=build/lp/source/tests/cases",
       "+case=aligned_fingers +cases=build/lp/source/tests/cases",
       "+case=gsm +cases=build/lp/source/tests/cases",
       "+case=resets +cases=build/lp/source/tests/cases",
