@@ -275,9 +275,9 @@ signoff:
 RELEASE_1_2 := b8966f6
 RELEASE_1_3 := 364313c
 RELEASE_1_2_BUILD := 1.2 $(RELEASE_1_2) eco-source \
-	THREADS=8 release-identity eco-synth eco-layout eco-sim-all eco-sim-long check-status-counters eco-signoff
+	THREADS=4 eco-synth eco-layout eco-sim-all eco-sim-long check-status-counters eco-signoff
 RELEASE_1_3_BUILD := 1.3 $(RELEASE_1_3) f4-source \
-	THREADS=8 f4-layout f4-cases f4-bench-checks f4-signoff-runs
+	THREADS=4 f4-layout f4-cases f4-bench-checks f4-signoff-runs
 
 release-records:
 	@status=0; \
