@@ -9,12 +9,11 @@ ports and their timing are specified in the unzha_rake interface, and the
 hold slack of every crossing and chain join in the hand-over report (Hand-over
 timing of unzha_rake).
 
-The figures come from the layout of release 1.2, the status counter ECO on
-release 1.1's routed database in run release4 (commit b8966f6), with 58,264
-placed cells and 663,379 um2 of cell area. The ECO changed no pin, no clock cell
-and no supply, so the pins, the clock entry points and the supply grid are
-those of release 1.1 (run release2). Each table names the report it was read
-from.
+The figures come from the layout of release 1.2 in run release9 (commit
+324299f), laid out whole from its RTL with release 1.1's outline and pins, with
+57,635 placed cells and 665,065 um2 of cell area. Its pins, clock entry points
+and supply grid are those of release 1.1 (run release2). Each table names the
+report it was read from.
 
 The four-finger derivative, unzha_rake_f4, is integrated in the same way, and
 section Four-finger derivative gives what differs for it.
@@ -27,7 +26,7 @@ edges, each at the die boundary. A met2 pin is 0.14 um by about 0.49 um and a
 met3 pin 0.80 um by 0.30 um. Positions are pin centres from the southwest die
 corner.
 
-.. table:: Signal pins (routed DEF of run release2)
+.. table:: Signal pins (routed DEF of run release9, as in run release2)
 
    ============================================================================================  =====  =====  ================================
    Pins                                                                                          Edge   Layer  Centre (um)
@@ -55,7 +54,7 @@ straps over the core and horizontal met5 straps every 27.2 um across the whole
 die, over the macros too. Each met5 strap ends in a supply pin at the west and
 at the east edge, and every one of these pins is a feed point of the grid.
 
-.. table:: Supply pins (routed DEF of run release2)
+.. table:: Supply pins (routed DEF of run release9, as in run release2)
 
    ====  =====  =====  ===============  ===========  =======================================
    Net   Layer  Edges  Pins per edge    Size (um)    Centres (um)
@@ -78,7 +77,7 @@ gate of each of the three switches through a buffered branch and then runs
 down the same trees. The chip sees the block's clocks at the pins, so its own
 trees must reach each pin early by the block's insertion delay.
 
-.. table:: Clock entry points (routed DEF of run release2)
+.. table:: Clock entry points (routed DEF of run release9, as in run release2)
 
    ========  ============================  ==============================================
    Clock     Pin                           First cell
@@ -235,19 +234,19 @@ functional clock pin gives exactly one capture (unzha_rake block
 specification, section Resets and test). The constraints time the shift and
 the functional mode only, so capture has no timed mode of its own.
 
-.. table:: Scan chains (chain list of the ECO and routed DEF, run release4)
+.. table:: Scan chains (chain list of run release9)
 
    =====  ===============  ================  =====  ==============  ==============================
    Chain  scan_in x (um)   scan_out x (um)   Flops  Lockup latches  Trees in shift order
    =====  ===============  ================  =====  ==============  ==============================
-   0      158.93           169.05            1,327  1               core_clk, mod_clk
+   0      158.93           169.05            1,326  1               core_clk, mod_clk
    1      486.91           497.03            1,327  0               core_clk
-   2      814.89           825.01            1,328  0               core_clk
+   2      814.89           825.01            1,327  0               core_clk
    3      1143.33          1152.99           1,327  0               core_clk
-   4      1471.31          1480.97           1,327  0               core_clk
-   5      1799.29          1809.41           1,332  1               fab_clk, core_clk
+   4      1471.31          1480.97           1,326  0               core_clk
+   5      1799.29          1809.41           1,327  1               fab_clk, core_clk
    6      2127.27          2137.39           1,327  1               fab_clk, core_clk
-   7      2455.25          2465.37           1,328  1               fab_clk, core_clk
+   7      2455.25          2465.37           1,327  1               fab_clk, core_clk
    =====  ===============  ================  =====  ==============  ==============================
 
 The hold slack of each join in shift is given in Hand-over timing of
@@ -262,19 +261,19 @@ therefore shared between its own grid, up to those pins, and the block's 3%.
 The SRAM macros have no power model, so the analysis takes 5 mW for each of
 the six.
 
-.. table:: Static drop (sign-off of the ECO's layout, run release4)
+.. table:: Static drop (sign-off of run release9)
 
    =======================================  ========================================
    Figure                                   Value
    =======================================  ========================================
    limit on each rail (specification)       3%, 54 mV
    SRAM power taken for the analysis        5 mW each, 30 mW for six (estimate)
-   block power on the simulated workload    92.5 mW (estimate)
-   static drop measured, worst rail         0.28%, 4.97 mV (estimate)
+   block power on the simulated workload    92.8 mW (estimate)
+   static drop measured, worst rail         0.28%, 4.98 mV (estimate)
    =======================================  ========================================
 
-The worst drop lies at the delay RAM of finger 1, near the middle of the north
-row, farthest from the supply pins at the west and east edges.
+The worst drop lies at the supply pins of finger 2's delay RAM, at (940, 210)
+um in the south row, far from the supply pins at the west and east edges.
 
 Estimates
 ---------

@@ -1368,17 +1368,15 @@ cycles, and on the gates' enables in the RTL.
 Sign-off's bench
 ~~~~~~~~~~~~~~~~
 
-Sign-off runs at most twelve cases of the locked bench on the revision's RTL.
-They are release 1.2's twelve with delay_change in place of frame_offset:
-sign-off's mutant draw on the revision's RTL takes two control mutants in a
-finger's deferred restart, which among the locked cases only the long cases
-delay_change and finger_start reach, and of the twelve, frame_offset is the
-run whose function the others exercise most (each UMTS case writes the frame
-offset, finger_restart rewrites it during a run and malformed sends offsets
-out of range) and which catches no drawn mutant that another run misses.
-``make ci`` runs frame_offset and finger_start on the revision's RTL in the
-simulator, and ``make lp-signoff`` runs every case. The choice and its
-trials are in the run record Power recovery.
+Sign-off runs the same twelve cases on the revision's RTL as on release 1.2's.
+They are the locked bench's cases with status_counters and gsm_gain, less
+frame_offset, fast_modulator and finger_start. delay_change reaches two
+control mutants in a finger's deferred restart and gsm_gain the GSM clip
+threshold, which the mutant draws of the reset-mended RTL need. Each UMTS
+case writes the frame offset, and ``make ci`` runs frame_offset,
+fast_modulator and finger_start on each RTL in the simulator, and ``make
+lp-signoff`` runs every case. The choice and
+its trials are in the run records Power recovery and Reset crossings.
 
 Not taken
 ~~~~~~~~~
