@@ -251,8 +251,8 @@ handoff-check:
 # the README's picture of release 1.2's layout
 doc/images/layout.png: $(ECO_FLOW)/9_eco/$(DESIGN).def flow/picture.tcl
 	mkdir -p doc/images
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_BUILD)/readme_picture.log 2>&1
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 FLOW_BUILD=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(ECO_FLOW)/readme_picture.log 2>&1
 
 # The whole sign-off of release 1.2: the status counter patch's copy, its synthesis and layout, its
 # sign-off runs (recorded, then release), its own checks and bench, and the hand-off views from its
