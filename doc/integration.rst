@@ -91,23 +91,23 @@ trees must reach each pin early by the block's insertion delay.
 The insertion delay below is the late arrival of the rising edge at every
 sink, from the pin, with the 5% late derate of the constraints. The sinks are
 the register, latch and SRAM clock pins of each tree. ``make report-clocks`` on
-the ECO's layout of run release4 read it with parasitics extracted by OpenROAD with the kit's
+run release9's layout read it with parasitics extracted by OpenROAD with the kit's
 Calibre-derived rules (maximum at ss, nominal at tt, minimum at ff).
 
-.. table:: Functional clock trees (make report-clocks on the ECO's layout, run release4)
+.. table:: Functional clock trees (make report-clocks on run release9's layout)
 
    ========  =====  ============  =======================================  =========  ==========
    Clock     Sinks  Corner        Insertion earliest / mean / latest (ns)  Skew (ns)  Limit (ns)
    ========  =====  ============  =======================================  =========  ==========
-   core_clk  9,026  ss_100C_1v60  3.313 / 3.470 / 3.656                    0.342      4.0 / 0.6
-   core_clk  9,026  tt_025C_1v80  1.834 / 1.924 / 2.049                    0.215      4.0 / 0.6
-   core_clk  9,026  ff_n40C_1v95  1.223 / 1.302 / 1.392                    0.168      4.0 / 0.6
-   mod_clk   1,123  ss_100C_1v60  1.854 / 1.954 / 2.021                    0.167      3.0 / 0.5
-   mod_clk   1,123  tt_025C_1v80  1.028 / 1.078 / 1.113                    0.085      3.0 / 0.5
-   mod_clk   1,123  ff_n40C_1v95  0.695 / 0.731 / 0.755                    0.060      3.0 / 0.5
-   fab_clk   485    ss_100C_1v60  2.554 / 2.666 / 2.695                    0.141      3.5 / 0.6
-   fab_clk   485    tt_025C_1v80  1.416 / 1.482 / 1.498                    0.082      3.5 / 0.6
-   fab_clk   485    ff_n40C_1v95  0.949 / 0.997 / 1.008                    0.059      3.5 / 0.6
+   core_clk  9,015  ss_100C_1v60  3.147 / 3.409 / 3.576                    0.429      4.0 / 0.6
+   core_clk  9,015  tt_025C_1v80  1.730 / 1.900 / 2.005                    0.276      4.0 / 0.6
+   core_clk  9,015  ff_n40C_1v95  1.163 / 1.289 / 1.367                    0.204      4.0 / 0.6
+   mod_clk   1,123  ss_100C_1v60  1.844 / 1.963 / 2.045                    0.201      3.0 / 0.5
+   mod_clk   1,123  tt_025C_1v80  1.026 / 1.083 / 1.138                    0.112      3.0 / 0.5
+   mod_clk   1,123  ff_n40C_1v95  0.695 / 0.735 / 0.773                    0.077      3.0 / 0.5
+   fab_clk   487    ss_100C_1v60  2.475 / 2.611 / 2.657                    0.183      3.5 / 0.6
+   fab_clk   487    tt_025C_1v80  1.372 / 1.452 / 1.475                    0.103      3.5 / 0.6
+   fab_clk   487    ff_n40C_1v95  0.922 / 0.978 / 0.993                    0.071      3.5 / 0.6
    ========  =====  ============  =======================================  =========  ==========
 
 Every tree is within the specification's insertion and skew limits at each
@@ -116,15 +116,15 @@ pins, whose load comes from the typical SRAM view at every corner. A chip that
 balances its own trees to the block should take the mean arrival, since the
 block's registers at its ports are clocked near it.
 
-.. table:: scan_clk in shift, mean arrival over each tree (hand-over report on the ECO's layout, run release4)
+.. table:: scan_clk in shift, mean arrival over each tree (hand-over report of run release9)
 
    ============  ========  ========  ========  ============================
    Corner        core_clk  mod_clk   fab_clk   Between the earliest and
                  (ns)      (ns)      (ns)      latest sink (ns)
    ============  ========  ========  ========  ============================
-   ss_100C_1v60  6.012     5.887     5.859     0.450
-   tt_025C_1v80  3.318     3.243     3.234     0.275
-   ff_n40C_1v95  2.201     2.135     2.151     0.192
+   ss_100C_1v60  5.823     5.915     5.838     0.435
+   tt_025C_1v80  3.226     3.242     3.220     0.275
+   ff_n40C_1v95  2.149     2.141     2.142     0.204
    ============  ========  ========  ========  ============================
 
 The scan_in and scan_out budgets of the shift constraints count from the mean
@@ -294,9 +294,10 @@ unzha_rake_f4 is release 1.2 with four fingers and seven SRAM macros, laid
 out in an outline of its own (unzha_rake block specification, section
 Four-finger derivative). Its ports, their timing, the resets, the test
 sequence and the constraints are those of release 1.2 given above, and this
-section gives what differs. Its figures come from the layout of run release5,
-with 64,440 placed cells and 731,941 um2 of cell area, and each table names
-the report it was read from. As in release 1.2, the figures that rest on the
+section gives what differs. Its figures come from the layout of run release10
+(commit 324299f), with 64,531 placed cells and 735,942 um2 of cell area, which
+keeps the outline and pins of run release5, and each table names the report it
+was read from. As in release 1.2, the figures that rest on the
 SRAM macros' typical view are estimates (section Estimates).
 
 Outline and pins
@@ -309,7 +310,7 @@ no offset. The pins keep release 1.2's edges, layers and sizes, at the die
 boundary, and the LEF abstract gives the same pin shapes as the routed DEF.
 Positions are pin centres from the southwest die corner.
 
-.. table:: Signal pins of unzha_rake_f4 (routed DEF of run release5)
+.. table:: Signal pins of unzha_rake_f4 (routed DEF of run release10, as in run release5)
 
    ============================================================================================  =====  =====  ================================
    Pins                                                                                          Edge   Layer  Centre (um)
@@ -334,7 +335,7 @@ are interleaved within their ranges, and s_axis_tvalid and s_axis_tready
 stand with the other s_axis pins, where release 1.2 places them in the m_axis
 range.
 
-.. table:: Supply pins of unzha_rake_f4 (routed DEF of run release5)
+.. table:: Supply pins of unzha_rake_f4 (routed DEF of run release10, as in run release5)
 
    ====  =====  =====  ===============  ===========  =======================================
    Net   Layer  Edges  Pins per edge    Size (um)    Centres (um)
@@ -358,7 +359,7 @@ The clock switches stand near their pins as in release 1.2, and scan_clk
 reaches the scan gate of each of the three switches through a buffered branch
 of its own.
 
-.. table:: Clock entry points of unzha_rake_f4 (routed DEF of run release5)
+.. table:: Clock entry points of unzha_rake_f4 (routed DEF of run release10, as in run release5)
 
    ========  ============================  ==============================================
    Clock     Pin                           First cell
@@ -375,38 +376,38 @@ constraints, on parasitics extracted with the kit's maximum, nominal and
 minimum rules at ss, tt and ff. core_clk's sinks include the port-0 clock pins of all seven
 SRAM macros, and fab_clk's the port-1 clock pin of the output FIFO RAM.
 
-.. table:: Functional clock trees of unzha_rake_f4 (clock report of run release5)
+.. table:: Functional clock trees of unzha_rake_f4 (clock report of run release10)
 
    ========  ======  ============  =======================================  =========  ==========
    Clock     Sinks   Corner        Insertion earliest / mean / latest (ns)  Skew (ns)  Limit (ns)
    ========  ======  ============  =======================================  =========  ==========
-   core_clk  10,312  ss_100C_1v60  3.274 / 3.576 / 3.802                    0.528      4.0 / 0.6
-   core_clk  10,312  tt_025C_1v80  1.815 / 1.994 / 2.114                    0.299      4.0 / 0.6
-   core_clk  10,312  ff_n40C_1v95  1.225 / 1.351 / 1.434                    0.209      4.0 / 0.6
-   mod_clk   1,123   ss_100C_1v60  1.804 / 1.956 / 2.015                    0.212      3.0 / 0.5
-   mod_clk   1,123   tt_025C_1v80  0.998 / 1.081 / 1.123                    0.124      3.0 / 0.5
-   mod_clk   1,123   ff_n40C_1v95  0.674 / 0.734 / 0.762                    0.089      3.0 / 0.5
-   fab_clk   485     ss_100C_1v60  2.659 / 2.794 / 2.849                    0.190      3.5 / 0.6
-   fab_clk   485     tt_025C_1v80  1.478 / 1.556 / 1.587                    0.109      3.5 / 0.6
-   fab_clk   485     ff_n40C_1v95  0.989 / 1.044 / 1.064                    0.075      3.5 / 0.6
+   core_clk  10,325  ss_100C_1v60  3.247 / 3.614 / 3.807                    0.561      4.0 / 0.6
+   core_clk  10,325  tt_025C_1v80  1.796 / 2.010 / 2.121                    0.325      4.0 / 0.6
+   core_clk  10,325  ff_n40C_1v95  1.215 / 1.362 / 1.441                    0.226      4.0 / 0.6
+   mod_clk   1,123   ss_100C_1v60  1.829 / 1.950 / 2.028                    0.199      3.0 / 0.5
+   mod_clk   1,123   tt_025C_1v80  1.016 / 1.076 / 1.119                    0.103      3.0 / 0.5
+   mod_clk   1,123   ff_n40C_1v95  0.689 / 0.730 / 0.760                    0.071      3.0 / 0.5
+   fab_clk   487     ss_100C_1v60  2.584 / 2.669 / 2.695                    0.112      3.5 / 0.6
+   fab_clk   487     tt_025C_1v80  1.428 / 1.478 / 1.492                    0.063      3.5 / 0.6
+   fab_clk   487     ff_n40C_1v95  0.956 / 0.991 / 0.999                    0.043      3.5 / 0.6
    ========  ======  ============  =======================================  =========  ==========
 
 Every tree is within the specification's insertion and skew limits at each
 corner. A chip that balances its own trees to the derivative should take
 these mean arrivals, as for release 1.2, and not release 1.2's figures. At ss
-the mean arrival is 0.106 ns later than release 1.2's on core_clk and
-0.128 ns later on fab_clk, and on mod_clk it differs by at most 0.003 ns at
+the mean arrival is 0.205 ns later than release 1.2's on core_clk and
+0.058 ns later on fab_clk, and on mod_clk it differs by at most 0.013 ns at
 any corner.
 
-.. table:: scan_clk in shift, mean arrival over each tree of unzha_rake_f4 (hand-over report of run release5)
+.. table:: scan_clk in shift, mean arrival over each tree of unzha_rake_f4 (hand-over report of run release10)
 
    ============  ========  ========  ========  ============================
    Corner        core_clk  mod_clk   fab_clk   Between the earliest and
                  (ns)      (ns)      (ns)      latest sink (ns)
    ============  ========  ========  ========  ============================
-   ss_100C_1v60  6.614     6.748     6.567     0.528
-   tt_025C_1v80  3.663     3.715     3.634     0.298
-   ff_n40C_1v95  2.447     2.463     2.390     0.209
+   ss_100C_1v60  6.493     6.667     6.541     0.619
+   tt_025C_1v80  3.594     3.651     3.606     0.324
+   ff_n40C_1v95  2.410     2.425     2.384     0.226
    ============  ========  ========  ========  ============================
 
 As in release 1.2, the scan_in and scan_out budgets of the shift constraints
@@ -421,7 +422,7 @@ the rest of its budget up to those pins. The analysis takes 5 mW for each of
 the seven SRAM macros, and the block's power on the simulated workload at
 tt_025C_1v80.
 
-.. table:: Static drop of unzha_rake_f4 (sign-off of run release5)
+.. table:: Static drop of unzha_rake_f4 (sign-off of run release10)
 
    =======================================  ========================================
    Figure                                   Value
@@ -429,9 +430,9 @@ tt_025C_1v80.
    limit on each rail (specification)       3%, 54 mV
    SRAM power in the analysis               50.0 mW for seven, which includes 5 mW
                                             for each (estimate)
-   block power on the simulated workload    101.7 mW (estimate)
+   block power on the simulated workload    102.1 mW (estimate)
    static drop measured, VDD                0.33%, 5.85 mV (estimate)
-   static drop measured, VSS                0.31%, 5.60 mV (estimate)
+   static drop measured, VSS                0.31%, 5.59 mV (estimate)
    =======================================  ========================================
 
 The worst drop on both rails lies at the delay RAM of finger 3, near the
@@ -442,23 +443,23 @@ Scan
 ~~~~
 
 Every flop is a scan flop in one of eight chains, from scan_in[k] to
-scan_out[k], 11,908 flops in all. The derivative has four lockup latches, one
+scan_out[k], 11,923 flops in all. The derivative has four lockup latches, one
 at each join between two trees, and each chain ends on a flop with an
 asynchronous reset. The test sequence is release 1.2's.
 
-.. table:: Scan chains of unzha_rake_f4 (chain list and routed DEF of run release5)
+.. table:: Scan chains of unzha_rake_f4 (chain list of run release10)
 
    =====  ===============  ================  =====  ==============  ==============================
    Chain  scan_in x (um)   scan_out x (um)   Flops  Lockup latches  Trees in shift order
    =====  ===============  ================  =====  ==============  ==============================
-   0      168.59           178.71            1,488  1               core_clk, mod_clk
-   1      516.35           526.47            1,489  0               core_clk
-   2      864.11           873.77            1,488  0               core_clk
-   3      1211.41          1221.53           1,489  0               core_clk
-   4      1559.17          1569.29           1,488  1               fab_clk, core_clk
-   5      1906.93          1916.59           1,489  1               fab_clk, core_clk
-   6      2254.23          2264.35           1,488  0               core_clk
-   7      2601.99          2612.11           1,489  1               fab_clk, core_clk
+   0      168.59           178.71            1,490  1               core_clk, mod_clk
+   1      516.35           526.47            1,490  0               core_clk
+   2      864.11           873.77            1,491  0               core_clk
+   3      1211.41          1221.53           1,490  0               core_clk
+   4      1559.17          1569.29           1,490  1               fab_clk, core_clk
+   5      1906.93          1916.59           1,491  1               fab_clk, core_clk
+   6      2254.23          2264.35           1,490  0               core_clk
+   7      2601.99          2612.11           1,491  1               fab_clk, core_clk
    =====  ===============  ================  =====  ==============  ==============================
 
 A load of the longest chains takes 1,489 shift cycles, which is 59.56 us at
@@ -526,34 +527,33 @@ section Power). It has release 1.2's function on every cycle, and it keeps the
 top cell unzha_rake, its ports, their timing, the resets, the test sequence,
 the constraints of both modes and the outline, so it drops into release 1.2's
 place. This section gives what differs for chip integration. Its figures come
-from the layout of run release7, which the release run release8 rebuilt byte
-for byte and signed off, with 49,242 placed cells (without taps, fill
-and macros) and 617,796 um2 of cell area, and each table names the report it
+from the layout of run release11 (commit 324299f), with 49,155 placed cells
+(without taps, fill and macros) and 621,542 um2 of cell area, and each table names the report it
 was read from. As in release 1.2, the figures that rest on the SRAM macros'
 typical view are estimates (section Estimates).
 
 Power
 ~~~~~
 
-.. table:: Power on the bench's workload (sign-off power check, run release7)
+.. table:: Power on the bench's workload (sign-off power checks, runs release11 and release9)
 
    =======================================  ===============  ===============
    Figure                                   Release 1.4      Release 1.2
-                                                             (run release4)
+                                                             (run release9)
    =======================================  ===============  ===============
-   cells and the macros' Liberty power      40.88 mW         62.47 mW
+   cells and the macros' Liberty power      41.24 mW         62.84 mW
    SRAM power added by the limits           30.0 mW          30.0 mW
-   block power                              70.88 mW         92.47 mW
+   block power                              71.24 mW         92.84 mW
    =======================================  ===============  ===============
 
 Power is sign-off's check at tt_025C_1v80 on the workload case, UMTS, with
 core_clk at 84.48 MHz, mod_clk at 58.3 MHz and fab_clk at 50 MHz, extracted
 parasitics and no glitch power. In GSM, on the bench's gsm case (mod_clk at
 26 MHz), the project's estimate from the simulator's activity on the routed
-netlist is 54.0 mW, 24.0 mW of it in cells and the macros' Liberty power,
-against 76.5 mW for release 1.2; the same estimate on the workload is
-0.45 mW above sign-off's figure (run record Power recovery, section Power at
-the GSM rate). The SRAM macros' own figure (0.96 mW against 13.33 mW) rests
+netlist was 54.0 mW, 24.0 mW of it in cells and the macros' Liberty power,
+against 76.5 mW for release 1.2, on the layouts before the reset mend (run
+record Power recovery, section Power at the GSM rate); it was not repeated on
+run release11. The SRAM macros' own figure (0.96 mW against 13.33 mW) rests
 on their typical view, which charges every clock edge the same energy, and
 the revision clocks each used SRAM port only on the cycles that select it and
 the one after.
@@ -563,13 +563,11 @@ Outline, pins and scan
 
 The die, rows, macro places and signal pins are release 1.2's: the flow sizes
 the rows for release 1.2's outline and puts every signal pin back on the box
-that release 1.2's routed DEF gives it. The 103 signal pins of run release7's
-routed DEF have the names, layers, shapes, places and orientations of release
-1.2's, pin for pin (release 1.2's layout rebuilt at commit f021ded, with
-release 1.1's routed DEF of the recorded digest). The supply pins and the grid
-are built by the same script. The eight scan chains hold 1,326 or 1,327 flops
-with four lockup latches (release 1.2: 1,327 to 1,332), with the same ports
-and protocol. In shift scan_en opens every clock gate, the new ones too, so
+that release 1.2's routed DEF gives it (``flow/unzha_rake_pins.tcl``), as
+release 1.2's own layout now does. The supply pins and the grid are built by
+the same script. The eight scan chains hold 1,327 or 1,328 flops with four
+lockup latches (release 1.2: 1,326 or 1,327), with the same ports and
+protocol. In shift scan_en opens every clock gate, the new ones too, so
 every register and SRAM port takes each scan_clk edge as in release 1.2.
 
 Clocks
