@@ -452,6 +452,11 @@ if {[catch {
                 set seen($to) 1
 
                 # output port
+                # The scan outputs carry the last flop of each chain, which the tester reads only
+                # in shift, so the functional mode does not judge them.
+                if {[$to is_top_level_port] && [string match scan_out* [get_full_name $to]]} {
+                    continue
+                }
                 if {[$to is_top_level_port]} {
                     foreach port $foreign_of($source) {
                         dict set violations [list $port $source_name "port [get_full_name $to]"] \
