@@ -10,46 +10,52 @@ table give the cause and fix of each run that decided something.
 
 .. table:: Layout runs
 
-   ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
-   Run       Commit    Fingers  Stage      WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC           Cell area (um2)
-   ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
-   P1        86d38e8   4        placement  +0.965    0         n/a       n/a       n/a           not recorded
-   full1     f883883   3        routed     +0.795    0         +0.022    0         29 (KLayout)  623,612
-   full4     30ff2b5   3        routed     +0.762    0         +0.088    0         0             645,424
-   B1        72398ba   3        routed     +0.817    0         +0.112    21        0 (router)    645,424
-   full5     6d298fa+  3        ECO        +0.136    0         +0.108    82        0             656,443
-   full7     775531c+  3        ECO        +0.091    0         +0.020    697       0 (router)    654,374
-   full8     b624510+  3        ECO        +0.421    0         +0.136    112       0 (router)    662,075
-   full10    b624510+  3        ECO        +0.334    0         +0.121    89        0 (router)    670,674
-   full12    577106c+  3        ECO        +0.651    0         +0.083    119       0 (router)    675,381
-   full13    9efce94   3        ECO        +0.380    0         +0.138    193       0 (router)    689,384
-   tree1     1bcda6a+  3        ECO        n/r       n/r       n/r       n/r       n/r           663,550
-   tree2     1bcda6a+  3        ECO        +0.105    n/r       n/r       n/r       n/r           665,262
-   tree3     e4d7df7+  3        ECO        +0.403    0         +0.237    23        0             658,405
-   tree4     9c546d6+  3        ECO        +0.736    0         +0.206    3         0 (router)    668,004
-   release2  f6c307f   3        ECO        +0.352    0         +0.198    1         0             662,433
-   ecoA      9810aab+  3        ECO 1.2    +0.336    0         +0.110    6         0 (router)    663,754
-   ecoB      c9d901d   3        ECO 1.2    +0.336    0         +0.110    2         0 (router)    663,760
-   ecoC      a0db65e   3        ECO 1.2    +0.336    0         +0.110    1         0 (router)    663,389
-   release3  8bbfb6b   3        ECO 1.2    +0.336    0         +0.110    1         0             663,384
-   ecoD      a6a50ab+  3        ECO 1.2    +0.336    0         +0.110    0         0             663,379
-   release4  b8966f6   3        ECO 1.2    +0.336    0         +0.110    0         0             663,379
-   f4a       788c16c+  4        ECO        +0.257    0         +0.127    1         0             731,941
-   f4b1      788c16c+  4        GR         +0.733    0         +0.178    2         n/a           n/r
-   f4b2      788c16c+  4        GR         +0.221    0         +0.154    1         n/a           n/r
-   f4b3      788c16c+  4        GR         +0.505    0         +0.172    2         n/a           n/r
-   release5  364313c   4        ECO        +0.257    0         +0.127    1         0             731,941
-   lpt1      d51e5eb+  3        ECO        +0.686    0         +0.121    2         0             660,870
-   lp1       27dc062   3        ECO        +0.311    0         +0.116    0         0 (router)    621,247
-   lp2       a2bef8a   3        ECO        +0.298    0         +0.119    0         0 (router)    623,487
-   lp3a      e9cc99c   3        ECO        +0.255    0         +0.119    1         0 (router)    618,169
-   lp3       1526c4f+  3        ECO        +0.260    0         +0.118    1         0 (router)    617,796
-   release7  5159dab   3        ECO        +0.148    0         +0.084    1         0             617,796
-   f4c       6e2c268   4        ECO        +0.257    0         +0.127    1         0             731,941
-   lpc       5e97499   3        ECO        +0.148    0         +0.084    1         0             617,796
-   release8  5d2b8aa   3        ECO        +0.148    0         +0.084    1         0             617,796
-   r12g      99226e1   3        ECO 1.2    +0.079    n/r       +0.115    n/r       0 (router)    n/r
-   ========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
+   =========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
+   Run        Commit    Fingers  Stage      WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC           Cell area (um2)
+   =========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
+   P1         86d38e8   4        placement  +0.965    0         n/a       n/a       n/a           not recorded
+   full1      f883883   3        routed     +0.795    0         +0.022    0         29 (KLayout)  623,612
+   full4      30ff2b5   3        routed     +0.762    0         +0.088    0         0             645,424
+   B1         72398ba   3        routed     +0.817    0         +0.112    21        0 (router)    645,424
+   full5      6d298fa+  3        ECO        +0.136    0         +0.108    82        0             656,443
+   full7      775531c+  3        ECO        +0.091    0         +0.020    697       0 (router)    654,374
+   full8      b624510+  3        ECO        +0.421    0         +0.136    112       0 (router)    662,075
+   full10     b624510+  3        ECO        +0.334    0         +0.121    89        0 (router)    670,674
+   full12     577106c+  3        ECO        +0.651    0         +0.083    119       0 (router)    675,381
+   full13     9efce94   3        ECO        +0.380    0         +0.138    193       0 (router)    689,384
+   tree1      1bcda6a+  3        ECO        n/r       n/r       n/r       n/r       n/r           663,550
+   tree2      1bcda6a+  3        ECO        +0.105    n/r       n/r       n/r       n/r           665,262
+   tree3      e4d7df7+  3        ECO        +0.403    0         +0.237    23        0             658,405
+   tree4      9c546d6+  3        ECO        +0.736    0         +0.206    3         0 (router)    668,004
+   release2   f6c307f   3        ECO        +0.352    0         +0.198    1         0             662,433
+   ecoA       9810aab+  3        ECO 1.2    +0.336    0         +0.110    6         0 (router)    663,754
+   ecoB       c9d901d   3        ECO 1.2    +0.336    0         +0.110    2         0 (router)    663,760
+   ecoC       a0db65e   3        ECO 1.2    +0.336    0         +0.110    1         0 (router)    663,389
+   release3   8bbfb6b   3        ECO 1.2    +0.336    0         +0.110    1         0             663,384
+   ecoD       a6a50ab+  3        ECO 1.2    +0.336    0         +0.110    0         0             663,379
+   release4   b8966f6   3        ECO 1.2    +0.336    0         +0.110    0         0             663,379
+   f4a        788c16c+  4        ECO        +0.257    0         +0.127    1         0             731,941
+   f4b1       788c16c+  4        GR         +0.733    0         +0.178    2         n/a           n/r
+   f4b2       788c16c+  4        GR         +0.221    0         +0.154    1         n/a           n/r
+   f4b3       788c16c+  4        GR         +0.505    0         +0.172    2         n/a           n/r
+   release5   364313c   4        ECO        +0.257    0         +0.127    1         0             731,941
+   lpt1       d51e5eb+  3        ECO        +0.686    0         +0.121    2         0             660,870
+   lp1        27dc062   3        ECO        +0.311    0         +0.116    0         0 (router)    621,247
+   lp2        a2bef8a   3        ECO        +0.298    0         +0.119    0         0 (router)    623,487
+   lp3a       e9cc99c   3        ECO        +0.255    0         +0.119    1         0 (router)    618,169
+   lp3        1526c4f+  3        ECO        +0.260    0         +0.118    1         0 (router)    617,796
+   release7   5159dab   3        ECO        +0.148    0         +0.084    1         0             617,796
+   f4c        6e2c268   4        ECO        +0.257    0         +0.127    1         0             731,941
+   lpc        5e97499   3        ECO        +0.148    0         +0.084    1         0             617,796
+   release8   5d2b8aa   3        ECO        +0.148    0         +0.084    1         0             617,796
+   r12g       99226e1   3        ECO 1.2    +0.079    n/r       +0.115    n/r       0 (router)    n/r
+   rst1       008c3fd   3        ECO        +0.392    0         +0.249    10        0 (router)    665,065
+   rst2       008c3fd   3        ECO        +0.499    0         +0.115    2         0 (router)    621,542
+   rst3       008c3fd   4        ECO        +0.367    0         +0.218    1         0 (router)    735,942
+   release9   324299f   3        ECO        +0.240    0         +0.126    10        0             665,065
+   release10  324299f   4        ECO        +0.442    0         +0.160    1         0             735,942
+   release11  324299f   3        ECO        +0.143    0         +0.116    2         0             621,542
+   =========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
 status counter ECO on release 1.1's routed database; their slack, overflow and
@@ -75,7 +81,11 @@ sign-off's figures. release8 is release 1.4's release run, whose layout is
 release7's, byte for byte, with delay_change among sign-off's bench runs.
 r12g rebuilt release 1.2's ECO layout for the power estimate on the GSM case
 (record "Power recovery"), with the ECO stage's own slack at maximum and
-minimum RC; no sign-off ran on it.
+minimum RC; no sign-off ran on it. rst1 to rst3 are the first layouts of
+releases 1.2, 1.4 and 1.3 from the reset-mended RTL, whose sign-off runs were
+stopped (flow's figures), and release9 to release11 their release runs, with
+release 1.2 laid out whole from then on (record "Reset crossings"). Their
+layouts have the cell counts, overflow and flow slack of rst1 to rst3.
 
 .. table:: Records
 
@@ -101,6 +111,7 @@ minimum RC; no sign-off ran on it.
    017-four-finger-derivative.rst        unzha_rake_f4 with four fingers and seven macros, release 1.3
    018-power-of-release-1.2.rst          release 1.2's power by unit, class and clock activity
    019-power-recovery.rst                the low-power revision against release 1.2; sign-off's bench of it, release 1.4
+   020-reset-crossings.rst               resets reaching other domains on their clocks; releases 1.2 to 1.4 laid out again
    handover.rst                          hold on every crossing and chain join, for hand-over
    handover_f4.rst                       the same for unzha_rake_f4 (run release5)
    handover_lp.rst                       the same for the low-power revision (run release8)
