@@ -577,37 +577,37 @@ The clock pins and switches are release 1.2's. The insertion delay is
 measured as in release 1.2, from the pin, with the 5% late derate, on
 parasitics extracted with the kit's maximum, nominal and minimum rules.
 
-.. table:: Functional clock trees of release 1.4 (clock report of run release7)
+.. table:: Functional clock trees of release 1.4 (clock report of run release11)
 
    ========  =====  ============  =======================================  =========  ==========
    Clock     Sinks  Corner        Insertion earliest / mean / latest (ns)  Skew (ns)  Limit (ns)
    ========  =====  ============  =======================================  =========  ==========
-   core_clk  9,017  ss_100C_1v60  3.252 / 3.406 / 3.581                    0.329      4.0 / 0.6
-   core_clk  9,017  tt_025C_1v80  1.813 / 1.897 / 1.981                    0.169      4.0 / 0.6
-   core_clk  9,017  ff_n40C_1v95  1.227 / 1.289 / 1.347                    0.119      4.0 / 0.6
-   mod_clk   1,123  ss_100C_1v60  1.836 / 1.957 / 2.014                    0.178      3.0 / 0.5
-   mod_clk   1,123  tt_025C_1v80  1.023 / 1.079 / 1.120                    0.097      3.0 / 0.5
-   mod_clk   1,123  ff_n40C_1v95  0.694 / 0.732 / 0.760                    0.066      3.0 / 0.5
-   fab_clk   486    ss_100C_1v60  2.269 / 2.390 / 2.497                    0.229      3.5 / 0.6
-   fab_clk   486    tt_025C_1v80  1.238 / 1.324 / 1.392                    0.153      3.5 / 0.6
-   fab_clk   486    ff_n40C_1v95  0.825 / 0.890 / 0.945                    0.120      3.5 / 0.6
+   core_clk  9,021  ss_100C_1v60  3.306 / 3.516 / 3.727                    0.421      4.0 / 0.6
+   core_clk  9,021  tt_025C_1v80  1.840 / 1.950 / 2.065                    0.225      4.0 / 0.6
+   core_clk  9,021  ff_n40C_1v95  1.229 / 1.319 / 1.393                    0.164      4.0 / 0.6
+   mod_clk   1,123  ss_100C_1v60  1.873 / 1.968 / 2.043                    0.170      3.0 / 0.5
+   mod_clk   1,123  tt_025C_1v80  1.041 / 1.085 / 1.125                    0.085      3.0 / 0.5
+   mod_clk   1,123  ff_n40C_1v95  0.705 / 0.736 / 0.764                    0.060      3.0 / 0.5
+   fab_clk   488    ss_100C_1v60  2.261 / 2.352 / 2.435                    0.174      3.5 / 0.6
+   fab_clk   488    tt_025C_1v80  1.222 / 1.297 / 1.361                    0.138      3.5 / 0.6
+   fab_clk   488    ff_n40C_1v95  0.810 / 0.871 / 0.925                    0.115      3.5 / 0.6
    ========  =====  ============  =======================================  =========  ==========
 
 Every tree is within the specification's limits at each corner. A chip that
 balances its own trees to the block should take these mean arrivals rather
-than release 1.2's: at ss the mean is 0.064 ns earlier on core_clk and
-0.276 ns earlier on fab_clk, whose tree the project's script now builds, and
-on mod_clk within 0.003 ns at every corner.
+than release 1.2's: at ss the mean is 0.107 ns later on core_clk and
+0.259 ns earlier on fab_clk, whose tree the project's script builds, and
+on mod_clk within 0.005 ns at every corner.
 
-.. table:: scan_clk in shift, mean arrival over each tree of release 1.4 (hand-over report of run release7)
+.. table:: scan_clk in shift, mean arrival over each tree of release 1.4 (hand-over report of run release11)
 
    ============  ========  ========  ========  ============================
    Corner        core_clk  mod_clk   fab_clk   Between the earliest and
                  (ns)      (ns)      (ns)      latest sink (ns)
    ============  ========  ========  ========  ============================
-   ss_100C_1v60  5.881     5.883     5.754     0.422
-   tt_025C_1v80  3.259     3.237     3.171     0.257
-   ff_n40C_1v95  2.171     2.134     2.108     0.186
+   ss_100C_1v60  5.857     5.807     5.871     0.421
+   tt_025C_1v80  3.234     3.184     3.220     0.225
+   ff_n40C_1v95  2.156     2.104     2.139     0.164
    ============  ========  ========  ========  ============================
 
 As in release 1.2, the scan_in and scan_out budgets of the shift constraints
@@ -616,14 +616,14 @@ count from the mean scan_clk arrival at the port flops.
 Timing and supply
 ~~~~~~~~~~~~~~~~~
 
-Setup slack at ss is +0.148 ns and hold slack +0.084 ns (at ff), against
-release 1.2's +0.336 and +0.110 ns, on sign-off's timing. The hand-over report
-of the revision (``runs/handover_lp.rst``) gives the hold on every crossing
-and chain join at every corner: the worst crossing holds +0.163 ns and the
-worst join +0.200 ns, at ff in shift. The revision has 418 hold buffers, 0.36%
-of its cell area. Sign-off's static drop is 0.21% (3.81 mV) on VDD and 0.21%
-(3.76 mV) on VSS, at finger 1's delay RAM, an estimate with 5 mW for each
-SRAM, against 3%.
+Setup slack at ss is +0.143 ns and hold slack +0.116 ns (at ff), against
+release 1.2's +0.240 and +0.126 ns, on sign-off's timing (runs release11 and
+release9). The hand-over report of the revision (``runs/handover_lp.rst``)
+gives the hold on every crossing and chain join at every corner: the worst
+crossing holds +0.294 ns and the worst join +0.212 ns, at ff in shift. The
+revision has 511 hold buffers, 0.40% of its cell area. Sign-off's static drop
+is 0.22% (3.92 mV) on VDD and 0.21% (3.86 mV) on VSS, at finger 0's delay
+RAM, an estimate with 5 mW for each SRAM, against 3%.
 
 Hand-off views
 ~~~~~~~~~~~~~~
