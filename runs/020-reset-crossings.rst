@@ -1,5 +1,5 @@
-Reset crossings (runs release9, release10 and release11)
-=========================================================
+Reset crossings (runs release9 to release14)
+============================================
 
 Three places in the RTL took a reset pin of one domain as an asynchronous
 clear of registers of another clock domain, while registers of that domain
@@ -211,3 +211,26 @@ files for each release.
 Not run: the power estimate on the GSM case (``make lp-power-case``) and the
 long cases in sign-off's bench, which ``make ci`` and each release target run
 in the simulator.
+
+Repeat runs
+-----------
+
+The build folders of release9 to release11 were lost with their machine, so
+the three releases were built again from a clean checkout at commit 6d80480
+beside the locked limits, with empty build and home folders and 4 threads:
+release13 ran ``make f4-signoff`` and release14 ``make lp-signoff`` whole,
+side by side, and each ended with exit 0 after about 154 minutes, recorded and
+release sign-off runs **SIGNOFF PASS** (29 and 30 checks), every own check
+passed, the reset domains check on the routed netlists among them, 15 hand-off
+files read back and the release records of releases 1.2 and 1.3 passed
+against commit 324299f. release12 built release 1.2's layout and ran its
+recorded sign-off run, **SIGNOFF OPEN** with 28 checks passed and the mutant
+check open on the same draw (25 of 30); its release run, own checks and
+hand-off were stopped when three sign-off runs and a CI run side by side had
+taken the machine's memory to 39 of 47 GB. The figures of releases 1.3 and 1.4
+in the tables above came out again, their hand-over and clock reports differ
+only in their commit line, release 1.2's sign-off figures, hold buffers and
+overflow came out again, and its README picture is the same file. The
+documents' pictures of each release and ``runs/signoff.csv`` come from these
+runs.
+

@@ -55,6 +55,9 @@ table give the cause and fix of each run that decided something.
    release9   324299f   3        ECO        +0.240    0         +0.126    10        0             665,065
    release10  324299f   4        ECO        +0.442    0         +0.160    1         0             735,942
    release11  324299f   3        ECO        +0.143    0         +0.116    2         0             621,542
+   release12  6d80480   3        ECO        +0.240    0         +0.126    10        0             665,065
+   release13  6d80480   4        ECO        +0.442    0         +0.160    1         0             735,942
+   release14  6d80480   3        ECO        +0.143    0         +0.116    2         0             621,542
    =========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
@@ -86,6 +89,20 @@ releases 1.2, 1.4 and 1.3 from the reset-mended RTL, whose sign-off runs were
 stopped (flow's figures), and release9 to release11 their release runs, with
 release 1.2 laid out whole from then on (record "Reset crossings"). Their
 layouts have the cell counts, overflow and flow slack of rst1 to rst3.
+release12 to release14 built the same three releases again from a clean
+checkout at commit 6d80480, whose commits after 324299f change the reset
+domains check, the release records' commits and the documents: release13 and
+release14 ran ``make f4-signoff`` and ``make lp-signoff`` whole, release12
+release 1.2's layout, its pictures and its recorded sign-off run (its release
+run and own checks were stopped to leave the two others the memory). Each
+repeated the figures recorded for its release run: sign-off's verdicts, power,
+slack, cell counts and areas, coverage and mutant draws, and for release13 and
+release14 also the clock reports and the hand-over reports but for their
+commit line; release12 drew the README's picture byte for byte as release9
+did. The rows of
+``signoff.csv`` for unzha_rake_eco, unzha_rake_f4 and unzha_rake_lp are those
+that the recorded runs of release12, release13 and release14 wrote; the rows
+for unzha_rake are release 1.1's, from run release2.
 
 .. table:: Records
 

@@ -15,7 +15,7 @@ Its low-power revision, release 1.4, keeps release 1.2's function, pins and
 outline and draws about a quarter less power on the UMTS workload, for
 modules whose receive power sets their budget.
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of release 1.2, run release9](doc/images/layout.png)
 
 The specification estimated seven SRAM macros for four fingers. The block has
 three fingers, within the accepted three to five, because the first synthesis
@@ -40,7 +40,12 @@ checkout beside the locked limits, with an empty build folder, an empty home
 folder and 4 threads: run release9 (`make signoff`, release 1.2), run
 release10 (`make f4-signoff`, release 1.3) and run release11 (`make
 lp-signoff`, release 1.4), side by side. Each layout keeps its release's top
-cell, ports, pins, clocks, modes and outline.
+cell, ports, pins, clocks, modes and outline. Runs release12 to release14
+built them again from a clean checkout at commit 6d80480 and repeated their
+figures (record "Reset crossings", Repeat runs): `make f4-signoff` and `make
+lp-signoff` whole, each with exit 0 and every own check passed, and release
+1.2's layout with its recorded sign-off run. The pictures and
+`runs/signoff.csv` come from these runs.
 
 Release 1.4, the low-power revision of release 1.2, draws **71.24 mW** on the
 bench's workload against release 1.2's 92.84 mW, within its goal of 83.0 mW.
@@ -54,8 +59,8 @@ checks) and **SIGNOFF PASS** (30 checks) in the release run.
 Release 1.2 is **not signed off**. Its configuration
 (`signoff/unzha_rake_eco.toml`) gave **SIGNOFF OPEN** in the recorded run,
 28 checks passed and the mutant check open on its pending row, and
-**SIGNOFF FAIL** (29 checks passed, the mutant check failed) in the release run, which accepts nothing open. Sign-off's
-mutant draw on the mended RTL catches 25 of 30 mutants (83.3%, bar 85%) after
+**SIGNOFF FAIL** (29 checks passed, the mutant check failed) in the release
+run, which accepts nothing open. Sign-off's mutant draw on the mended RTL catches 25 of 30 mutants (83.3%, bar 85%) after
 three attempts on its bench (Open or weak, below).
 
 The own checks of each layout passed: the bench and the long case on its
@@ -71,7 +76,8 @@ netlists of releases 1.3 and 1.4, scan_out[7], which chain 7's last flop
 drives; scan outputs are read only in shift, the check no longer judges them
 (commit dc038b9), and it then passed on all three routed netlists. The
 release records compared against the earlier release commits; against commit
-324299f they pass (`make release-records` at commit 4585bc9).
+324299f they pass (`make release-records` at commit 4585bc9, and in runs
+release13 and release14 at commit 6d80480).
 
 | Target (specification) | Limit | Release 1.4, run release11 | Release 1.3 (unzha_rake_f4), run release10 | Release 1.2, run release9 |
 |---|---|---|---|---|
@@ -189,7 +195,7 @@ with the patch in `lp/`, applied to a copy by the build, and its layout runs
 release 1.2's stage scripts with settings of its own. `make lp-signoff` builds
 and judges it.
 
-![Routed layout of release 1.4](doc/images/lp/layout.png)
+![Routed layout of release 1.4, run release14](doc/images/lp/layout.png)
 
 Release 1.3 is the derivative unzha_rake_f4, release 1.2's function with four
 fingers and seven SRAM macros in its own outline (record "Four-finger
