@@ -273,7 +273,7 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks with the reset domains check and its self-test, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL, the cases its twelve runs leave out, and its unit benches and mutant proofs. It took 1,609 s from a clean checkout of commit 324299f with an empty home folder, beside the three release runs of record "Reset crossings", and 542 s from a clean checkout of commit 145f3aa alone on the machine |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks with the reset domains check and its self-test, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL, the cases its twelve runs leave out, and its unit benches and mutant proofs. It took 1,169 s from a clean checkout of commit 813abe9 with an empty home folder, alone on the machine, and 1,609 s from one of commit 324299f beside the three release runs of record "Reset crossings" |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis of `rtl/` to the merged GDS through the flow's ECO stage, with timing and clock reports of each stage |
 | `make signoff` | release 1.2: the patched copy, its synthesis, layout and pictures, its recorded and release sign-off runs, its own checks and bench, and the hand-off views of its database |
