@@ -8,6 +8,8 @@ module unzha_rake_tb;
     localparam real FAB_HALF = 10.0;
     localparam real DRIVE_DELAY = 4.0;
     localparam real RESET_SETTLE = 5.0;
+    // s_axis_tready follows core_rst_n on fab_clk, low from this edge after the pin falls
+    localparam int CORE_RESET_EDGES = 4;
     localparam int MAX_REPORTED_ERRORS = 3;
 
     // clocks and pins
@@ -251,7 +253,6 @@ module unzha_rake_tb;
 
     // reset pin history
     int  fab_reset_falls = 0;
-    real core_reset_fall_time = 100.0;
     real fab_reset_fall_time = 100.0;
     real core_reset_rise_time = 1.0e30;
     real fab_reset_rise_time = 1.0e30;
@@ -264,8 +265,7 @@ module unzha_rake_tb;
     always @(posedge fab_rst_n)
         fab_reset_rise_time = $realtime;
 
-    always @(negedge core_rst_n)
-        core_reset_fall_time = $realtime;
+    int core_reset_edges = 0;
 
     always @(posedge core_rst_n)
         core_reset_rise_time = $realtime;
@@ -505,8 +505,10 @@ module unzha_rake_tb;
             if (s_axis_tready !== 1'b0)
                 report_error($sformatf("s_axis_tready is %b while fab_rst_n is low", s_axis_tready));
         end
-        if (!core_rst_n && $realtime - core_reset_fall_time > RESET_SETTLE && s_axis_tready !== 1'b0)
-            report_error($sformatf("s_axis_tready is %b while core_rst_n is low", s_axis_tready));
+        core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+        if (!core_rst_n && core_reset_edges >= CORE_RESET_EDGES && s_axis_tready !== 1'b0)
+            report_error($sformatf("s_axis_tready is %b at fab_clk edge %0d after core_rst_n fell",
+                                   s_axis_tready, core_reset_edges));
         if (pins_up && $isunknown({m_axis_tvalid, s_axis_tready}))
             report_error($sformatf("m_axis_tvalid %b or s_axis_tready %b unknown", m_axis_tvalid, s_axis_tready));
 
