@@ -171,13 +171,13 @@ unless stated otherwise.
          reply_pending took the request and reply_valid did not,               each edge.
          and s_axis_tready stayed low until a core reset. On a
          packet's last word part of its fields acted.
-   X3    core_rst_n falls just after the fab_clk edge at which a     serious   The configuration FIFO's write side and the end of a        check-reset-domains, with s_axis_tready
-         packet's last word is handed over. in_packet and dropping,            dropped tail follow core_rst_n on fab_clk through a reset   and in_packet listed; resets
-         reset by fab_rst_n alone, split, the finished packet                  synchronizer and two flops, and dropping takes in_packet
-         counted as cut and the next packet was dropped uncounted.             then. s_axis_tready still falls at once, as the
-                                                                               interface's Resets section and the bench require, so
-                                                                               in_packet and the fabric can still disagree within a
-                                                                               flop's setup and hold window.
+   X3    core_rst_n falls just after the fab_clk edge at which a     serious   The configuration FIFO's write side, s_axis_tready,         check-reset-domains with no allowed read,
+         packet's last word is handed over. in_packet and dropping,            in_packet and the end of a dropped tail take core_rst_n on  which fails the RTL whose port fell at
+         reset by fab_rst_n alone, split, the finished packet                  fab_clk through a reset synchronizer and two flops, so the  once; resets
+         counted as cut and the next packet was dropped uncounted.             port and in_packet see each handshake at the same edge;
+         s_axis_tready, which fell at once with the pin, missed its            the port is low by the fourth fab_clk edge after the pin
+         output delay in that cycle.                                           falls and words taken before it are dropped with their
+                                                                               packet.
    D1    The plan balanced the far branch to within the main box's   moderate  The latest-sink budget is the main box's stage budget plus  report-clocks (latest core_clk sink at
          latest sink, but in release 1.2 it ended at 3.793 ns,                 the release's overshoot of the far branch, 3.89 + 0.02 =    ss), derivative sign-off clocks, runs f4a
          0.019 ns after the main box's 3.774 ns, so the budget's               3.91 ns, on an estimate of about 3.85 ns.                   and release5

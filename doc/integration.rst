@@ -165,11 +165,16 @@ they join. In the other domain a pin reaches the FIFO side through a reset
 synchronizer and two flops on that side's clock, so the side is cleared on an
 edge of its own clock, two or three cycles after the pin falls, and released
 four or five cycles after it rises (unzha_rake interface, section Resets). The
-sample FIFO's write side, which nothing else in mod_clk reads, is cleared by
-core_rst_n at once, so that it is emptied even while mod_clk is stopped, and
-s_axis_tready falls at once with core_rst_n. The clock of every synchronizer
-that a pin feeds must therefore run while the pin is low and for five cycles
-after it rises. core_rst_n must be held low for at least four fab_clk cycles.
+same two flops on fab_clk take s_axis_tready low after core_rst_n falls: the
+port is low by the fourth fab_clk edge at which the pin is low, and words that
+the fabric hands over at the edges before it are dropped with the packet they
+belong to, uncounted. Since a core reset returns the configuration to its
+reset values, firmware writes it again after the pin rises. The sample FIFO's write side,
+which nothing else in mod_clk reads, is cleared by core_rst_n at once, so
+that it is emptied even while mod_clk is stopped. The clock of every
+synchronizer that a pin feeds must therefore run while the pin is low and for
+five cycles after it rises. core_rst_n must be held low for at least four
+fab_clk cycles.
 
 .. table:: Reset pins and their synchronizers (RTL top level)
 
@@ -177,8 +182,8 @@ after it rises. core_rst_n must be held low for at least four fab_clk cycles.
    Pin         Resets                                            Released by synchronizers on
    ==========  ================================================  ===========================================
    core_rst_n  the core logic with its configuration, the        core_clk, mod_clk (sample FIFO write side),
-               sample and configuration FIFOs, the packet        fab_clk (configuration FIFO write side, with
-               being written into the output FIFO                two flops)
+               sample and configuration FIFOs, the packet        fab_clk (configuration FIFO write side and
+               being written into the output FIFO                s_axis_tready, with two flops)
    mod_rst_n   the front decimator and the sample FIFO           mod_clk, core_clk (sample FIFO read side, with
                                                                  two flops)
    fab_rst_n   both stream ports, the output FIFO and the        fab_clk, core_clk (output FIFO write side,

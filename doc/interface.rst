@@ -233,12 +233,21 @@ FIFO's read side, the configuration FIFO's read side and the decoder's packet
 parser are cleared by mod_rst_n or fab_rst_n from the second or third core_clk
 edge after the pin falls until the fourth or fifth edge after it rises, and
 the configuration FIFO's write side is cleared by core_rst_n in the same way
-on fab_clk. Two signals are the exceptions. The sample FIFO's write side is
-cleared by core_rst_n at once, and s_axis_tready falls at once when core_rst_n
-falls. s_axis_tready rises again no earlier than the fifth fab_clk edge after
-core_rst_n rises. core_rst_n must be held low for at least four fab_clk cycles,
-with fab_clk running, so that the configuration FIFO's write side is cleared
-before its read side leaves the reset.
+on fab_clk. The same clear takes s_axis_tready low. Counting the first
+fab_clk edge at which core_rst_n is low as the first, s_axis_tready is low at
+the fourth edge at the latest (the third, or the fourth when the
+synchronizer's first flop misses the pin's fall), and stays low while the pin
+is low. Words taken at the edges before it are dropped with the packet they
+belong to: they are emptied from the configuration FIFO by the clear, and the
+rest of their packet is accepted and dropped up to its tlast, uncounted. A
+packet is cut when its tlast is taken at or after the first of those edges;
+after a packet whose tlast was taken before the pin fell nothing is dropped,
+and the next packet is decoded from its header. s_axis_tready rises again no
+earlier than the fifth fab_clk edge after core_rst_n rises. The sample FIFO's
+write side, which nothing else in mod_clk reads, is cleared by core_rst_n at
+once. core_rst_n must be held low for at least four fab_clk cycles, with fab_clk
+running, so that the configuration FIFO's write side is cleared before its
+read side leaves the reset.
 
 .. table:: A reset of one domain alone
 
@@ -252,8 +261,8 @@ before its read side leaves the reset.
                being written is dropped and committed packets are kept and
                sent. A reply cut between its read and its commit is dropped
                with the counts that the reset clears anyway. s_axis_tready is
-               low during the reset, and the rest of a configuration packet
-               cut by it is accepted and dropped up to its tlast, uncounted.
+               low during the reset from the edge given above, and a
+               configuration packet cut by it is dropped as given above.
    mod_rst_n   The front decimator returns to its reset value and the sample
                FIFO is emptied. The channel filter can still take the words
                written before the pin fell until the clear reaches the read

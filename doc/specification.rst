@@ -591,18 +591,20 @@ bypassed so that the pins control the resets directly. What a reset of each
 domain alone does is given in the interface specification.
 
 A pin never clears a register of another clock domain at once when a register
-of that domain that it does not clear reads it. The sample FIFO's read side,
+or an output port of that domain that it does not clear reads it. The sample FIFO's read side,
 and the configuration FIFO's read side with the decoder's parser, take the mod
 and fab resets from a reset synchronizer on core_clk and two flops behind it,
 whose output clears them on a core_clk edge. The configuration FIFO's write
-side takes the core reset in the same way on fab_clk. The reset synchronizer
+side and s_axis_tready take the core reset in the same way on fab_clk, so the
+port, the input port's packet flag, the end of a dropped tail and the FIFO
+write all see the fabric's handshake at the same edges, and the port meets
+its output delay in every cycle. s_axis_tready is low by the fourth fab_clk
+edge after core_rst_n falls, and words taken before that edge are dropped
+with the packet they belong to (interface specification, Resets). The reset synchronizer
 holds even a pulse shorter than a cycle until the flops have seen it. The
 sample FIFO's write side is cleared by core_rst_n at once, since nothing in
 mod_clk outside it reads it. The FIFO entries have no reset, so a word that
 the reading side takes before the clear reaches it never changes under it.
-s_axis_tready falls at once with core_rst_n, as the interface specification
-requires, and the input port's packet flag follows the port, while the end of
-a dropped tail and the FIFO write follow the core reset on fab_clk.
 
 Each clock root has a clock switch of two clock gates, one on the functional
 clock and one on scan_clk, whose outputs are ORed by a NOR gate and a clock

@@ -1,7 +1,6 @@
 module axis_input (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        core_rst_n,
     input  wire        core_clear,
     input  wire        reply_waiting,
     input  wire [31:0] s_axis_tdata,
@@ -18,15 +17,15 @@ module axis_input (
     reg in_packet;
     reg dropping;
 
-    // s_axis_tready falls at once with core_rst_n and rises in step with clk after the core clear.
-    // in_packet follows the port's handshake, so that it counts the words that the fabric counts,
-    // while the FIFO write and the end of a dropped tail are judged in step with clk. A word written
-    // between the pin and the clear is emptied by the clear.
+    // Every signal of the handshake is a register of clk or a port, so the port, in_packet, dropping
+    // and the FIFO write see each transfer as the fabric does. core_clear, the core reset on clk,
+    // takes s_axis_tready low and clears the FIFO's write side from the same edge; a word taken
+    // between core_rst_n's fall and that edge is emptied from the FIFO by the clear, and the rest of
+    // its packet is dropped up to its tlast.
     wire accepting = enabled & ~core_clear & ~reply_waiting & ~out_full;
-    wire take      = s_axis_tvalid & accepting & core_rst_n;
-    wire word      = s_axis_tvalid & accepting;
+    wire take      = s_axis_tvalid & accepting;
 
-    assign s_axis_tready = accepting & core_rst_n;
+    assign s_axis_tready = accepting;
 
     // the tail of a packet cut by a core reset is taken and dropped
     always @(posedge clk or negedge rst_n) begin
@@ -42,12 +41,12 @@ module axis_input (
 
             if (core_clear)
                 dropping <= in_packet;
-            else if (word & s_axis_tlast)
+            else if (take & s_axis_tlast)
                 dropping <= 1'b0;
         end
     end
 
-    assign out_valid = word & ~dropping;
+    assign out_valid = take & ~dropping;
     assign out_data = s_axis_tdata;
     assign out_last = s_axis_tlast;
 

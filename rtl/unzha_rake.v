@@ -101,7 +101,7 @@ module unzha_rake #(
     // another domain's reset on this side's clock
     // A reset synchronizer holds even a short pulse, and two flops behind it clear the FIFO side on
     // an edge of that side's clock, so that logic which reads the side and is not reset with it
-    // sees one value at each edge. s_axis_tready still falls at once with core_rst_n.
+    // sees one value at each edge. The core clear on fab_clk also holds s_axis_tready low.
     wire mod_rst_n_core;
     wire fab_rst_n_core;
     wire core_rst_n_fab;
@@ -418,7 +418,6 @@ module unzha_rake #(
     axis_input u_axis_input (
         .clk           (fab_clk_root),
         .rst_n         (fab_rst_n_sync),
-        .core_rst_n    (core_rst_n_fab),
         .core_clear    (core_clear_fab),
         .reply_waiting (reply_waiting_fab),
         .s_axis_tdata  (s_axis_tdata),

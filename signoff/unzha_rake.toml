@@ -58,7 +58,7 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 scheme = "reset"
 from = ["core_rst_n", "mod_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each asserted at once in its own domain and released through two-stage synchronizers; in another domain a pin clears the sample FIFO's read side and both sides of the configuration FIFO through a reset synchronizer and two flops on that side's clock, the sample FIFO's write side at once, and s_axis_tready at once on core_rst_n"
+reason = "asynchronous reset pins, each asserted at once in its own domain and released through two-stage synchronizers; in another domain a pin clears the sample FIFO's read side, both sides of the configuration FIFO and, on core_rst_n, s_axis_tready through a reset synchronizer and two flops on that side's clock, and the sample FIFO's write side, which nothing else in mod_clk reads, at once"
 
 # two-stage synchronizers: Gray pointers, the publication request and acknowledge, the reply flag and the mode bit
 [[crossing]]
