@@ -273,7 +273,7 @@ signoff:
 # synthesis, layout and bench, which make -n -B expands at the release and at HEAD. The threads are
 # those that each release was built with, since they are part of its layout records.
 RELEASE_1_2 := 368ab36
-RELEASE_1_3 := 368ab36
+RELEASE_1_3 := 81c0aae
 RELEASE_1_2_BUILD := 1.2 $(RELEASE_1_2) eco-source \
 	THREADS=4 eco-synth eco-layout eco-sim-all eco-sim-long check-status-counters eco-signoff
 RELEASE_1_3_BUILD := 1.3 $(RELEASE_1_3) f4-source \
