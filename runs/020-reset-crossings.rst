@@ -47,7 +47,8 @@ the fabric counts, while the end of a dropped tail (dropping takes in_packet on
 the in-step clear) and the FIFO write follow core_rst_n on fab_clk. in_packet
 and the fabric can still disagree when core_rst_n falls within a flop's setup
 and hold window of a fab_clk edge at which a packet's last word is handed
-over; this stays open.
+over; this stayed open until record "Core reset on the configuration port",
+with a locked bench that counts fab_clk edges, took the port onto fab_clk too.
 
 The interface's Resets section states the new timing once: the cleared side
 from the second or third edge after the pin falls to the fourth or fifth after

@@ -58,6 +58,10 @@ table give the cause and fix of each run that decided something.
    release12  6d80480   3        ECO        +0.240    0         +0.126    10        0             665,065
    release13  6d80480   4        ECO        +0.442    0         +0.160    1         0             735,942
    release14  6d80480   3        ECO        +0.143    0         +0.116    2         0             621,542
+   release15  e6bad84   3        ECO        +0.300    0         +0.127    11        0             658,998
+   release16  e6bad84   4        ECO        +0.412    0         +0.113    1         0             739,073
+   release17  e6bad84   3        ECO        +0.390    0         +0.116    4         0             623,019
+   release18  81c0aae   4        ECO        +0.412    0         +0.113    1         0             739,093
    =========  ========  =======  =========  ========  ========  ========  ========  ============  ===============
 
 Runs from full5 on end with the ECO stage, and the ECO 1.2   rows with the
@@ -104,6 +108,13 @@ did. The rows of
 that the recorded runs of release12, release13 and release14 wrote; the rows
 for unzha_rake are release 1.1's, from run release2.
 
+release15 to release17 built releases 1.2, 1.3 and 1.4 from the RTL whose
+core reset reaches s_axis_tready on fab_clk (record "Core reset on the
+configuration port"), and release18 built release 1.3 again with core_clk
+trims on its gated leaves after release16 had missed the skew limit. The rows
+of ``signoff.csv`` for unzha_rake_eco, unzha_rake_f4 and unzha_rake_lp are now
+those that the recorded runs of release15, release18 and release17 wrote.
+
 .. table:: Records
 
    ====================================  =======================================================
@@ -129,7 +140,8 @@ for unzha_rake are release 1.1's, from run release2.
    018-power-of-release-1.2.rst          release 1.2's power by unit, class and clock activity
    019-power-recovery.rst                the low-power revision against release 1.2; sign-off's bench of it, release 1.4
    020-reset-crossings.rst               resets reaching other domains on their clocks; releases 1.2 to 1.4 laid out again
-   handover.rst                          hold on every crossing and chain join, for hand-over
-   handover_f4.rst                       the same for unzha_rake_f4 (run release5)
-   handover_lp.rst                       the same for the low-power revision (run release8)
+   021-core-reset-port.rst               s_axis_tready and the input port on the core reset in step with fab_clk; the derivative's core_clk trims
+   handover.rst                          hold on every crossing and chain join, for hand-over (run release15)
+   handover_f4.rst                       the same for unzha_rake_f4 (run release18)
+   handover_lp.rst                       the same for the low-power revision (run release17)
    ====================================  =======================================================

@@ -15,7 +15,7 @@ Its low-power revision, release 1.4, keeps release 1.2's function, pins and
 outline and draws about a quarter less power on the UMTS workload, for
 modules whose receive power sets their budget.
 
-![Routed layout of release 1.2, run release9](doc/images/layout.png)
+![Routed layout of release 1.2, run release15](doc/images/layout.png)
 
 The specification estimated seven SRAM macros for four fingers. The block has
 three fingers, within the accepted three to five, because the first synthesis
@@ -32,81 +32,76 @@ and `tools/`. The runs and their records are in `runs/`.
 
 ## Status
 
-Releases 1.2, 1.3 and 1.4 were laid out again from the reset-mended RTL at
-commit 324299f (record "Reset crossings" in `runs/`): a reset of one domain
-now reaches the FIFO sides of another on that side's clock (interface
-specification, Resets). Each was built and judged by one target on a clean
-checkout beside the locked limits, with an empty build folder, an empty home
-folder and 4 threads: run release9 (`make signoff`, release 1.2), run
-release10 (`make f4-signoff`, release 1.3) and run release11 (`make
-lp-signoff`, release 1.4), side by side. Each layout keeps its release's top
-cell, ports, pins, clocks, modes and outline. Runs release12 to release14
-built them again from a clean checkout at commit 6d80480 and repeated their
-figures (record "Reset crossings", Repeat runs): `make f4-signoff` and `make
-lp-signoff` whole, each with exit 0 and every own check passed, and release
-1.2's layout with its recorded sign-off run. The pictures and
-`runs/signoff.csv` come from these runs.
+Releases 1.2, 1.3 and 1.4 were laid out again from the RTL at commit 368ab36,
+whose core reset reaches s_axis_tready and the input port's registers on
+fab_clk, from the same edge as the configuration FIFO's write side (interface
+specification, Resets; record "Core reset on the configuration port" in
+`runs/`). Each was built from a clean checkout with an empty build folder, an
+empty home folder and 4 threads: run release15 (`make signoff`, release 1.2)
+and run release17 (`make lp-signoff`, release 1.4) at commit e6bad84, and run
+release18 (release 1.3) at commit 81c0aae, which trims the derivative's
+core_clk leaves after run release16 had missed its skew limit. Each layout
+keeps its release's top cell, ports, pins, clocks, modes and outline. Sign-off's
+release runs stood beside the locked limits; its recorded runs of release15
+and release17 did not, so their lock check was N/A (record, Release runs).
+The pictures and `runs/signoff.csv` come from these runs.
 
-Release 1.4, the low-power revision of release 1.2, draws **71.24 mW** on the
-bench's workload against release 1.2's 92.84 mW, within its goal of 83.0 mW.
+Release 1.4, the low-power revision of release 1.2, draws **71.77 mW** on the
+bench's workload against release 1.2's 92.65 mW, within its goal of 83.0 mW.
 Its configuration (`signoff/unzha_rake_lp.toml`) gave **SIGNOFF PASS** in the
-recorded run (29 checks) and **SIGNOFF PASS** (30 checks) in the release run.
+recorded run (28 checks) and **SIGNOFF PASS** (30 checks) in the release run.
 
-Release 1.3, the four-finger derivative unzha_rake_f4, gave **SIGNOFF PASS**
-in the recorded run of its configuration (`signoff/unzha_rake_f4.toml`, 29
-checks) and **SIGNOFF PASS** (30 checks) in the release run.
+Release 1.3, the four-finger derivative unzha_rake_f4, gave **SIGNOFF PASS** in
+the recorded run of its configuration (`signoff/unzha_rake_f4.toml`, 29
+checks, lock included) and **SIGNOFF PASS** (30 checks) in the release run
+(run release18). Its core_clk skew at ss is 0.507 ns (limit 0.6) with the
+trims of its gated leaves; run release16, at commit e6bad84 without them,
+reached 0.630 ns and is superseded.
 
 Release 1.2 is **not signed off**. Its configuration
 (`signoff/unzha_rake_eco.toml`) gave **SIGNOFF OPEN** in the recorded run,
-28 checks passed and the mutant check open on its pending row, and
-**SIGNOFF FAIL** (29 checks passed, the mutant check failed) in the release
-run, which accepts nothing open. Sign-off's mutant draw on the mended RTL catches 25 of 30 mutants (83.3%, bar 85%) after
-three attempts on its bench (Open or weak, below).
+27 checks passed and the mutant check open on its pending row, and
+**SIGNOFF FAIL** (29 checks passed, the mutant check failed) in the release run, which accepts nothing open. Sign-off's
+mutant draw catches 25 of 30 mutants (83.3%, bar 85%) after three attempts on
+its bench (Open or weak, below).
 
 The own checks of each layout passed: the bench and the long case on its
 RTL, the equivalence of its synthesis with its RTL, four-state reset, reset
-paths and reset domains, scan shift and capture, the floorplan check, the
-hold, clock, hand-over and utilization reports, and the hand-off readback of
-15 files; releases 1.2 and 1.4 also passed the status counter unit bench and
-its mutants, and release 1.4 its unit benches, mutant proofs and the
-equivalence with release 1.2's RTL. Each target ended with exit 2 all the
-same: release 1.2's on its release run, releases 1.3 and 1.4 on two checks
-that changed after them. The reset domains check reported, on the routed
-netlists of releases 1.3 and 1.4, scan_out[7], which chain 7's last flop
-drives; scan outputs are read only in shift, the check no longer judges them
-(commit dc038b9), and it then passed on all three routed netlists. The
-release records compared against the earlier release commits; against commit
-324299f they pass (`make release-records` at commit 4585bc9, and in runs
-release13 and release14 at commit 6d80480).
+paths and reset domains (with no allowed read), scan shift and capture, the
+floorplan check, the hold, clock, hand-over and utilization reports, and the
+hand-off readback of 15 files; releases 1.2 and 1.4 also passed the status
+counter unit bench and its mutants, and release 1.4 its unit benches, mutant
+proofs and the equivalence with release 1.2's RTL. The release records of
+releases 1.2 and 1.3 pass against their release commits (`make
+release-records`).
 
-| Target (specification) | Limit | Release 1.4, run release11 | Release 1.3 (unzha_rake_f4), run release10 | Release 1.2, run release9 |
+| Target (specification) | Limit | Release 1.4, run release17 | Release 1.3 (unzha_rake_f4), run release18 | Release 1.2, run release15 |
 |---|---|---|---|---|
-| power on the bench's workload, with 5 mW per SRAM | goal of release 1.4: at most 83.0 mW | **71.236 mW** | 102.061 mW | 92.837 mW |
-| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.143 ns | +0.442 ns | +0.240 ns |
-| hold at ss, tt and ff, both modes | slack >= 0 | +0.116 ns | +0.160 ns | +0.126 ns |
-| hold on cross-domain paths (shift, ss / tt / ff) | slack >= 0 | +1.267 / +0.563 / +0.294 ns | +0.829 / +0.432 / +0.264 ns | +0.871 / +0.461 / +0.261 ns |
-| hold on chain joins (ss / tt / ff) | slack >= 0 | +0.842 / +0.374 / +0.212 ns | +0.948 / +0.464 / +0.267 ns | +0.940 / +0.444 / +0.265 ns |
-| hold buffers | under 8% of cell area | 511, 0.40% | 9,798, 6.60% | 8,568, 6.16% |
-| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.727 / 0.421 ns | 3.807 / 0.561 ns | 3.576 / 0.429 ns |
-| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.043 / 0.170 ns | 2.028 / 0.199 ns | 2.045 / 0.201 ns |
-| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.435 / 0.174 ns | 2.695 / 0.112 ns | 2.657 / 0.183 ns |
-| static IR drop, 5 mW per SRAM | 3% per rail | 0.22% (3.92 mV), an estimate | 0.32% (5.85 mV), an estimate | 0.28% (4.98 mV), an estimate |
+| power on the bench's workload, with 5 mW per SRAM | goal of release 1.4: at most 83.0 mW | **71.770 mW** | 102.474 mW | 92.645 mW |
+| setup at ss_100C_1v60 with 5% OCV, both modes | slack >= 0 | +0.390 ns | +0.412 ns | +0.300 ns |
+| hold at ss, tt and ff, both modes | slack >= 0 | +0.116 ns | +0.113 ns | +0.127 ns |
+| hold on cross-domain paths (shift, ss / tt / ff) | slack >= 0 | +0.992 / +0.412 / +0.206 ns | +0.908 / +0.407 / +0.255 ns | +0.929 / +0.466 / +0.270 ns |
+| hold on chain joins (ss / tt / ff) | slack >= 0 | +0.811 / +0.362 / +0.200 ns | +0.949 / +0.462 / +0.266 ns | +0.983 / +0.472 / +0.272 ns |
+| hold buffers | under 8% of cell area | 345, 0.30% | 10,186, 6.87% | 8,092, 5.93% |
+| core_clk insertion / skew at ss | 4.0 / 0.6 ns | 3.586 / 0.309 ns | 3.847 / 0.507 ns | 3.565 / 0.422 ns |
+| mod_clk insertion / skew at ss | 3.0 / 0.5 ns | 1.992 / 0.154 ns | 2.007 / 0.197 ns | 2.018 / 0.147 ns |
+| fab_clk insertion / skew at ss | 3.5 / 0.6 ns | 2.460 / 0.283 ns | 2.788 / 0.105 ns | 2.736 / 0.153 ns |
+| static IR drop, 5 mW per SRAM | 3% per rail | 0.21% (3.82 mV), an estimate | 0.32% (5.71 mV), an estimate | 0.29% (5.16 mV), an estimate |
 | outline | 1.6:1; 4,310,000 um2 (4,840,000 for unzha_rake_f4) | release 1.2's | release 1.3's, 2,780.70 by 1,738.08 um, 4,833,079 um2 | release 1.2's, 2,624.3 by 1,640.2 um, 4,304,272 um2 |
-| utilization at the floorplan | 45% | 44.71% (49.65% after routing) | 44.78% (50.71%) | 44.64% (50.68%) |
+| utilization at the floorplan | 45% | 44.62% (49.68% after routing) | 44.66% (50.78%) | 44.61% (50.54%) |
 | throughput | <= 22 core cycles per chip | 21.999 | 21.999 | 21.999 |
-| cells at synthesis, sign-off's count | about 38,000 (limit 76,000) | 37,490 | 41,530 | 36,972 |
+| cells at synthesis, sign-off's count | about 38,000 (limit 76,000) | 37,313 | 41,041 | 37,242 |
 | slew, capacitance, fanout; clock slew | kit and constraint limits | all items pass | all items pass | all items pass |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | bench items (12 runs) | all pass | 18 of 18 | 18 of 18 | 18 of 18 |
 | coverage, lines / branches | 90% | 99.5% / 99.1% | 97.7% / 98.0% | 99.5% / 99.0% |
 | mutants, all / control | 85% / 70% | 86.7% / 70% | 93.3% / 70% | **83.3%** / 70%, pending |
-| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,327 and 1,328 flops, 4 lockup latches; pass | 8 chains of 1,490 and 1,491, 4 lockup latches; pass | 8 chains of 1,326 and 1,327, 4 lockup latches; pass |
-| global route overflow | aim for 0 | 2 tracks on 2 edges | 1 track on 1 edge | 10 tracks on 10 edges |
+| scan shift, capture through every chain | every chain returns its pattern, every capture its next state | 8 chains of 1,328 and 1,329 flops, 4 lockup latches; pass | 8 chains of 1,490 flops, 3 lockup latches; pass | 8 chains of 1,326 and 1,327, 4 lockup latches; pass |
+| global route overflow | aim for 0 | 4 tracks on 4 edges | 1 track on 1 edge | 11 tracks on 10 edges |
 
-Sign-off's rtl check left 366 of 32,259 compare points of release 1.4, 386 of
-36,215 of release 1.3 and 369 of 32,231 of release 1.2 on random cycles in
-the recorded runs; that count is a figure of each run, since the points that
-the check decides within its time depend on the machine's load.
+Sign-off's rtl check leaves some compare points of each release on random
+cycles (its report in each run); that count is a figure of each run, since the
+points that the check decides within its time depend on the machine's load.
 
 Open or weak:
 
@@ -124,29 +119,37 @@ Open or weak:
   modulator can give, and the CIC gate enable held at 1, which `make
   check-cic-gate-enable` kills at the front decimator's ports (record "Reset
   crossings").
-- s_axis_tready still falls at once with core_rst_n, because the locked
-  bench requires it low at every fab_clk edge more than 5 ns after the pin
-  falls, which a port that changes on fab_clk edges cannot meet. The fix
-  asked for, a port in step with fab_clk, is therefore not made, and
-  in_packet, which follows the port, can still disagree with the fabric when
-  core_rst_n falls within a flop's setup and hold window of the edge of a
-  packet's last word; the next packet is then dropped. The reset domains
-  check lists these two reads as allowed, with their reason.
-- core_rst_n must now be held low for at least four fab_clk cycles with
-  fab_clk running, and each clock that a pin reaches must run while the pin is
-  low (interface, Resets); the locked bench's resets are far longer.
+- core_rst_n must be held low for at least four fab_clk cycles with fab_clk
+  running, and each clock that a pin reaches must run while the pin is low
+  (interface, Resets); the locked bench's resets are far longer. Words that
+  the fabric hands over at the first three fab_clk edges after core_rst_n
+  falls are dropped with their packet, uncounted.
+- The sample FIFO's write side is still cleared at once by core_rst_n, a
+  reset of another domain, so that it empties with mod_clk stopped; the reset
+  domains check finds no mod_clk register outside it that reads it.
+- Sign-off's recorded runs of releases 1.2 and 1.4 (release15, release17) ran
+  in checkouts without the locked limits beside them, so their lock check was
+  N/A; their release runs, beside the limits, passed it. The target runs
+  ended with exit 2, since their release runs were stopped and made again
+  (record "Core reset on the configuration port").
+- The integration notes' tables of clock trees, scan_clk in shift, static
+  drop and scan chains still give runs release9 to release11; the layouts of
+  runs release15, release17 and release18 keep their pins, outlines and
+  supply grids, and their clock, hold and drop figures are in the targets
+  table above and in record "Core reset on the configuration port".
+- The derivative's settings file keeps a comment that names the commit and
+  figures of run release16; it is left as it is, since a change to it would
+  change the inputs of every stage of release 1.3's build.
 - The ECO recipe that built release 1.2 on release 1.1's routed database
   (`tools/eco_layout.mk`, `scripts/eco_cone.py`, `flow/eco_counters.tcl`, the
   digest in `eco/`, `make release-identity`) stays in the tree outside the
   build and CI; it runs at commit 11f8ab9. Release 1.2's ECO plan (cells
   added, removed, moved and resized, nets rerouted) applied to that ECO and
   does not describe the whole layout.
-- Release 1.2's global route ends with 10 tracks of overflow on 10 edges and
-  release 1.4's with 2 on 2, where release 1.1's ended with 1 and lp1 and lp2
-  reached 0; detailed routing left no marker in any. No change was tried for
-  them.
-- Release 1.4's setup slack is +0.143 ns against release 1.2's +0.240 ns.
-  Cells sized down after routing were not tried.
+- Release 1.2's global route ends with 11 tracks of overflow on 10 edges,
+  release 1.4's with 4 on 4 and release 1.3's with 1 track on 1 edge, where release
+  1.1's ended with 1 and lp1 and lp2 reached 0; detailed routing left no
+  marker in any. No change was tried for them.
 - Release 1.4's RTL is proved equal to release 1.2's both ways with the seven
   used SRAM ports' clock pins cut from both designs, so that each gated port
   sees an edge on every cycle that selects it, and on the cycle after, rests
@@ -158,10 +161,12 @@ Open or weak:
   of the clock gates (Tools document).
 - Release 1.4's sign-off power is the UMTS workload's. Its GSM estimate of
   54.0 mW (`make lp-power-case POWER_CASE=gsm`) was made on the layout before
-  the reset mend and was not repeated. Its SRAM saving rests on the macros'
+  the reset mends and was not repeated. Its SRAM saving rests on the macros'
   typical-only Liberty view, and glitch power is left out by sign-off.
 - The derivative misses one line of its clock budget, within every limit:
-  core_clk's skew at ss is 0.561 ns against the budget's 0.40 ns (limit 0.6).
+  core_clk's skew at ss is 0.507 ns against the budget's 0.40 ns (limit
+  0.6), after the trims of its gated leaves that the last stage adds (record
+  "Core reset on the configuration port").
 - In the derivative, every read register of the partial-sum RAMs and of the
   output FIFO RAM's port 1 stands behind repeaters, 500 to 1,160 um from its
   pins, against the specification's rule of about 100 um (section Memories).
@@ -178,12 +183,16 @@ Open or weak:
 
 ## Releases
 
-Releases 1.2, 1.3 and 1.4 are commit 324299f (runs release9, release10 and
-release11, record "Reset crossings" in `runs/`), laid out again from the
-reset-mended RTL in `rtl/`, which also changes what release 1.1's RTL does at
-its reset pins. Their earlier builds, before the mend, are commits 5d2b8aa
-(release 1.4, run release8), 364313c (release 1.3, run release5) and b8966f6
-(release 1.2, run release4); they remain buildable from those commits.
+Releases 1.2 and 1.4 are commit 368ab36 (runs release15 and release17, built
+at e6bad84, whose later commit changes only the release records' commits),
+and release 1.3 is commit 81c0aae (run release18), laid out again from the RTL
+in `rtl/` whose core reset reaches s_axis_tready on fab_clk (record "Core
+reset on the configuration port" in `runs/`); this also changes what release
+1.1's RTL does at core_rst_n. Their builds from the first reset mend are
+commit 324299f (runs release9 to release14, record "Reset crossings"), and
+those before it commits 5d2b8aa (release 1.4, run release8), 364313c (release
+1.3, run release5) and b8966f6 (release 1.2, run release4); they remain
+buildable from those commits.
 
 Release 1.4 is the low-power revision of release 1.2, with the used SRAM
 ports' clocks gated on the cycles that select them and the one after, 34
@@ -195,7 +204,7 @@ with the patch in `lp/`, applied to a copy by the build, and its layout runs
 release 1.2's stage scripts with settings of its own. `make lp-signoff` builds
 and judges it.
 
-![Routed layout of release 1.4, run release14](doc/images/lp/layout.png)
+![Routed layout of release 1.4, run release17](doc/images/lp/layout.png)
 
 Release 1.3 is the derivative unzha_rake_f4, release 1.2's function with four
 fingers and seven SRAM macros in its own outline (record "Four-finger
@@ -273,7 +282,7 @@ macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks with the reset domains check and its self-test, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL, the cases its twelve runs leave out, and its unit benches and mutant proofs. It took 1,169 s from a clean checkout of commit 813abe9 with an empty home folder, alone on the machine, and 1,609 s from one of commit 324299f beside the three release runs of record "Reset crossings" |
+| `make ci` | the test command: the flow through global placement with its constraint, equivalence, early sign-off and floorplan checks, then sign-off's lock, design, bench, coverage and mutant checks, the bench cases that sign-off's twelve runs leave out and the own checks with the reset domains check and its self-test, then the patched bench's cases outside sign-off's, the status counter unit bench and sign-off's bench of the patched RTL, then the four-finger cases and sign-off's bench of the derivative (its 12 runs), then sign-off's lock, design and bench checks on release 1.4's RTL, the cases its twelve runs leave out, and its unit benches and mutant proofs. It took 1,491 s from a clean checkout of commit 81c0aae with an empty home folder, beside two sign-off runs of run release18, and 1,169 s from one of commit 813abe9 alone on the machine |
 | `make sim CASE=workload`, `make sim-all` | one or every bench case |
 | `make layout` | synthesis of `rtl/` to the merged GDS through the flow's ECO stage, with timing and clock reports of each stage |
 | `make signoff` | release 1.2: the patched copy, its synthesis, layout and pictures, its recorded and release sign-off runs, its own checks and bench, and the hand-off views of its database |
